@@ -291,7 +291,11 @@ depends on whether its acknowledge crossed before the reset was seen.
 
 In both cases the host sees exactly one ``cfg_ack`` for the access and no
 acknowledge for an access that it has not requested. The host can read
-``STATUS.core_reset`` to learn that configuration was lost.
+``STATUS.core_reset`` to learn that configuration was lost. When both resets
+are released together, ``STATUS.core_reset`` reads 1 afterwards, because the
+host side still sees the stretched indication. It reads 0 only if
+``cfg_rst_n`` is released more than 32 ``clk`` cycles plus three ``cfg_clk``
+cycles after the core has left reset.
 
 A configuration reset in the middle of a transfer abandons it. ``cfg_ack``
 does not rise, and whether a write was performed is not defined. The host
@@ -319,7 +323,9 @@ other        nothing: a write is ignored and a read returns 0
 ============ =================================================================
 
 Only words w < W exist. The ranges above are for ``T`` = 5. A write to a check
-bit view is ignored.
+bit view is ignored. Reads return the stored bits, not corrected ones, so a
+planted upset can be read back. The top decodes ``cfg_addr[7:5]`` and sends a
+tile only local addresses below 0x20. Other local addresses reach no tile.
 
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
@@ -368,7 +374,7 @@ index    name             access description
 0x00     ``ID``           RO     0x4D41 in 31:16, stage count (8) in 15:8,
                                  ``T`` in 7:0
 0x01     ``STATUS``       RW1C   bit 0 ``core_reset``: a core reset was seen
-                                 since the bit was cleared; held in ``cfg_clk``
+                                 since the bit was cleared, held in ``cfg_clk``
 0x02     ``DOUBLE_ERR``   RW1C   bit k: tile k reported a double error
 0x03     ``INJECT``       RW     diagnostic pattern for the next tile write
 0x10+k   ``SINGLE_CNT_k`` RW     bits 15:0: single errors corrected in tile k,
@@ -391,10 +397,11 @@ bits    field        meaning
 31:14   (unused)     read 0
 ======= ============ ==========================================================
 
-When ``INJECT`` has ``en_a`` or ``en_b`` set, the next write to a tile's
-configuration word stores the encoded word with the chosen bits inverted,
-and ``INJECT`` is then cleared. A write of both enables with one position
-inverts nothing. Writes to top registers leave ``INJECT`` armed.
+When ``INJECT`` has ``en_a`` or ``en_b`` set, the next write to an existing
+configuration word of a tile (data view, w < W) stores the encoded word with
+the chosen bits inverted, and ``INJECT`` is then cleared. A write of both
+enables with one position inverts nothing. Writes to top registers, to check
+bit views and to addresses where nothing exists leave ``INJECT`` armed.
 
 SEC-DED code and scrubber
 -------------------------
@@ -428,7 +435,8 @@ s != 0, e = 0          double error         none
 The scrubber visits the words in order 0, 1, ..., W - 1, one a cycle, and
 starts at word 0 after the core reset. A word read at clock edge n is
 decoded and registered at edge n + 1. At edge n + 2 a single error is written
-back corrected and ``err_single`` is high for the cycle after that edge. A
+back as the corrected codeword of the read, and ``err_single`` is high for
+the cycle after that edge. A
 double error raises ``err_double`` for the same cycle and leaves the word
 unchanged. It is found again on every later visit until the word is
 rewritten.

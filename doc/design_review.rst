@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan and the
+requirements added case R2-1. Each row gives the failing case, its severity,
+the fix and the test or run that covers it. Bench runs are named by their
+plusargs in ``designs/mau_top.json`` and run by ``make sim``. Runs of the flow
+are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - high
+     - Valid bits sit inside the gated banks that they enable. After vector A and a bubble the bank keeps A with valid 1, and A is processed again in every idle cycle. In reset the gate is shut, so the valids stay X.
+     - Valid bits of every bank, ``mo_valid`` and the commit vector are clocked every cycle and reset. Only data and operands are gated. Every gated flop with a reset has the reset in its gate enable.
+     - Bench ``+test=random`` (about 16% idle cycles, checked every cycle, including that data holds while valid is low). Four-state reset simulation (``make xcheck``). Gate-level runs of ``signoff`` from all ones.
+   * - 2
+     - high
+     - Configuration words have no reset. From all ones every word reads as an uncorrectable pattern, so ``err_double`` and ``cfg_err`` rise before any write.
+     - The core reset loads every word with the all-zero codeword through the gate enable and clears the scrubber, counters and flags.
+     - Bench ``+test=ecc`` (no error reported after reset without injection). Gate-level runs of ``signoff`` from random and all-ones starts. Four-state reset simulation.
+   * - 3
+     - high
+     - The drop shares allow 3% at a clock buffer against 2%.
+     - The locked static shares stay. Clock buffers get 1.0% from the bumps to any tile pin and 0.6% inside the tile, at the measured power.
+     - Own script ``flow/common/clock_supply.py`` on the routed levels, before and after the hot-spot ECO.
+   * - 4
+     - high
+     - No port gives the cluster the header that it looks up. A stage 1 table keyed on a container that stage 0 writes cannot be looked up in time.
+     - No key port, since the stage's interface has none. The contract is stated in the specification and the integration notes.
+     - Bench ``+test=keys``. The cluster model keys every lookup from the entry header, and a later stage's gateway reads a container that an earlier stage wrote.
+   * - 5
+     - medium
+     - One configuration word is read in two cycles. A write between T1 and T2 mixes an old mask with a new dependency row.
+     - All of a vector's configuration is read in T1, and the dependency rows are registered into T2.
+     - Bench ``+test=cfg_race``. Writes at every cycle offset against traffic, each vector matched against the old or the new words whole.
+   * - 6
+     - medium
+     - ``cfg_rdata`` and ``cfg_err`` start at ``clk`` flops but are budgeted against ``cfg_clk``.
+     - Read data is captured into ``cfg_clk`` flops on the synchronized acknowledge, ``cfg_ack`` follows a cycle later, and ``cfg_err`` passes a synchronizer.
+     - ``signoff`` crossings, and ``signoff run --early`` at the top. Bench reads at random ``cfg_clk`` phases in every run.
+   * - 7
+     - medium
+     - The upset exposure bound was one scrub round.
+     - The bound is W + 2 cycles.
+     - Bench ``+test=ecc``. A planted single upset at each word, counting the cycles of wrong output against W + 2.
+   * - 8
+     - medium
+     - A core reset races an acknowledge already in the synchronizer, so ``cfg_ack`` rises for a write that the reset has cleared.
+     - A core reset sets ``STATUS.core_reset`` in ``cfg_clk``. An access acknowledged within two ``cfg_clk`` cycles of a core reset may be lost, as specified.
+     - Bench ``+test=core_reset``. A core reset in each cycle of a transfer, checking the flag and the stated outcome.
+   * - 9
+     - medium
+     - A 20 um spine cannot carry the horizontal traffic.
+     - A spine of about 30 um without M6 straps, and the read return chained from tile to tile.
+     - Top global route with no overflow, with its congestion map under ``runs/``.
+   * - 10
+     - medium
+     - Tile input hold has no margin for the offset between the tile's and the spine's clock means.
+     - Tile input hold is closed against -30 ps. The top keeps each tile's mean clock within 10 ps of the spine's. Views are written one corner per session.
+     - Own flat timing script at SS, TT and FF, reporting hold on every tile input and each tile's clock offset.
+   * - R2-1
+     - high
+     - A short core reset in the handshake repeats an access and falsely acknowledges the next one. A reset under 8 ns can clear the configuration unseen by ``cfg_clk``.
+     - Both resets have a minimum length of 32 ns. After a reset the core side accepts a request only once it has seen it low. The host side withdraws its request while it sees the core in reset and reissues only an unacknowledged access. The reset indication to ``cfg_clk`` is stretched to 32 ``clk`` cycles.
+     - Bench ``+test=core_reset`` (a reset at each cycle of a transfer, at the minimum length) and ``+test=both_resets``.
+
+Left to the designers
+---------------------
+
+The reviewers did not reach these items. Each is settled in the plan as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - decision
+   * - shift-mode relation of the two tester clocks
+     - Timed as asynchronous, as in ``func``.
+   * - scan-port budgets in ``func``
+     - Scan ports are held constant by ``test_mode`` and ``scan_en`` case analysis, and carry only shift budgets.
+   * - chain order around synchronizers
+     - ``cfg_clk`` flops at the head of one chain, a ``DLLx1`` lockup latch before the ``clk`` flops, and no chain ending on a synchronizer's first stage.
+   * - setup in T1 at five tables
+     - T1 work does not grow with the table count, because each table's gateway and operand selects are separate.
+   * - bump array origin against the die outline
+     - Bumps are placed from the die's lower left corner at half a pitch by the top's grid script.
+   * - commit network congestion under denser tile straps
+     - Judged at the tile's global route.

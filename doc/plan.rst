@@ -1,0 +1,285 @@
+Megaclite-MAU specification
+===========================
+
+Megaclite-MAU is one ingress pipeline of a low-latency switch. It holds eight
+match-action stages in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C). Each
+stage applies up to ``TABLES`` candidate successor tables speculatively, and
+commits only the actions of the tables whose gateway predicate and table
+dependencies hold. A stage is one hardened tile, ``mau_tile``, placed eight
+times in the top level, ``mau_top``. The top retimes the header vector
+between stages, holds the configuration port and collects error reports.
+There are no memories and no macros other than the tile. Configuration is
+held in flip-flops, protected by a SEC-DED code and a scrubber.
+
+The ports, registers and behaviour seen at them are given in
+:doc:`interface`. This chapter gives the structure, the clocking, the
+floorplan and the budgets that the implementation is built to.
+
+Levels
+------
+
+===== =========== ================== ================ ==========================
+level top module  clocks             modes            limits
+===== =========== ================== ================ ==========================
+tile  mau_tile    clk                func, shift      ``signoff/mau_tile.limits.toml``
+top   mau_top     clk, cfg_clk       func, shift      ``signoff/mau_top.limits.toml``
+===== =========== ================== ================ ==========================
+
+Performance
+-----------
+
+A header vector is accepted in every cycle and nothing stalls, so the block
+carries one vector per cycle at any table count, 1.0604 G vectors/s at
+943 ps. Twelve 50GbE ports at minimum frame size (84 bytes on the wire with
+preamble and gap) need 12 x 50e9 / 672 = 0.893 G packets/s, which leaves a
+margin of 19%.
+
+A stage takes 4 cycles from header in to header out, one less than the 5
+allowed. The top adds one retime bank on each of the nine hops, so the
+pipeline takes 9 + 8 x 4 = 41 cycles, against 50 allowed.
+
+Stage tile
+----------
+
+The tile has no stall path. The match results of a vector arrive from the
+cluster in the cycle in which the vector reaches the tile's input pins.
+
+===== ========================================================= ==============================================
+cycle work                                                      registers at its end
+===== ========================================================= ==============================================
+T0    input pins to flops (about 300 ps)                        header (385), per table the hit, 40 used
+                                                                instruction bits and 48 action-data bits
+T1    gateway: container select and masked compare. Operand     predicates, hits, dependency rows, stage
+      select. Destination decode. All configuration that the    enable, per slot two 16-bit operands, opcode
+      vector needs is read here                                 and one-hot destination, header
+T2    squash resolution through the dependency chain. Winner    commit vector (``mo_*``), 24 write selects
+      per container among the committed slots. ALU operation    (slot index and enable), 16-bit slot results,
+                                                                header
+T3    commit network: each container takes the winning slot     header out (385)
+      result or keeps its value
+===== ========================================================= ==============================================
+
+Squash resolution is a chain of at most four levels, because table t can
+depend only on tables u < t. The winner of a container is a priority select
+over eight slots. Both finish in T2 from registered predicates, hits and
+write decodes, which is the main timing risk of the stage. The commit
+network in T3 is a 9-input mux on 384 bits, and every slot result fans out
+to all 24 containers, so the network is wide and is placed in the middle of
+the tile.
+
+The valid bit of every bank, ``mo_valid`` and the commit vector are clocked
+every cycle and reset. Data bits and operands are behind clock gates enabled
+by the valid bit of the stage that feeds them. Configuration words are
+behind clock gates enabled by a write, a scrubber write-back or the reset.
+
+The units are ``mau_gateway``, ``mau_alu_slot``, ``mau_resolve``,
+``mau_commit``, ``mau_cfg_store``, ``mau_scrubber`` with
+``mau_secded_encode`` and ``mau_secded_decode``, and ``mau_tile``. Clock gates
+are reached through ``mau_clock_gate``, which wraps the kit's ``ICGx1`` cell.
+
+Sizing
+~~~~~~
+
+``TABLES`` sets the size of the tile, at about 4,000 cells a table. The plan
+is 4 tables and 26,000 cells a tile, and 3 to 5 tables are accepted. The value
+is the RTL default in ``mau_pkg``, chosen at the first synthesis as the one
+whose tile count is nearest 26,000 cells. The counts are recorded in the
+sizing record under ``runs/``.
+
+Configuration protection
+------------------------
+
+Configuration is held as W = 2T + 1 words of 32 data bits and 7 check bits.
+The datapath reads the stored bits directly, so no decoder sits in a timed
+path. One scrubber per tile visits a word a cycle, with one syndrome
+calculator, locator and corrector shared by all words, as in "Enhanced
+Implementations of Hamming Codes to Protect FIR Filters", Section II.C. The
+words are scrubbed continuously, since an upset in a configuration register
+stays until it is repaired and is as harmful as a wrong write, the point
+made for configuration memory in "Reliable Communications Using FPGAs in
+High-Radiation Environments, Part I", Section I.
+
+An upset just after the scrubber has read a word is used until the next
+visit plus the two-cycle write-back, so an upset value can be used for at
+most W + 2 cycles (11 at four tables). A double error is reported on every
+visit and stays until the word is rewritten. A diagnostic write through
+``INJECT`` plants single and double upsets in data or check bits through the
+port alone.
+
+Top
+---
+
+* Header retime: one bank of 385 flops on each of the nine hops (port to
+  stage 0, between stages, stage 7 to port). Valid bits are reset and
+  clocked every cycle, data bits are gated by the incoming valid.
+* Configuration port: a four-phase handshake in ``cfg_clk``. The request is
+  synchronized into ``clk``. Address and data are held in ``cfg_clk``
+  registers and taken by the core side as a qualified crossing. The core side
+  performs one tile or top register access, holds the read data and raises
+  an acknowledge, which is synchronized back. The host side captures the
+  read data when the synchronized acknowledge rises and raises ``cfg_ack`` a
+  cycle later. Every output of the port leaves a ``cfg_clk`` flop.
+* Configuration bus: registered address, write data, ``INJECT`` pattern and
+  per-tile write and read strobes from the bridge to every tile. Read data
+  returns along a chain from tile to tile, each stage ORing in its own, so
+  the spine carries one 32-bit return.
+* Error collection: a saturating 16-bit single-error counter and a sticky
+  double-error flag per tile. Any flag raises ``cfg_err`` through a two-flop
+  synchronizer into ``cfg_clk``.
+* Resets: ``rst_n`` and ``cfg_rst_n`` are synchronized in their own domains
+  and applied as synchronous resets, because no ASAP7 scan flop has an
+  asynchronous reset. The core reset is registered again near each tile and
+  each retime bank. The core side tells the host side that it is in reset
+  through a synchronizer, with the indication stretched to 32 ``clk`` cycles.
+
+Clocks, modes and scan
+----------------------
+
+======== ========== ========== ==================================================
+clock    func       shift      source
+======== ========== ========== ==================================================
+clk      943 ps     10 ns      ``clk`` pin, core tree
+cfg_clk  8 ns       10 ns      ``cfg_clk`` pin, top only, asynchronous to ``clk``
+======== ========== ========== ==================================================
+
+Uncertainty is 28 ps for setup and 8 ps for hold. Cells and nets carry 5% OCV
+derates, early and late. In ``shift`` both clocks come from the tester at
+10 ns. They are timed as asynchronous in ``shift`` as in ``func``, since the
+tester does not fix their phase. Scan capture is not a separate sign-off
+mode.
+
+Every flop is a scan flop (``SDFH*``). The flow swaps them in with an
+OpenDB script, since ``scan_replace`` fails on ASAP7, and stitches them by
+location into eight balanced chains in each tile and eight in the top. The
+top's ``cfg_clk`` flops lie at the head of one chain, with a ``DLLx1``
+lockup latch before the first ``clk`` flop. No chain ends on the first stage
+of a synchronizer. Scan outputs are gated by ``test_mode``. The clock gates
+take ``scan_en`` as their test enable.
+
+The top's clock tree drives the tile ``clk`` pins and the spine flops, and is
+balanced against the insertion delay that the tile's timing view gives. The
+targets are 80 ps of skew inside a tile and 100 ps across the block, and
+each tile's mean clock arrival within 10 ps of the spine flops' mean at SS,
+TT and FF. They are measured by the project's own flat timing.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers of each
+level. Input minimum delays are 0 at the top.
+
+======================= ==================== ===================================
+top ports               budget               left for the block, after 28 ps
+======================= ==================== ===================================
+``mi_*`` in             613 ps               302 ps to the first flop
+``mo_*`` out            613 ps               302 ps from the last flop
+``hv_in_*`` in          425 ps               490 ps to the retime bank
+``hv_out_*`` out        470 ps               445 ps from the retime bank
+``cfg_*``               3.2 ns, ``cfg_clk``  about 4.7 ns
+every port in shift     4.0 ns, 10 ns clock  about 6 ns
+======================= ==================== ===================================
+
+The tile's own budgets are derived from the hops of the top that reach its
+pins. A tile's match pins lie on the die edge, behind one port buffer of the
+top, so the tile keeps the top's 613 ps and adds 27 ps for that buffer and
+its wire. Header and control pins face the spine. A spine flop's clock to
+output at SS (about 60 ps), a repeated wire of up to 40 um to the tile edge
+(about 80 ps) and the 30 ps allowed between the tile's and the spine's clock
+means give 170 ps, which is budgeted at 200 ps. The configuration bus crosses
+up to four tile widths from the bridge, so it gets 400 ps in. The read data
+chain passes up to seven OR stages along the spine to the bridge, so it gets
+450 ps out. Error pulses are collected in the spine, at 300 ps.
+
+==================================================== ============ ============ ============ ============
+tile ports                                           input max    input min    output max   output min
+==================================================== ============ ============ ============ ============
+``mi_*``, ``mo_*``                                   640 ps       -30 ps       640 ps       0
+``hv_in_*``, ``hv_out_*``                            200 ps       -30 ps       200 ps       0
+``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, 400 ps       -30 ps
+``cfg_inject``
+``cfg_rdata``                                                                  450 ps       0
+``err_single``, ``err_double``                                                 300 ps       0
+``rst_n``                                            200 ps       -30 ps
+==================================================== ============ ============ ============ ============
+
+The minimum input delay of -30 ps closes the tile's input hold against the
+offset allowed between its clock mean and the spine's, so that a tile that
+closes alone does not miss hold at the top.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is about 1.6:1, sized from its first synthesis at 52% utilization
+(near 95 x 60 um). In its own frame the match interface is on the south
+edge, with the match input flops and the commit flops in a band along it.
+The north edge faces the spine: header inputs on its west half and header
+outputs on its east half, 770 pins on M5 at two tracks (96 nm) or more, which
+take 74 um of the edge. Clock, reset, configuration, error and scan pins are
+on the west edge. ALU slots and the commit network sit in the middle,
+gateways and configuration words toward the header input. The tile routes
+on M1 to M6.
+
+Top
+~~~
+
+The top is about 3:1, near 420 x 150 um, with the tiles in two rows of four.
+Stage k is in column k/2 (rounded down), in the south row for odd k and the
+north row for even k. South tiles are placed R0 with their match edge on
+the die's south edge, north tiles MX with their match edge on the die's
+north edge, so both rows keep their header inputs on the west and face the
+spine with their header pins. The channels between tiles in a row are plain
+and at most 12 um wide. Four tile widths of 95 um and three channels of
+12 um take 416 um.
+
+A horizontal spine between the rows, about 30 um high, holds the retime
+banks (each near the pins it joins), the configuration bridge, the error
+collection and the reset registers. The west end holds the configuration
+port and the input bank, the east end the output bank. The header zig-zags
+through the spine, so no hop is longer than about one tile width.
+
+The top routes on M1 to M7 and has only M7, which is vertical, over the
+tiles, so every horizontal net crosses the spine. At the busiest cut about
+385 header, 64 scan, 50 configuration and 12 error nets cross, against
+625 M4 tracks (48 nm) and 469 M6 tracks (64 nm) in 30 um. The spine has no M6
+straps for that reason.
+
+Power
+-----
+
+============ ============================================================================
+level        grid
+============ ============================================================================
+tile         M1 and M2 rails, M5 and M6 straps, denser over the ALUs and the commit network
+             and placed to leave M5 and M6 tracks for it. Power pins on M6.
+top          M1 and M2 rails and M5 straps in the spine. M7 straps over the whole die
+             joining the tile M6 pins and the spine M5. M8 and M9 from a VDD and VSS bump
+             array at 50 um per rail (16 um pads, VSS offset by 25 um in x and y).
+============ ============================================================================
+
+The static drop limit is 3% at 1.25 times the power-virus power. Static drop
+scales with current, so the limit at the measured power is 3% / 1.25 = 2.4%,
+shared as 0.8% inside the tile and 1.6% from the bumps to the tile pins.
+Supply at every clock buffer's pins must stay within 2% at 1.25 times the
+power, which is 1.6% at the measured power, summed over both levels. The
+static shares would allow 2.4% there, so clock buffers get their own split:
+at most 1.0% from the bumps to any tile pin and at most 0.6% inside the tile
+at its clock buffers. The top's own clock buffers stay within 1.6%. The grid
+is sized at RTL freeze for the sustained workload. Hot-spot repair (straps,
+vias, moved clock buffers) is an ECO on the routed tile and top databases,
+with timing closed after it.
+
+Verification
+------------
+
+The Python reference model under ``model/`` follows this specification and
+has its own tests. The self-checking testbench under ``tb/`` drives the top
+with a cluster model on every match interface and compares against its own
+scoreboard. It is written from the specification, apart from the RTL. The
+tile is tested where it stands, by the top's bench. The power-virus run is
+the sustained workload. It lasts 20,000 cycles, with all tables hit, all
+predicates true, half the header bits toggling each cycle and every side
+effect committed, and it prints ``FIGURE throughput_gvps`` and
+``FIGURE latency_cycles``.
