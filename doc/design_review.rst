@@ -55,7 +55,7 @@ are recorded under ``runs/``.
    * - 8
      - medium
      - A core reset races an acknowledge already in the synchronizer, so ``cfg_ack`` rises for a write that the reset has cleared.
-     - A core reset sets ``STATUS.core_reset`` in ``cfg_clk``. An access acknowledged within two ``cfg_clk`` cycles of a core reset may be lost, as specified.
+     - A core reset sets ``STATUS.core_reset`` in ``cfg_clk``. An access acknowledged within a few ``cfg_clk`` cycles of a core reset may be lost, as the specification states.
      - Bench ``+test=core_reset``. A core reset in each cycle of a transfer, checking the flag and the stated outcome.
    * - 9
      - medium

@@ -50,7 +50,7 @@ must be held low for at least 32 ns with both clocks running. After a core
 reset every configuration word is zero, every gateway is disabled and every
 stage word's enable bit is 0, so vectors pass unchanged until the host has
 configured the stages. The host should check ``STATUS.core_reset`` after any
-core reset that it did not order, because a write acknowledged within two
+core reset that it did not order, because a write acknowledged within four
 ``cfg_clk`` cycles of the reset may have been lost.
 
 A table's configuration spans two words. To change both, the host disables

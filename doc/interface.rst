@@ -47,8 +47,10 @@ but still reaches the core is stretched on its way to the host side (see
 `Core reset against a transfer`_), so it is never missed there.
 
 While the core is in reset, or the host side has seen it in reset, no
-configuration access is accepted. While ``cfg_rst_n`` is low, ``cfg_ack``
-stays low. Vectors in flight when the core reset starts are lost, and no
+configuration access is accepted. From the third ``cfg_clk`` edge after
+``cfg_rst_n`` falls until the host side leaves reset, ``cfg_ack`` is low. An
+access whose ``cfg_ack`` was due within those three edges may still be
+acknowledged. Vectors in flight when the core reset starts are lost, and no
 ``hv_out_valid`` or ``mo_s<k>_valid`` is high while the core is in reset. A
 vector on ``hv_in_*`` at the fifth ``clk`` edge after ``rst_n`` rises, or at
 any later edge, is accepted. One at an earlier edge may be dropped. A vector
@@ -262,8 +264,9 @@ into ``clk``. The core side performs the access, holds the read data and
 raises an internal acknowledge, which is synchronized back. The host side
 captures the read data when the synchronized acknowledge rises, lowers the
 internal request, and raises ``cfg_ack`` one cycle later. An access takes
-about 6 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``. ``cfg_rdata`` is 0
-for a write and outside an access. ``cfg_err`` passes a two-flop synchronizer
+5 ``cfg_clk`` edges from ``cfg_req`` to ``cfg_ack`` when the core side is
+idle. ``cfg_rdata`` is loaded a cycle before ``cfg_ack`` rises and is valid
+while ``cfg_ack`` is high. It is 0 for a write, and 0 between accesses. ``cfg_err`` passes a two-flop synchronizer
 into ``cfg_clk``.
 
 After a core reset, the core side accepts a request only once it has seen the
@@ -282,8 +285,10 @@ depends on whether its acknowledge crossed before the reset was seen.
 
 * If the host side had captured the synchronized acknowledge, ``cfg_ack``
   rises as usual. The access was performed before the reset, and a write may
-  have been cleared by it. This can happen only to an access acknowledged
-  within two ``cfg_clk`` cycles of the core reset.
+  have been cleared by it. This can happen only to an access whose internal
+  acknowledge was raised within two ``cfg_clk`` cycles before the host side
+  saw the reset, which at the port is a ``cfg_ack`` rising at most four
+  ``cfg_clk`` cycles after ``rst_n`` falls.
 * Otherwise the host side waits until the reset indication and the internal
   acknowledge are both low, raises the internal request again with the held
   address and data, and the access is performed once after the reset.
@@ -446,8 +451,8 @@ written at edge n, n + 1 or n + 2 of a check in flight, the check is dropped:
 the corrected value is not written back and no error is reported for it.
 
 The datapath reads the stored bits without decoding. An upset value can
-therefore be used for at most W + 2 cycles after the upset (11 cycles at
-``T`` = 4) before it is corrected.
+therefore be used for at most W + 2 cycles after the upset (9 cycles at
+``T`` = 3) before it is corrected.
 
 In the top, each ``err_single`` pulse adds one to ``SINGLE_CNT_k``, and each
 ``err_double`` pulse sets ``DOUBLE_ERR`` bit k. ``cfg_err`` is high while any

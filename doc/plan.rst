@@ -80,11 +80,15 @@ are reached through ``mau_clock_gate``, which wraps the kit's ``ICGx1`` cell.
 Sizing
 ~~~~~~
 
-``TABLES`` sets the size of the tile, at about 4,000 cells a table. The plan
-is 4 tables and 26,000 cells a tile, and 3 to 5 tables are accepted. The value
-is the RTL default in ``mau_pkg``, chosen at the first synthesis as the one
-whose tile count is nearest 26,000 cells. The counts are recorded in the
-sizing record under ``runs/``.
+``TABLES`` sets the size of the tile. The plan was 4 tables and 26,000 cells
+a tile, with 3 to 5 tables accepted, and the value is the one whose tile
+count at the first synthesis is nearest 26,000 cells. That synthesis gave
+25,502 cells at 3 tables, 32,722 at 4 and 40,303 at 5, about 7,400 cells a
+table rather than the 4,000 estimated, so ``TABLES`` is 3. It is the RTL
+default in ``mau_pkg``, since a hardened block is instantiated without
+overrides. The runs are recorded in the sizing record under ``runs/``.
+With three tables a stage has six action slots, W = 7 configuration words,
+and each stage has 291 match inputs and 4 commit outputs.
 
 Configuration protection
 ------------------------
@@ -101,7 +105,7 @@ High-Radiation Environments, Part I", Section I.
 
 An upset just after the scrubber has read a word is used until the next
 visit plus the two-cycle write-back, so an upset value can be used for at
-most W + 2 cycles (11 at four tables). A double error is reported on every
+most W + 2 cycles (9 at three tables). A double error is reported on every
 visit and stays until the word is rewritten. A diagnostic write through
 ``INJECT`` plants single and double upsets in data or check bits through the
 port alone.
