@@ -12,23 +12,25 @@ module mau_alu_slot
 
   localparam int ZERO_WIDTH = (32 - CONTAINERS - ACTION_WORDS) * CONTAINER_WIDTH;
 
-  logic                        slot_enable;
-  logic [3:0]                  opcode_next;
-  logic [4:0]                  destination;
-  logic [4:0]                  select_a;
-  logic [4:0]                  select_b;
+  logic                          slot_enable;
+  logic [3:0]                    opcode_next;
+  logic [4:0]                    destination;
+  logic [4:0]                    select_a;
+  logic [4:0]                    select_b;
   logic [32*CONTAINER_WIDTH-1:0] sources;
-  logic [CONTAINERS-1:0]       write_next;
+  logic [CONTAINERS-1:0]         write_next;
 
-  logic [CONTAINER_WIDTH-1:0]  operand_a;
-  logic [CONTAINER_WIDTH-1:0]  operand_b;
-  logic [3:0]                  opcode;
+  logic [CONTAINER_WIDTH-1:0]    operand_a;
+  logic [CONTAINER_WIDTH-1:0]    operand_b;
+  logic [3:0]                    opcode;
 
-  logic [CONTAINER_WIDTH:0]    sum;
-  logic [CONTAINER_WIDTH:0]    difference;
-  logic [3:0]                  shift;
-  logic [4:0]                  shift_back;
-  logic [CONTAINER_WIDTH-1:0]  result_next;
+  logic [CONTAINER_WIDTH-1:0]    sum;
+  logic                          carry;
+  logic [CONTAINER_WIDTH-1:0]    difference;
+  logic                          borrow;
+  logic [3:0]                    shift;
+  logic [4:0]                    shift_back;
+  logic [CONTAINER_WIDTH-1:0]    result_next;
 
   // instruction fields
   assign slot_enable = instruction[0];
@@ -56,24 +58,24 @@ module mau_alu_slot
   end
 
   // operation
-  assign sum = {1'b0, operand_a} + {1'b0, operand_b};
-  assign difference = {1'b0, operand_a} - {1'b0, operand_b};
+  assign {carry, sum} = {1'b0, operand_a} + {1'b0, operand_b};
+  assign {borrow, difference} = {1'b0, operand_a} - {1'b0, operand_b};
   assign shift = operand_b[3:0];
   assign shift_back = 5'(CONTAINER_WIDTH) - 5'(shift);
 
   always_comb begin
-    unique case (opcode)
+    case (opcode)
       OP_MOVA: result_next = operand_a;
-      OP_ADD:  result_next = sum[CONTAINER_WIDTH-1:0];
-      OP_SUB:  result_next = difference[CONTAINER_WIDTH-1:0];
+      OP_ADD:  result_next = sum;
+      OP_SUB:  result_next = difference;
       OP_AND:  result_next = operand_a & operand_b;
       OP_OR:   result_next = operand_a | operand_b;
       OP_XOR:  result_next = operand_a ^ operand_b;
       OP_ANDN: result_next = operand_a & ~operand_b;
-      OP_ADDS: result_next = sum[CONTAINER_WIDTH] ? '1 : sum[CONTAINER_WIDTH-1:0];
-      OP_SUBS: result_next = difference[CONTAINER_WIDTH] ? '0 : difference[CONTAINER_WIDTH-1:0];
-      OP_MIN:  result_next = difference[CONTAINER_WIDTH] ? operand_a : operand_b;
-      OP_MAX:  result_next = difference[CONTAINER_WIDTH] ? operand_b : operand_a;
+      OP_ADDS: result_next = carry ? '1 : sum;
+      OP_SUBS: result_next = borrow ? '0 : difference;
+      OP_MIN:  result_next = borrow ? operand_a : operand_b;
+      OP_MAX:  result_next = borrow ? operand_b : operand_a;
       OP_SHL:  result_next = operand_a << shift;
       OP_SHR:  result_next = operand_a >> shift;
       OP_ROTL: result_next = (operand_a << shift) | (operand_a >> shift_back);

@@ -11,13 +11,13 @@ module mau_gateway
 );
 
   logic [32*CONTAINER_WIDTH-1:0] sources;
-  logic [CONTAINER_WIDTH-1:0] field;
-  logic [CONTAINER_WIDTH-1:0] masked_field;
-  logic [CONTAINER_WIDTH-1:0] masked_constant;
-  logic                       equal;
-  logic                       less;
-  logic                       greater;
-  logic                       compare;
+  logic [CONTAINER_WIDTH-1:0]    field;
+  logic [CONTAINER_WIDTH-1:0]    masked_field;
+  logic [CONTAINER_WIDTH-1:0]    masked_constant;
+  logic                          equal;
+  logic                          less;
+  logic                          greater;
+  logic                          compare;
 
   // field select, 24 to 31 read 0
   assign sources = {{((32 - CONTAINERS) * CONTAINER_WIDTH){1'b0}}, header};
@@ -31,7 +31,7 @@ module mau_gateway
   assign greater = masked_field > masked_constant;
 
   always_comb begin
-    unique case (operation)
+    case (operation)
       CMP_EQ:    compare = equal;
       CMP_NE:    compare = !equal;
       CMP_LT:    compare = less;

@@ -4,28 +4,28 @@ module mau_resolve #(
   localparam int SLOT_INDEX_WIDTH = $clog2(SLOTS),
   localparam int PAIRS = mau_pkg::dependency_pairs(TABLES)
 ) (
-  input  logic                                      clk,
-  input  logic                                      rst_n,
-  input  logic                                      clk_select,
-  input  logic                                      valid,
-  input  logic                                      stage_enable,
-  input  logic [TABLES-1:0]                         hit,
-  input  logic [TABLES-1:0]                         predicate,
-  input  logic [PAIRS-1:0]                          require_applied,
-  input  logic [PAIRS-1:0]                          require_skipped,
-  input  logic [SLOTS-1:0][mau_pkg::CONTAINERS-1:0] write,
-  output logic                                      mo_valid,
-  output logic [TABLES-1:0]                         mo_commit,
+  input  logic                                                 clk,
+  input  logic                                                 rst_n,
+  input  logic                                                 clk_select,
+  input  logic                                                 valid,
+  input  logic                                                 stage_enable,
+  input  logic [TABLES-1:0]                                    hit,
+  input  logic [TABLES-1:0]                                    predicate,
+  input  logic [PAIRS-1:0]                                     require_applied,
+  input  logic [PAIRS-1:0]                                     require_skipped,
+  input  logic [SLOTS-1:0][mau_pkg::CONTAINERS-1:0]            write,
+  output logic                                                 mo_valid,
+  output logic [TABLES-1:0]                                    mo_commit,
   output logic [mau_pkg::CONTAINERS-1:0][SLOT_INDEX_WIDTH-1:0] write_slot,
-  output logic [mau_pkg::CONTAINERS-1:0]                     write_enable
+  output logic [mau_pkg::CONTAINERS-1:0]                       write_enable
 );
 
   import mau_pkg::*;
 
-  logic [TABLES-1:0]                         candidate;
-  logic [TABLES-1:0]                         applied;
+  logic [TABLES-1:0]                           candidate;
+  logic [TABLES-1:0]                           applied;
   logic [CONTAINERS-1:0][SLOT_INDEX_WIDTH-1:0] write_slot_next;
-  logic [CONTAINERS-1:0]                     write_enable_next;
+  logic [CONTAINERS-1:0]                       write_enable_next;
 
   assign candidate = {TABLES{valid & stage_enable}} & hit & predicate;
 
@@ -58,17 +58,25 @@ module mau_resolve #(
   end
 
   // highest committed slot per container
-  always_comb begin
-    for (int c = 0; c < CONTAINERS; c++) begin
-      write_slot_next[c] = '0;
-      write_enable_next[c] = 1'b0;
+  for (genvar c = 0; c < CONTAINERS; c++) begin : g_container
+    logic [SLOTS-1:0]            committed;
+    logic [SLOT_INDEX_WIDTH-1:0] slot;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign committed[s] = write[s][c] & applied[s/SLOTS_PER_TABLE];
+    end
+
+    always_comb begin
+      slot = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (write[s][c] && applied[s/SLOTS_PER_TABLE]) begin
-          write_slot_next[c] = SLOT_INDEX_WIDTH'(s);
-          write_enable_next[c] = 1'b1;
+        if (committed[s]) begin
+          slot = SLOT_INDEX_WIDTH'(s);
         end
       end
     end
+
+    assign write_slot_next[c] = slot;
+    assign write_enable_next[c] = |committed;
   end
 
   always_ff @(posedge clk_select) begin

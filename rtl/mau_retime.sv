@@ -11,6 +11,10 @@ module mau_retime #(
 );
 
   logic data_clk;
+  logic data_enable;
+
+  // a vector dropped by the reset must not reach the data bits
+  assign data_enable = in_valid & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -22,7 +26,7 @@ module mau_retime #(
 
   mau_clock_gate u_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (data_enable),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -1,39 +1,39 @@
 module mau_tile #(
   parameter int TABLES = mau_pkg::TABLES
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                             clk,
+  input  logic                             rst_n,
 
-  input  logic                    hv_in_valid,
+  input  logic                             hv_in_valid,
   input  logic [mau_pkg::HEADER_WIDTH-1:0] hv_in_data,
-  output logic                    hv_out_valid,
+  output logic                             hv_out_valid,
   output logic [mau_pkg::HEADER_WIDTH-1:0] hv_out_data,
 
-  input  logic [TABLES-1:0]       mi_hit,
+  input  logic [TABLES-1:0]                mi_hit,
   // bits 23:20 of each slot instruction are ignored
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [48*TABLES-1:0]    mi_instr,
+  input  logic [48*TABLES-1:0]             mi_instr,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [48*TABLES-1:0]    mi_data,
-  output logic                    mo_valid,
-  output logic [TABLES-1:0]       mo_commit,
+  input  logic [48*TABLES-1:0]             mi_data,
+  output logic                             mo_valid,
+  output logic [TABLES-1:0]                mo_commit,
 
-  input  logic                    cfg_wr,
-  input  logic                    cfg_rd,
-  input  logic [4:0]              cfg_addr,
-  input  logic [31:0]             cfg_wdata,
-  input  logic [13:0]             cfg_inject,
-  output logic [31:0]             cfg_rdata,
-  output logic                    err_single,
-  output logic                    err_double,
+  input  logic                             cfg_wr,
+  input  logic                             cfg_rd,
+  input  logic [4:0]                       cfg_addr,
+  input  logic [31:0]                      cfg_wdata,
+  input  logic [13:0]                      cfg_inject,
+  output logic [31:0]                      cfg_rdata,
+  output logic                             err_single,
+  output logic                             err_double,
 
   // scan chains are stitched by the flow
-  input  logic                    scan_en,
+  input  logic                             scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    test_mode,
-  input  logic [7:0]              scan_in,
+  input  logic                             test_mode,
+  input  logic [7:0]                       scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]              scan_out
+  output logic [7:0]                       scan_out
 );
 
   import mau_pkg::*;
@@ -97,7 +97,9 @@ module mau_tile #(
   logic [HEADER_WIDTH-1:0]       header_t2;
   logic [CONTAINERS-1:0]         clk_container_t3;
 
-  assign header_enable = {valid_t2, valid_t1, valid_t0, hv_in_valid};
+  // the output bank stays shut in reset, so that a vector dropped by the
+  // reset never reaches hv_out_data while hv_out_valid is low
+  assign header_enable = {valid_t2 & rst_n, valid_t1, valid_t0, hv_in_valid};
 
   for (genvar b = 0; b < 4; b++) begin : g_header_bank
     for (genvar g = 0; g < HEADER_GROUPS; g++) begin : g_group
@@ -145,15 +147,15 @@ module mau_tile #(
     .gated_clk   (clk_table_t1)
   );
 
-  logic                         stage_enable_t1;
-  logic [TABLES-1:0]            hit_t0;
-  logic [TABLES-1:0]            hit_t1;
-  logic [TABLES-1:0]            predicate;
-  logic [TABLES-1:0]            predicate_t1;
-  logic [PAIRS-1:0]             require_applied;
-  logic [PAIRS-1:0]             require_applied_t1;
-  logic [PAIRS-1:0]             require_skipped;
-  logic [PAIRS-1:0]             require_skipped_t1;
+  logic                                  stage_enable_t1;
+  logic [TABLES-1:0]                     hit_t0;
+  logic [TABLES-1:0]                     hit_t1;
+  logic [TABLES-1:0]                     predicate;
+  logic [TABLES-1:0]                     predicate_t1;
+  logic [PAIRS-1:0]                      require_applied;
+  logic [PAIRS-1:0]                      require_applied_t1;
+  logic [PAIRS-1:0]                      require_skipped;
+  logic [PAIRS-1:0]                      require_skipped_t1;
   logic [SLOTS-1:0][CONTAINERS-1:0]      write_t1;
   logic [SLOTS-1:0][CONTAINER_WIDTH-1:0] result_t2;
 
@@ -161,10 +163,10 @@ module mau_tile #(
     localparam int GATEWAY_BASE = 32 * gateway_word(t);
     localparam int MASK_BASE = 32 * mask_word(t);
 
-    logic                                           clk_match;
-    logic                                           hit;
+    logic                                            clk_match;
+    logic                                            hit;
     logic [SLOTS_PER_TABLE-1:0][SLOT_INSTR_USED-1:0] instruction_t0;
-    logic [TABLE_DATA_WIDTH-1:0]                    data_t0;
+    logic [TABLE_DATA_WIDTH-1:0]                     data_t0;
 
     // match input bank
     mau_clock_gate u_match_gate (
@@ -251,9 +253,9 @@ module mau_tile #(
   end
 
   // squash resolution
-  logic                                      clk_select_t2;
+  logic                                        clk_select_t2;
   logic [CONTAINERS-1:0][SLOT_INDEX_WIDTH-1:0] write_slot_t2;
-  logic [CONTAINERS-1:0]                     write_enable_t2;
+  logic [CONTAINERS-1:0]                       write_enable_t2;
 
   mau_clock_gate u_select_gate (
     .clk         (clk),
