@@ -512,7 +512,8 @@ port                     dir   description
 ``scan_out[7:0]``        out   chain outputs, 0 unless ``test_mode`` is 1
 ======================== ===== ==================================================
 
-A write strobe at edge n changes the word at edge n. A read strobe at edge n
-loads ``cfg_rdata`` at edge n with the word as it was before that edge, and
-``cfg_rdata`` returns to 0 at edge n + 1. The top ORs the ``cfg_rdata`` of all
+The tile registers the bus at its inputs. A write strobe sampled at edge n
+changes the word at edge n + 1. A read strobe sampled at edge n loads
+``cfg_rdata`` at edge n + 1 with the word as it was before that edge, and
+``cfg_rdata`` returns to 0 at edge n + 2. The top ORs the ``cfg_rdata`` of all
 tiles along a chain, so only the selected tile may return a non-zero value.

@@ -25,9 +25,10 @@ module mau_cfg_bridge #(
 
   localparam int WORDS = 2 * TABLES + 1;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     RESPOND,
+    WAIT,
     CAPTURE,
     ACKNOWLEDGE
   } state_t;
@@ -42,6 +43,8 @@ module mau_cfg_bridge #(
   logic              register_access;
   logic              inject_armed;
   logic [STAGES-1:0] tile_select;
+  logic              register_write;
+  logic              register_read;
 
   mau_sync u_request_sync (
     .clk   (clk),
@@ -85,14 +88,18 @@ module mau_cfg_bridge #(
     if (!rst_n) begin
       tile_wr <= '0;
       tile_rd <= '0;
+      register_write <= 1'b0;
+      register_read <= 1'b0;
       reg_wr <= 1'b0;
       reg_rd <= 1'b0;
       inject_clear <= 1'b0;
     end else begin
       tile_wr <= (issue && tile_access && request_write) ? tile_select : '0;
       tile_rd <= (issue && tile_access && !request_write) ? tile_select : '0;
-      reg_wr <= issue && register_access && request_write;
-      reg_rd <= issue && register_access && !request_write;
+      register_write <= issue && register_access && request_write;
+      register_read <= issue && register_access && !request_write;
+      reg_wr <= register_write;
+      reg_rd <= register_read;
       inject_clear <= issue && word_access && request_write && inject_armed;
     end
   end
@@ -105,7 +112,8 @@ module mau_cfg_bridge #(
     end
   end
 
-  // handshake, read data taken two edges after the strobe
+  // handshake, read data taken three edges after the strobe, since each tile
+  // registers the bus first; top register strobes are delayed to match
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -118,6 +126,9 @@ module mau_cfg_bridge #(
           end
         end
         RESPOND: begin
+          state <= WAIT;
+        end
+        WAIT: begin
           state <= CAPTURE;
         end
         CAPTURE: begin
@@ -129,6 +140,9 @@ module mau_cfg_bridge #(
             ack <= 1'b0;
             state <= IDLE;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end

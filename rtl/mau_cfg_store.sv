@@ -27,27 +27,58 @@ module mau_cfg_store #(
   logic [31:0]        write_data;
   logic [6:0]         write_check;
   logic [31:0]        read_value;
+  logic               bus_wr;
+  logic               bus_rd;
+  logic [4:0]         bus_addr;
+  logic [31:0]        bus_wdata;
+  logic [13:0]        bus_inject;
+  logic               bus_clk;
+
+  // bus input registers, so that the encoder starts from a flop and not
+  // from the end of the configuration bus across the spine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_wr <= 1'b0;
+      bus_rd <= 1'b0;
+    end else begin
+      bus_wr <= cfg_wr;
+      bus_rd <= cfg_rd;
+    end
+  end
+
+  mau_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (cfg_wr || cfg_rd),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_addr <= cfg_addr;
+    bus_wdata <= cfg_wdata;
+    bus_inject <= cfg_inject;
+  end
 
   // write port
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
-      word_write[w] = cfg_wr && !cfg_addr[4] && (cfg_addr[3:0] == 4'(w));
+      word_write[w] = bus_wr && !bus_addr[4] && (bus_addr[3:0] == 4'(w));
     end
   end
 
   mau_secded_encode u_encode (
-    .data  (cfg_wdata),
+    .data  (bus_wdata),
     .check (encoded_check)
   );
 
   // two enables on one position cancel
   always_comb begin
     for (int position = 0; position < 39; position++) begin
-      inject_mask[position] = (cfg_inject[6] && (cfg_inject[5:0] == 6'(position))) ^ (cfg_inject[13] && (cfg_inject[12:7] == 6'(position)));
+      inject_mask[position] = (bus_inject[6] && (bus_inject[5:0] == 6'(position))) ^ (bus_inject[13] && (bus_inject[12:7] == 6'(position)));
     end
   end
 
-  assign write_data = cfg_wdata ^ inject_mask[31:0];
+  assign write_data = bus_wdata ^ inject_mask[31:0];
   assign write_check = encoded_check ^ inject_mask[38:32];
 
   // words, reset and writes through the gate enable
@@ -110,8 +141,8 @@ module mau_cfg_store #(
   always_comb begin
     read_value = '0;
     for (int w = 0; w < WORDS; w++) begin
-      if (cfg_rd && (cfg_addr[3:0] == 4'(w))) begin
-        read_value = cfg_addr[4] ? {25'd0, checks[7*w +: 7]} : words[32*w +: 32];
+      if (bus_rd && (bus_addr[3:0] == 4'(w))) begin
+        read_value = bus_addr[4] ? {25'd0, checks[7*w +: 7]} : words[32*w +: 32];
       end
     end
   end
