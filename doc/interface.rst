@@ -297,10 +297,11 @@ depends on whether its acknowledge crossed before the reset was seen.
 In both cases the host sees exactly one ``cfg_ack`` for the access and no
 acknowledge for an access that it has not requested. The host can read
 ``STATUS.core_reset`` to learn that configuration was lost. When both resets
-are released together, ``STATUS.core_reset`` reads 1 afterwards, because the
-host side still sees the stretched indication. It reads 0 only if
-``cfg_rst_n`` is released more than 32 ``clk`` cycles plus three ``cfg_clk``
-cycles after the core has left reset.
+are released together, ``STATUS.core_reset`` is set within three ``cfg_clk``
+cycles of the host side leaving reset, because the host side still sees the
+stretched indication, and a read of ``STATUS`` in those cycles may return 0.
+The bit stays clear only if ``cfg_rst_n`` is released more than 32 ``clk``
+cycles plus three ``cfg_clk`` cycles after the core has left reset.
 
 A configuration reset in the middle of a transfer abandons it. ``cfg_ack``
 does not rise, and whether a write was performed is not defined. The host

@@ -83,7 +83,7 @@ Sizing
 ``TABLES`` sets the size of the tile. The plan was 4 tables and 26,000 cells
 a tile, with 3 to 5 tables accepted, and the value is the one whose tile
 count at the first synthesis is nearest 26,000 cells. That synthesis gave
-25,502 cells at 3 tables, 32,722 at 4 and 40,303 at 5, about 7,400 cells a
+25,542 cells at 3 tables, 32,712 at 4 and 40,239 at 5, about 7,300 cells a
 table rather than the 4,000 estimated, so ``TABLES`` is 3. It is the RTL
 default in ``mau_pkg``, since a hardened block is instantiated without
 overrides. The runs are recorded in the sizing record under ``runs/``.
