@@ -80,6 +80,7 @@ class Tile:
         self.select_bank = None
         self.commit_bank = None
         self.out_valid = 0
+        self.bus = TileIn()
 
     def upset(self, word, bit):
         self.codewords[word] ^= 1 << bit
@@ -119,8 +120,13 @@ class Tile:
             self.reset()
             return
 
+        # the tile registers the configuration bus at its inputs, so the
+        # strobes act one edge after they are sampled
+        bus = self.bus
+        self.bus = TileIn(cfg_wr=inputs.cfg_wr, cfg_rd=inputs.cfg_rd, cfg_addr=inputs.cfg_addr,
+                          cfg_wdata=inputs.cfg_wdata, cfg_inject=inputs.cfg_inject)
         stored = list(self.codewords)
-        written = self.written_word(inputs)
+        written = self.written_word(bus)
 
         # pipeline banks
         if self.commit_bank is not None:
@@ -171,10 +177,10 @@ class Tile:
         self.scrub_index = (index + 1) % self.word_count
 
         # configuration port
-        self.cfg_rdata = self.read_register(stored, inputs.cfg_addr) if inputs.cfg_rd else 0
+        self.cfg_rdata = self.read_register(stored, bus.cfg_addr) if bus.cfg_rd else 0
         if written is not None:
-            value = inputs.cfg_wdata & secded.DATA_MASK
-            self.codewords[written] = secded.codeword(value) ^ inject_mask(inputs.cfg_inject)
+            value = bus.cfg_wdata & secded.DATA_MASK
+            self.codewords[written] = secded.codeword(value) ^ inject_mask(bus.cfg_inject)
 
 
 @dataclass
@@ -211,6 +217,7 @@ class Top:
         self.double_error = 0
         self.inject = 0
         self.rdata = 0
+        self.tile_access = None
         self.status_edge(reset_seen=1)
 
     # status is held on the host side in cfg_clk, where a core reset seen at
@@ -256,6 +263,12 @@ class Top:
             self.reset()
             return outputs
 
+        # a tile access finishes at the edge after its strobe
+        finishing = self.tile_access
+        if access is not None and finishing is not None:
+            raise ValueError("the previous tile access has not finished on the core side")
+        self.tile_access = None
+
         match = list(match) + [(0, 0, 0)] * (STAGES - len(match))
         tile_outputs = [tile.outputs() for tile in self.tiles]
         tile_inputs = []
@@ -271,13 +284,13 @@ class Top:
             ))
 
         # configuration access
-        # the core side performs the access at the edge that ends this call,
-        # and the caller chooses that edge because the cfg_clk crossing is not
+        # the core side performs a top register access at the edge that ends
+        # this call, and a tile samples its strobe there and acts at the next
+        # edge; the caller chooses the edge because the cfg_clk crossing is not
         # modelled cycle-exactly
         counter_cleared = set()
         double_clear = 0
         top_read = None
-        tile_read = None
         if access is not None:
             address = access.addr & 0xFFF
             data = access.data & secded.DATA_MASK
@@ -288,9 +301,9 @@ class Top:
                     port = tile_inputs[k]
                     port.cfg_addr = local
                     port.cfg_wdata = data
+                    self.tile_access = (k, access.write)
                     if not access.write:
                         port.cfg_rd = 1
-                        tile_read = k
                     else:
                         # only a write to a word that exists takes the pattern
                         port.cfg_wr = 1
@@ -323,11 +336,11 @@ class Top:
         for tile, port in zip(self.tiles, tile_inputs):
             tile.clock(port)
 
-        # read data
+        # read data, from a tile one edge after the strobe
         if top_read is not None:
             self.rdata = top_read
-        elif tile_read is not None:
-            self.rdata = self.tiles[tile_read].cfg_rdata
+        elif finishing is not None and not finishing[1]:
+            self.rdata = self.tiles[finishing[0]].cfg_rdata
         else:
             self.rdata = 0
 
@@ -344,9 +357,15 @@ class Top:
 
         return outputs
 
+    def finish(self):
+        if self.tile_access is not None:
+            self.cycle()
+
     def read(self, addr):
         self.cycle(access=Access(0, addr))
+        self.finish()
         return self.rdata
 
     def write(self, addr, data):
         self.cycle(access=Access(1, addr, data))
+        self.finish()

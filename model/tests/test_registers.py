@@ -196,17 +196,19 @@ def test_status_clear_against_reset_seen():
     assert top.read(STATUS) == 1
 
 
-@pytest.mark.parametrize("offset, count", [(0, 0), (1, 0), (2, 0), (3, 1)])
-def test_config_write_wins_over_write_back(offset, count):
+@pytest.mark.parametrize("change, count", [(0, 0), (1, 0), (2, 0), (3, 1)])
+def test_config_write_wins_over_write_back(change, count):
     top = Top(TABLES)
-    top.write(INJECT, arm(20))
-    top.write(0x103, 0x1)
     tile = top.tiles[1]
-    while tile.scrub_index != 3:
+    top.write(INJECT, arm(20))
+    while tile.scrub_index != 0:
         top.cycle()
+    top.write(0x103, 0x1)
+    assert tile.scrub_index == 2
 
-    # the next edge reads word 3
-    for _ in range(offset):
+    # word 3 is read at edge n = the second edge from here; the strobe is
+    # sampled at edge n + change - 1 and the word changes at edge n + change
+    for _ in range(change):
         top.cycle()
     top.write(0x103, 0x2)
     for _ in range(2 * WORDS):
@@ -214,6 +216,27 @@ def test_config_write_wins_over_write_back(offset, count):
     assert top.read(counter(1)) == count
     assert top.read(0x103) == 0x2
     assert tile.codewords[3] == secded.codeword(0x2)
+
+
+def test_tile_access_finishes_an_edge_after_the_strobe():
+    top = Top(TABLES)
+    tile = top.tiles[3]
+    top.write(0x304, 0x55)
+    assert tile.codewords[4] == secded.codeword(0x55)
+
+    top.cycle(access=Access(1, 0x304, 0x66))
+    assert tile.codewords[4] == secded.codeword(0x55)
+    with pytest.raises(ValueError):
+        top.cycle(access=Access(0, ID))
+    top.cycle()
+    assert tile.codewords[4] == secded.codeword(0x66)
+
+    top.cycle(access=Access(0, 0x304))
+    assert top.rdata == 0
+    top.cycle()
+    assert top.rdata == 0x66
+    top.cycle()
+    assert top.rdata == 0
 
 
 def test_access_during_core_reset_refused():

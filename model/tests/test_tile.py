@@ -19,6 +19,7 @@ def settle(tile, edges):
 
 
 def write(tile, word, value, inject=0):
+    # strobe sampled at this edge, word changed at the next
     tile.clock(TileIn(cfg_wr=1, cfg_addr=word, cfg_wdata=value, cfg_inject=inject))
 
 
@@ -74,10 +75,10 @@ def test_write_drops_check_in_flight(offset, bits):
     tile = Tile(TABLES)
     for bit in bits:
         tile.upset(3, bit)
-    # word 3 is read at edge 4
-    settle(tile, 3 + offset)
+    # word 3 is read at edge 4, strobe at edge 3 + offset, change at edge 4 + offset
+    settle(tile, 2 + offset)
     write(tile, 3, 0x600DF00D)
-    for _ in range(3 - offset):
+    for _ in range(4 - offset):
         assert tile.err_single == 0 and tile.err_double == 0
         tile.clock(TileIn())
     assert tile.err_single == 0 and tile.err_double == 0
@@ -85,29 +86,37 @@ def test_write_drops_check_in_flight(offset, bits):
 
 
 def test_write_before_read_and_after_write_back():
+    # word 3 is read at edge 4 and written back at edge 6
     tile = Tile(TABLES)
     tile.upset(3, 4)
-    settle(tile, 2)
+    settle(tile, 1)
     write(tile, 3, 7)
+    settle(tile, 1)
+    assert tile.codewords[3] == secded.codeword(7)
     settle(tile, 3)
     assert tile.err_single == 0
 
     tile = Tile(TABLES)
     tile.upset(3, 4)
-    settle(tile, 6)
-    assert tile.err_single == 1
+    settle(tile, 5)
     write(tile, 3, 7)
+    assert tile.err_single == 1
+    assert tile.codewords[3] == 0
+    settle(tile, 1)
     assert tile.codewords[3] == secded.codeword(7)
 
 
-def test_write_to_other_word_keeps_check():
+@pytest.mark.parametrize("change", [4, 5, 6])
+def test_write_to_other_word_keeps_check(change):
+    # word 3 is read at edge 4, word 4 changes at edge change
     tile = Tile(TABLES)
     tile.upset(3, 4)
-    settle(tile, 4)
+    settle(tile, change - 2)
     write(tile, 4, 1)
-    settle(tile, 1)
+    settle(tile, 7 - change)
     assert tile.err_single == 1
     assert tile.codewords[3] == 0
+    assert tile.codewords[4] == secded.codeword(1)
 
 
 def vector_run(tables, phase):
@@ -156,22 +165,42 @@ def test_pipeline_latency_and_valid():
 
 def test_config_port():
     tile = Tile(TABLES)
+    # write strobe at edge 1, word 5 changes at edge 2
     write(tile, 5, 0x12345678)
+    assert tile.codewords[5] == 0
+    # read and write strobes at edge 2, read data and new word at edge 3
     out = tile.cycle(TileIn(cfg_rd=1, cfg_addr=5, cfg_wr=1, cfg_wdata=9))
     assert out.cfg_rdata == 0
+    assert tile.cfg_rdata == 0
+    assert tile.codewords[5] == secded.codeword(0x12345678)
+    out = tile.cycle(TileIn())
+    assert out.cfg_rdata == 0
     assert tile.cfg_rdata == 0x12345678
-    tile.clock(TileIn())
+    assert tile.codewords[5] == secded.codeword(9)
+    out = tile.cycle(TileIn())
+    assert out.cfg_rdata == 0x12345678
     assert tile.cfg_rdata == 0
 
     tile.clock(TileIn(cfg_rd=1, cfg_addr=0x15))
+    tile.clock(TileIn())
     assert tile.cfg_rdata == secded.encode(9)
+
+    # back to back reads
+    tile.clock(TileIn(cfg_rd=1, cfg_addr=5))
+    tile.clock(TileIn(cfg_rd=1, cfg_addr=0x15))
+    assert tile.cfg_rdata == 9
+    tile.clock(TileIn())
+    assert tile.cfg_rdata == secded.encode(9)
+    tile.clock(TileIn())
+    assert tile.cfg_rdata == 0
 
     # check bit view and missing words
     tile.clock(TileIn(cfg_wr=1, cfg_addr=0x15, cfg_wdata=0))
     tile.clock(TileIn(cfg_wr=1, cfg_addr=WORDS, cfg_wdata=0xFFFF))
     tile.clock(TileIn(cfg_rd=1, cfg_addr=WORDS))
-    assert tile.cfg_rdata == 0
     tile.clock(TileIn(cfg_rd=1, cfg_addr=0x10 + WORDS))
+    assert tile.cfg_rdata == 0
+    tile.clock(TileIn())
     assert tile.cfg_rdata == 0
     assert tile.codewords[5] == secded.codeword(9)
 
@@ -180,10 +209,14 @@ def test_inject_on_write():
     tile = Tile(TABLES)
     pattern = 2 | 1 << 6 | 35 << 7 | 1 << 13
     write(tile, 1, 0xF0, inject=pattern)
+    assert tile.codewords[1] == 0
+    settle(tile, 1)
     assert tile.codewords[1] == secded.codeword(0xF0) ^ (1 << 2 | 1 << 35)
 
     # both enables on one position, and positions past the codeword
     write(tile, 1, 0xF0, inject=7 | 1 << 6 | 7 << 7 | 1 << 13)
+    settle(tile, 1)
     assert tile.codewords[1] == secded.codeword(0xF0)
     write(tile, 1, 0xF0, inject=39 | 1 << 6 | 63 << 7 | 1 << 13)
+    settle(tile, 1)
     assert tile.codewords[1] == secded.codeword(0xF0)
