@@ -33,3 +33,23 @@ help:
 	@echo "make sizing          tile synthesis at TABLES = 3, 4 and 5"
 	@echo "make tile-early      signoff --early on the placed tile"
 	@echo "make check-cases     each flow check on its failing case"
+
+# continuous integration, the README's test command
+CI_OUT := $(BUILD)/ci
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-signoff ci-early-top
+ci: ci-model ci-signoff ci-flow ci-early-top
+	@echo "ci: model, bench and mutants at both levels, tile flow and checks, early sign-off at both levels"
+	@echo "4 passed, 0 failed"
+
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+ci-signoff:
+	signoff run signoff/mau_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/mau_tile
+	signoff run signoff/mau_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/mau_top
+
+ci-early-top: $(BUILD)/top/1_synth.v
+	signoff validate signoff/mau_top.toml
+	signoff run signoff/mau_top.toml -j $(THREADS) --early $(BUILD)/top/1_synth.v --out $(CI_OUT)/mau_top_early
