@@ -26,7 +26,7 @@ are recorded under ``runs/``.
      - high
      - Configuration words have no reset. From all ones every word reads as an uncorrectable pattern, so ``err_double`` and ``cfg_err`` rise before any write.
      - The core reset loads every word with the all-zero codeword through the gate enable and clears the scrubber, counters and flags.
-     - Bench ``+test=ecc`` (no error reported after reset without injection). Gate-level runs of ``signoff`` from random and all-ones starts. Four-state reset simulation.
+     - Bench ``+test=registers`` and every other run without injection (no error is ever reported after reset), ``+test=secded_single`` and ``+test=secded_double``. Gate-level runs of ``signoff`` from random and all-ones starts. Four-state reset simulation.
    * - 3
      - high
      - The drop shares allow 3% at a clock buffer against 2%.
@@ -36,12 +36,12 @@ are recorded under ``runs/``.
      - high
      - No port gives the cluster the header that it looks up. A stage 1 table keyed on a container that stage 0 writes cannot be looked up in time.
      - No key port, since the stage's interface has none. The contract is stated in the specification and the integration notes.
-     - Bench ``+test=keys``. The cluster model keys every lookup from the entry header, and a later stage's gateway reads a container that an earlier stage wrote.
+     - Bench ``+test=key``. The cluster model keys every lookup from the entry header, and a later stage's gateway reads a container that an earlier stage wrote.
    * - 5
      - medium
      - One configuration word is read in two cycles. A write between T1 and T2 mixes an old mask with a new dependency row.
      - All of a vector's configuration is read in T1, and the dependency rows are registered into T2.
-     - Bench ``+test=cfg_race``. Writes at every cycle offset against traffic, each vector matched against the old or the new words whole.
+     - Bench ``+test=cfgwrite``. Writes at every cycle offset against traffic, each vector matched against the old or the new words whole.
    * - 6
      - medium
      - ``cfg_rdata`` and ``cfg_err`` start at ``clk`` flops but are budgeted against ``cfg_clk``.
@@ -51,7 +51,7 @@ are recorded under ``runs/``.
      - medium
      - The upset exposure bound was one scrub round.
      - The bound is W + 2 cycles.
-     - Bench ``+test=ecc``. A planted single upset at each word, counting the cycles of wrong output against W + 2.
+     - Bench ``+test=secded_single``. A planted single upset at each word, counting the cycles of wrong output against W + 2 (9 at three tables).
    * - 8
      - medium
      - A core reset races an acknowledge already in the synchronizer, so ``cfg_ack`` rises for a write that the reset has cleared.
