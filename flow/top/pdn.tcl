@@ -1,0 +1,190 @@
+source $::env(FLOW_COMMON)/open.tcl
+read_db $::env(IN_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# pdngen takes a strap's offset to its center, from the core's origin
+set core [$block getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE
+
+# rails, in the spine and the strips of port buffers
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5 straps
+# Each column of tiles gets its own straps, which run the height of the die
+# and so must stay clear of every M5 pin on its tiles' header and match edges,
+# where the top's match ports stand in line. The offset is the one on the M5
+# tracks whose VDD and VSS pair leaves the widest gap to those pins, which
+# continues the tile's own strap lines. The tile places a pin in the gap
+# between the two straps of a pair, so a pin there counts as clear when it
+# keeps the spacing to both. The channels get no M5 straps.
+set m5_pitch 10.8
+set m5_width 0.12
+set m5_spacing 0.072
+set pair [expr {2 * $m5_width + $m5_spacing}]
+set m5_spacing_rule [microns [[[ord::get_db_tech] findLayer M5] getSpacing]]
+set columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set column [list [microns [$box xMin]] [microns [$box xMax]]]
+  foreach iterm [$inst getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      if {[$layer getName] eq "M5"} {
+        dict lappend columns $column [list [microns [$box xMin]] [microns [$box xMax]]]
+      }
+    }
+  }
+}
+dict for {column pin_spans} $columns {
+  lassign $column left right
+  set best_center ""
+  set best_gap -1
+  for {set center [expr {$left + 0.012}]} {$center < $left + $m5_pitch} {set center [expr {$center + 0.048}]} {
+    set start [expr {$center - $m5_width / 2}]
+    set gap $m5_pitch
+    foreach span $pin_spans {
+      lassign $span low high
+      set phase [expr {fmod($low - $start + 100 * $m5_pitch, $m5_pitch)}]
+      set width [expr {$high - $low}]
+      set inner [expr {min($phase - $m5_width, $m5_width + $m5_spacing - $phase - $width)}]
+      set gap [expr {min($gap, max($inner, min($phase - $pair, $m5_pitch - $phase - $width)))}]
+    }
+    if {$gap > $best_gap + 1e-6} {
+      set best_gap $gap
+      set best_center $center
+    }
+  }
+  if {$best_gap < $m5_spacing_rule - 1e-6} {
+    error "no M5 strap offset clears the pins of the tiles at x $left (best gap $best_gap um)"
+  }
+  set count [expr {int(floor(($right - $best_center - $pair) / $m5_pitch)) + 1}]
+  puts [format "M5 straps from %.3f um, %d pairs, %.3f um from the nearest tile pin" $best_center $count $best_gap]
+  add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+    -offset [expr {$best_center - $core_x}] -number_of_straps $count
+}
+
+# M6 straps
+# M6 is the spine's main horizontal routing layer, so it carries no straps
+# there. One VDD and VSS pair runs along each long edge of the spine and along
+# the inner edge of each strip, in the keep-outs beside the tiles, where the
+# M5 straps end and the M7 straps cross them.
+set tile_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend tile_edges [microns [$box yMin]] [microns [$box yMax]]
+  }
+}
+set tile_edges [lsort -real -unique $tile_edges]
+if {[llength $tile_edges] != 4} {
+  error "tiles are not in two rows: edges at $tile_edges"
+}
+lassign $tile_edges south_bottom south_top north_bottom north_top
+set m6_width 0.288
+set m6_spacing 0.096
+set keepout $::env(KEEPOUT_UM)
+foreach {edge side} [list $south_bottom -1 $south_top 1 $north_bottom -1 $north_top 1] {
+  set middle [expr {$edge + $side * $keepout / 2}]
+  set first [expr {$middle - ($m6_width + $m6_spacing) / 2}]
+  add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $die_height \
+    -offset [expr {$first - $core_y}] -number_of_straps 1 -snap_to_grid
+}
+
+# M7 straps over the whole die, across the tiles' M6 pins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -starts_with POWER
+
+# bumps
+# A VDD bump every 50 um each way, and a VSS bump offset by 25 um in x and y,
+# centered on the die with each 16 um pad inside it.
+set bump_pitch 25.0
+set pad 16.0
+set columns [expr {int(floor(($die_width - $pad) / $bump_pitch))}]
+set rows [expr {int(floor(($die_height - $pad) / $bump_pitch))}]
+set bump_x0 [expr {($die_width - $columns * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - $rows * $bump_pitch) / 2}]
+
+# M8 and M9 straps
+# A pair every 10 um, placed so that each pad covers two straps of its own
+# net, 5 um either side of its center.
+set mesh_pitch 10.0
+set mesh_width 1.6
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set m9_offset [expr {fmod($bump_x0 - $core_x + $mesh_pitch, $mesh_pitch)}]
+set m8_offset [expr {fmod($bump_y0 - $core_y + $mesh_pitch, $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m8_offset -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m9_offset -starts_with GROUND
+
+# vias
+# Cut pitches above M6 keep the deck's via spacing, which pdngen's default
+# arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles, joined from M7 to their M6 pins
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mau_tile
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# every supply pin reaches the grid
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net -error_file $::env(REPORTS)/2_2_pdn_$net.rpt]} {
+    error "supply $net has unconnected nodes, see $::env(REPORTS)/2_2_pdn_$net.rpt"
+  }
+}
+
+# bump list, with the points on the M9 straps under each pad that feed it
+set bumps [open $::env(REPORTS)/2_2_bumps.csv w]
+puts $bumps "net,x_um,y_um,pad_um"
+set sources [open $::env(REPORTS)/2_2_power_sources.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} {
+  set points {}
+  for {set row 0} {$row <= $rows} {incr row} {
+    for {set column 0} {$column <= $columns} {incr column} {
+      if {($row % 2) != ($column % 2) || (($row % 2 == 0) != ($net eq "VDD"))} {
+        continue
+      }
+      set x [expr {$bump_x0 + $column * $bump_pitch}]
+      set y [expr {$bump_y0 + $row * $bump_pitch}]
+      puts $bumps [format "%s,%.3f,%.3f,%.1f" $net $x $y $pad]
+      foreach dx {-5 5} {
+        foreach dy {-5 0 5} {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+        }
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $bumps
+close $sources
+
+write_db $::env(OUT_DB)
