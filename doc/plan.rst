@@ -231,12 +231,15 @@ Top
 
 The top is about 3:1, near 420 x 150 um, with the tiles in two rows of four.
 Stage k is in column k/2 (rounded down), in the south row for odd k and the
-north row for even k. South tiles are placed R0 with their match edge on
-the die's south edge, north tiles MX with their match edge on the die's
-north edge, so both rows keep their header inputs on the west and face the
-spine with their header pins. The channels between tiles in a row are plain
-and at most 12 um wide. Four tile widths of 95 um and three channels of
-12 um take 416 um.
+north row for even k. South tiles are placed R0 with their match edge
+toward the die's south edge, north tiles MX with their match edge toward the
+die's north edge, so both rows keep their header inputs on the west and face
+the spine with their header pins. Every switching port needs a buffer, so
+each row stands about 4 um inside its die edge, behind a strip of port
+buffers, and each match pin of the top lies in line with the tile pin that
+it feeds. The channels between tiles in a row are plain and at most 12 um
+wide. Four tile widths of 97.6 um and three channels of 10.8 um take 423 um,
+and the die is 438 x 159 um.
 
 A horizontal spine between the rows, about 30 um high, holds the retime
 banks (each near the pins it joins), the configuration bridge, the error
@@ -259,8 +262,10 @@ level        grid
 tile         M1 and M2 rails, M5 and M6 straps, denser over the ALUs and the commit network
              and placed to leave M5 and M6 tracks for it. Power pins on M6.
 top          M1 and M2 rails and M5 straps in the spine. M7 straps over the whole die
-             joining the tile M6 pins and the spine M5. M8 and M9 from a VDD and VSS bump
-             array at 50 um per rail (16 um pads, VSS offset by 25 um in x and y).
+             joining the tile M6 pins. One M6 pair in each keep-out along the spine's
+             edges joins the spine M5 to M7, since M5 and M7 both run vertically.
+             M8 and M9 from a VDD and VSS bump array at 50 um per rail (16 um pads,
+             VSS offset by 25 um in x and y).
 ============ ============================================================================
 
 The static drop limit is 3% at 1.25 times the power-virus power. Static drop
