@@ -209,6 +209,7 @@ module mau_top_tb;
   int ordered_min [int];
   int ordered_max [int];
   int wrong_vectors [int];
+  int wrong_last [int];
 
   logic [31:0] rb_data [STAGES][W];
   logic [6:0] rb_check [STAGES][W];
@@ -565,6 +566,7 @@ module mau_top_tb;
 
   function automatic void settle(VectorRecord r);
     int corrupt;
+    int read_cycle;
     bit same;
     Variant first;
     first = r.variants[0];
@@ -577,6 +579,9 @@ module mau_top_tb;
         wrong_vectors[corrupt]++;
       else
         wrong_vectors[corrupt] = 1;
+      read_cycle = r.cycle + 2 + 5*event_tile[corrupt];
+      if (!wrong_last.exists(corrupt) || wrong_last[corrupt] < read_cycle)
+        wrong_last[corrupt] = read_cycle;
     end
     for (int i = 0; i < first.event_ids.size(); i++) begin
       same = 1'b1;
@@ -1015,6 +1020,7 @@ module mau_top_tb;
   bit core_low = 1'b0;
   bit cfg_low = 1'b0;
   real last_core_rise = 0.0;
+  int core_rise_cycle = 0;
   real last_cfg_rise = 0.0;
   int cfg_grace_until = 0;
   bit ack_prev = 1'b0;
@@ -1303,6 +1309,7 @@ module mau_top_tb;
     open_reset.possible_high = cycle + 4;
     open_reset.definite_high = cycle + 2;
     last_core_rise = $realtime;
+    core_rise_cycle = cycle;
     core_low = 1'b0;
     if (debug)
       $display("note: core reset rises in cycle %0d", cycle);
@@ -1786,6 +1793,8 @@ module mau_top_tb;
     int select;
     int position;
     int worst;
+    int phase;
+    int first_read;
     int serial [STAGES][W];
     int sweep;
     int wait_until;
@@ -1843,7 +1852,45 @@ module mau_top_tb;
       write_reg(top_address(REG_SINGLE_CNT + k), $urandom);
       check_reg(top_address(REG_SINGLE_CNT + k));
     end
+
+    // check-bit upsets, 6 + k in tile k, each corrected and counted once
+    for (int k = 0; k < STAGES; k++) begin
+      for (int i = 0; i < 6 + k; i++) begin
+        position = 32 + i % 7;
+        pattern = 14'($urandom);
+        pattern[6] = i[0];
+        pattern[13] = !i[0];
+        if (i[0])
+          pattern[5:0] = 6'(position);
+        else
+          pattern[12:7] = 6'(position);
+        write_reg(top_address(REG_INJECT), {18'($urandom), pattern});
+        write_reg(word_address(k, i % W), program_words[k][i % W]);
+      end
+      idle_cycles(3*W);
+      check_reg(top_address(REG_SINGLE_CNT + k));
+      for (int w = 0; w < W && w < 6 + k; w++)
+        check_reg(check_address(k, w));
+      check_reg(top_address(REG_SINGLE_CNT + k));
+    end
     drain();
+
+    // scrubber start: word 0 is read first as the core leaves reset (edge 3 or 4 after rst_n rose in cycle m), so
+    // word w at edges m + 3 + w to m + 5 + w modulo W; the last vector to see an upset reads in the next cycle
+    first_read = -1;
+    for (int k = 0; k < STAGES; k++) begin
+      for (int w = 0; w < W; w++) begin
+        if (!wrong_last.exists(serial[k][w]))
+          continue;
+        phase = (wrong_last[serial[k][w]] - 1 - core_rise_cycle - w) % W;
+        if (phase < 3 || phase > 5)
+          fail($sformatf("tile %0d word %0d: scrubber read in cycle %0d, edge %0d modulo %0d after rst_n rose less w, expected 3 to 5",
+                         k, w, wrong_last[serial[k][w]] - 1, phase, W));
+        if (first_read < 0)
+          first_read = phase;
+      end
+    end
+    $display("note: the scrubbers read word 0 at edges %0d modulo %0d after the core reset rose", first_read, W);
 
     worst = 0;
     for (int k = 0; k < STAGES; k++) begin
@@ -2090,6 +2137,78 @@ module mau_top_tb;
     final_checks();
   endtask
 
+  // host side out of reset while the core's indication is still high, an access waiting: the indication falls at
+  // clk edge 35 after rst_n rose or later, and once the host side has seen it (STATUS), the access waits until its
+  // two flops show it low, so cfg_ack comes at the seventh cfg_clk edge after that or later
+  task automatic late_host_reset(int delay);
+    logic [31:0] data;
+    bit done;
+    longint start_ps;
+    longint fall_ps;
+    longint rise_ps;
+    longint host_ps;
+    longint low_end_ps;
+    longint last_ps;
+    int m;
+    int bound;
+    int ack_edge;
+
+    // exact times, as $realtime is rounded to ns: clk falls at multiples of its period, cfg_clk rises at
+    // cfg_phase_ps + 8 ns * j
+    repeat (1 + delay) @(negedge clk);
+    start_ps = longint'(cycle) * period_ps;
+    fall_ps = start_ps + 150;
+    while (edge_near(fall_ps) || edge_near(fall_ps + 40000))
+      fall_ps += 7;
+    rise_ps = fall_ps + 40000;
+    m = int'((rise_ps - low_ps) / period_ps) + 1;
+    low_end_ps = low_ps + longint'(m + 34) * period_ps;
+    // the host side's third edge is the last before clk edge 35
+    last_ps = cfg_phase_ps + ((low_end_ps - 100 - cfg_phase_ps) / 8000) * 8000;
+    host_ps = last_ps - 22000;
+    while (edge_near(host_ps))
+      host_ps += 7;
+    bound = int'((low_end_ps - cfg_phase_ps) / 8000) + 8;
+
+    #((fall_ps - start_ps) / 1000.0);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_fall();
+    cfg_fall();
+    fork
+      begin
+        #((rise_ps - fall_ps) / 1000.0);
+        rst_n = 1'b1;
+        core_rise();
+      end
+      begin
+        #((host_ps - fall_ps) / 1000.0);
+        cfg_rst_n = 1'b1;
+        cfg_rise();
+      end
+    join
+    if (core_rise_cycle != m)
+      fail($sformatf("late host reset: rst_n rose after edge %0d, planned %0d", core_rise_cycle, m));
+    status_model = 2;
+    status_settle = $realtime + 120.0;
+    ack_edge = 0;
+    fork
+      host_access(1'b0, top_address(REG_ID), 32'h0, 1'b1, data, done);
+      begin
+        @(posedge cfg_ack);
+        @(negedge cfg_clk);
+        ack_edge = cfg_cycle;
+      end
+    join
+    read_reg(top_address(REG_STATUS), data);
+    if (debug)
+      $display("note: late host reset, cfg_rst_n rose %0.3f ns after rst_n, the third cfg_clk edge %0.3f ns before clk edge 35, STATUS %0d, cfg_ack %0d cfg_clk edges after the bound",
+               (host_ps - rise_ps) / 1000.0, (low_end_ps - last_ps) / 1000.0, data[0], ack_edge - bound);
+    if (data[0] && ack_edge < bound)
+      fail($sformatf("late host reset: cfg_ack at cfg_clk edge %0d, before the seventh edge after the core's reset indication could fall (%0d)",
+                     ack_edge, bound));
+  endtask
+
   task automatic run_both_resets();
     bit stop;
     int iterations;
@@ -2143,6 +2262,16 @@ module mau_top_tb;
         end
       end
     end
+
+    // host side released late, the indication's end swept against cfg_clk by one clk period a step
+    for (int i = 0; i < 9; i++)
+      late_host_reset(i);
+    check_reg(top_address(REG_STATUS));
+    if (status_model == 1)
+      write_reg(top_address(REG_STATUS), 32'h1);
+    program_all_random();
+    for (int i = 0; i < 20; i++)
+      random_host_step();
     final_checks();
   endtask
 
