@@ -36,7 +36,7 @@ help:
 
 # continuous integration, the README's test command
 CI_OUT := $(BUILD)/ci
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-signoff ci-early-top
 ci: ci-model ci-signoff ci-flow ci-early-top
