@@ -22,6 +22,7 @@ YOSYS = yosys -q
 include $(FLOW_COMMON)/platform.mk
 include $(FLOW_COMMON)/rules.mk
 include checks/checks.mk
+include checks/signoff_checks.mk
 include flow/tile.mk
 -include flow/top.mk
 -include tb/sim.mk

@@ -31,7 +31,7 @@ are recorded under ``runs/``.
      - high
      - The drop shares allow 3% at a clock buffer against 2%.
      - The locked static shares stay. Clock buffers get 1.0% from the bumps to any tile pin and 0.6% inside the tile, at the measured power.
-     - Own script ``flow/common/clock_supply.py`` on the routed levels, before and after the hot-spot ECO.
+     - Own script ``checks/clock_supply.py`` (``make clock-supply``) on the routed levels, before and after the hot-spot ECO.
    * - 4
      - high
      - No port gives the cluster the header that it looks up. A stage 1 table keyed on a container that stage 0 writes cannot be looked up in time.
@@ -66,7 +66,7 @@ are recorded under ``runs/``.
      - medium
      - Tile input hold has no margin for the offset between the tile's and the spine's clock means.
      - Tile input hold is closed against -30 ps. The top keeps each tile's mean clock within 10 ps of the spine's. Views are written one corner per session.
-     - Own flat timing script at SS, TT and FF, reporting hold on every tile input and each tile's clock offset.
+     - Own flat timing script (``make flat-timing``) at SS, TT and FF, reporting hold on every tile input and each tile's clock offset.
    * - R2-1
      - high
      - A short core reset in the handshake repeats an access and falsely acknowledges the next one. A reset under 8 ns can clear the configuration unseen by ``cfg_clk``.

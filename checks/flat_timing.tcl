@@ -1,0 +1,209 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set tiles {u_stage0 u_stage1 u_stage2 u_stage3 u_stage4 u_stage5 u_stage6 u_stage7}
+set offset_limit_ps 10.0
+set failures {}
+
+proc figure {name value} {
+  puts [format "%-28s %s" $name $value]
+}
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# a warning while reading means a file or a constraint that does not fit
+proc read_strict {what command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "$what: $message"
+  }
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Warning|Error)} $line]} {
+      error "$what: $line"
+    }
+  }
+}
+
+proc input_hold {tile pin} {
+  set slack ""
+  set loads [[$pin net] connected_pin_iterator]
+  while {[$loads has_next]} {
+    set load [$loads next]
+    if {![$load is_leaf] || ![$load is_load]} continue
+    if {[string first "$tile/" [get_full_name $load]] != 0} continue
+    set load_slack [get_property $load slack_min]
+    if {$load_slack eq "INF"} continue
+    if {$slack eq "" || $load_slack < $slack} {
+      set slack $load_slack
+    }
+  }
+  $loads finish
+  return $slack
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+if {[catch {
+  suppress_msg 1212
+  foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+  }
+
+  read_verilog $::env(FLAT_TILE_NETLIST)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  read_strict link {link_design -no_black_boxes mau_top}
+
+  foreach tile $tiles {
+    set cell [get_cells $tile]
+    if {[get_property $cell ref_name] ne "mau_tile" || ![get_property $cell is_hierarchical]} {
+      error "$tile is not a mau_tile netlist"
+    }
+  }
+  if {[llength [get_cells -quiet -filter "ref_name == mau_tile" *]] != [llength $tiles]} {
+    error "the top has not eight mau_tile copies"
+  }
+
+  # parasitics
+  set annotated {}
+  if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_strict "top spef" {read_spef $::env(FLAT_TOP_SPEF)}
+    lappend annotated top
+  } else {
+    lappend failures "no parasitics for the top"
+  }
+  if {$::env(FLAT_TILE_SPEF) ne ""} {
+    foreach tile $tiles {
+      read_strict "tile spef" {read_spef -path $tile $::env(FLAT_TILE_SPEF)}
+    }
+    lappend annotated tile
+  } else {
+    lappend failures "no parasitics for the tile"
+  }
+
+  # The SDC counts port budgets from the registers' mean clock arrival. Over the
+  # flat netlist that mean takes in the tiles' registers too.
+  set ::clock_tree_built $::env(FLAT_TREE_BUILT)
+  read_strict sdc {read_sdc $::env(FLAT_SDC)}
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+
+  puts "mode $mode, corner $corner"
+  puts "top netlist $::env(FLAT_TOP_NETLIST)"
+  puts "tile netlist $::env(FLAT_TILE_NETLIST)"
+  puts "parasitics: [expr {[llength $annotated] ? [join $annotated ", "] : "none"}]"
+  puts "clocks: [expr {$::clock_tree_built ? "propagated" : "ideal, no clock tree in the netlists"}]"
+  report_parasitic_annotation
+
+  # slack
+  foreach {side label} {max setup min hold} {
+    set wns [sta::worst_slack_cmd $side]
+    set tns [sta::total_negative_slack_cmd $side]
+    figure ${label}_wns_ps [ps $wns]
+    figure ${label}_tns_ps [ps $tns]
+    if {$wns < 0} {
+      lappend failures "$label slack [ps $wns] ps"
+    }
+  }
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.txt
+
+  # hold through every tile input: the worst slack at the pins inside the tile
+  # that each input reaches
+  set inputs [open $out/tile_input_hold.tsv w]
+  foreach tile $tiles {
+    set worst ""
+    set worst_pin ""
+    set failing 0
+    set timed 0
+    set pins [get_pins -filter "direction == input" $tile/*]
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {$name eq "$tile/clk"} continue
+      set slack [input_hold $tile $pin]
+      if {$slack eq ""} {
+        puts $inputs "$name\tuntimed"
+        continue
+      }
+      puts $inputs [format "%s\t%.1f" $name $slack]
+      incr timed
+      if {$slack < 0} {
+        incr failing
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin $name
+      }
+    }
+    if {$worst eq ""} {
+      error "$tile: no input reaches a timed pin"
+    }
+    # constant pins, as scan and test pins in func, are untimed
+    figure "${tile}_input_hold_ps" [format "%.1f at %s, %d of %d timed inputs negative, %d untimed" \
+      $worst $worst_pin $failing $timed [expr {[llength $pins] - 1 - $timed}]]
+    if {$failing} {
+      lappend failures "$tile: $failing inputs with negative hold"
+    }
+  }
+  close $inputs
+
+  # register clock arrivals, tiles against the spine's own flops
+  if {!$::clock_tree_built} {
+    lappend failures "no clock tree, so no clock arrival offsets"
+  } else {
+    set latencies [::clock_arrival::latencies]
+    if {![dict exists $latencies clk]} {
+      error "clk reaches no register"
+    }
+    set arrivals [open $out/arrivals.tsv w]
+    set groups {}
+    dict for {pin corners} [dict get $latencies clk] {
+      set name [get_full_name $pin]
+      set group spine
+      regexp {^(u_stage[0-7])/} $name -> group
+      set latency [expr {[lindex [dict values $corners] 0] * 1e12}]
+      puts $arrivals [format "%s\t%s\t%.2f" $group $name $latency]
+      dict lappend groups $group $latency
+    }
+    close $arrivals
+    if {![dict exists $groups spine]} {
+      error "no spine register on clk"
+    }
+    set spine [mean [dict get $groups spine]]
+    figure spine_clock_mean_ps [format "%.1f over %d registers" $spine [llength [dict get $groups spine]]]
+    foreach tile $tiles {
+      if {![dict exists $groups $tile]} {
+        error "no register of $tile on clk"
+      }
+      set offset [expr {[mean [dict get $groups $tile]] - $spine}]
+      figure "${tile}_clock_offset_ps" [format "%+.1f over %d registers" $offset [llength [dict get $groups $tile]]]
+      if {abs($offset) > $offset_limit_ps} {
+        lappend failures [format "%s clock mean %+.1f ps from the spine's" $tile $offset]
+      }
+    }
+    foreach key [array names ::clock_arrival::chosen clk,*] {
+      set pin $::clock_arrival::chosen($key)
+      set latency [expr {[lindex [dict values [dict get $latencies clk $pin]] 0] * 1e12}]
+      figure port_reference [format "%s, %+.1f ps from the spine mean" [get_full_name $pin] [expr {$latency - $spine}]]
+    }
+  }
+} message]} {
+  lappend failures "cannot run: $message"
+}
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "fail: $failure"
+  }
+  puts "FLAT-TIMING $mode $corner: FAIL"
+  flush stdout
+  exit 1
+}
+puts "FLAT-TIMING $mode $corner: PASS"
