@@ -25,6 +25,7 @@ include checks/checks.mk
 include checks/signoff_checks.mk
 include flow/tile.mk
 -include flow/top.mk
+-include flow/tile_back.mk
 -include tb/sim.mk
 
 .PHONY: help

@@ -55,3 +55,22 @@ proc summarize {file} {
   puts $summary [format "cell_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
   close $summary
 }
+
+# The spread of register clock arrivals at each corner. report_clock_skew
+# counts the clock gates' own clock pins, which sit a gated branch earlier.
+proc report_latency_spread {file} {
+  set report [open $file w]
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict for {corner seconds} $corners {
+      dict lappend arrivals $corner [expr {$seconds * 1e12}]
+    }
+  }
+  dict for {corner values} $arrivals {
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $report [format "%s registers %d latency_min_ps %.1f latency_mean_ps %.1f latency_max_ps %.1f skew_ps %.1f" \
+      $corner [llength $values] [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+  close $report
+}
