@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow from the commit named. Times are at SS with
-5% OCV and 28 ps setup uncertainty, hold at the same corner with ideal
-clocks before the clock tree. Records of the runs that decided something are
-beside this table.
+Each row is one run of the flow from the commit named. Setup is at SS with
+5% OCV and 28 ps uncertainty. Hold is at SS with ideal clocks before the
+clock tree, and at the corner named after it. Overflow is that of global
+routing, DRC the router's violations. Records of the runs that decided
+something are beside this table.
 
 ======= ======== ======== ========= ========== ========= ========== ====== ============= =============================
 level   commit   stage    WNS (ps)  TNS (ps)   hold (ps) overflow   DRC    area (um2)    record
@@ -14,4 +15,8 @@ tile    5dac7d4  synth                                                     3,633
 tile    5dac7d4  synth                                                     4,420 (T=5)   :doc:`sizing`
 tile    ce5a4a5  place    -22.6     -144.2     -37.5                       3,053         :doc:`tile_place_config_bus`
 tile    757a2fe  place    -8.6      -39.1      -37.5                       3,098         :doc:`tile_place_config_bus`
+tile    757a2fe  cts      +2.3      0          -1.3 (FF)                   3,382         
+tile    757a2fe  grt      -0.7      -1.2       +3.8 (FF) 0                     3,458         
+tile    a536e28  route    -19.7     -38.7      +3.8 (FF) 0          0          3,458         :doc:`tile_first_pass`
+tile    a536e28  signoff  -19.7     -42.1      +4.7 (FF) 0          0          3,436         :doc:`tile_first_pass`
 ======= ======== ======== ========= ========== ========= ========== ====== ============= =============================
