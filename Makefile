@@ -26,6 +26,8 @@ include checks/signoff_checks.mk
 include flow/tile.mk
 -include flow/top.mk
 -include flow/tile_back.mk
+-include flow/tile_eco.mk
+-include flow/top_back.mk
 -include tb/sim.mk
 
 .PHONY: help
@@ -55,3 +57,26 @@ ci-signoff:
 ci-early-top: $(BUILD)/top/1_synth.v
 	signoff validate signoff/mau_top.toml
 	signoff run signoff/mau_top.toml -j $(THREADS) --early $(BUILD)/top/1_synth.v --out $(CI_OUT)/mau_top_early
+
+# every level from a clean checkout to GDS, then sign-off and the own checks;
+# every step runs, and the target fails at the end if any step failed
+SIGNOFF_STEPS := \
+  "signoff run signoff/mau_tile.toml -j $(THREADS)" \
+  "signoff run signoff/mau_top.toml -j $(THREADS)" \
+  "$(MAKE) xcheck" \
+  "$(MAKE) scan-sim LEVEL=tile NETLIST=$(BUILD)/tile/7_eco.v" \
+  "$(MAKE) scan-sim LEVEL=top NETLIST=$(BUILD)/top/6_final.v" \
+  "$(MAKE) flat-timing" \
+  "$(MAKE) skew" \
+  "$(MAKE) clock-supply" \
+  "$(MAKE) cell-share LEVEL=tile" \
+  "$(MAKE) cell-share LEVEL=top"
+
+.PHONY: signoff
+signoff: tile-eco top-back
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if ! eval "$$step"; then echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff steps failed: $$failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,221 @@
+source [file dirname [info script]]/corners.tcl
+read_db $::env(IN_DB)
+read_constraints $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE)
+set reports $::env(REPORTS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and above, so take M5's 19 ohm/um in its place.
+set_wire_rc -clock -layer M5
+
+# tiles off the register tree
+# The tree builder would put the tiles on one macro tree balanced against
+# the view's worst internal latency, with long unbuffered wires. Their clk
+# pins get a line of their own below, once the registers' tree is known.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend tiles $inst
+  }
+}
+
+# register trees of clk and cfg_clk
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 10 \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# leaf balance
+# The builder balances the gated banks to within a few ps, but leaves the
+# free registers' leaves, spread along the whole spine, up to 80 ps apart.
+# Each leaf whose registers' mean arrival is early against the spine's mean
+# gets buffers ahead of its driver, one a round, until it is within half a
+# buffer's delay of it. Padding to the latest leaf instead took 1,500
+# buffers. Each new buffer stands a little east of the last, so that
+# legalization moves none of them far.
+proc leaf_arrivals {} {
+  lassign [::clock_arrival::measure clk] name registers means
+  set leaves {}
+  dict for {pin corners} $registers {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return [list [dict map {driver values} $leaves {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}] \
+    [expr {[dict get $means slow] * 1e12}]]
+}
+
+estimate_parasitics -placement
+lassign [leaf_arrivals] leaves target
+set delays 0
+for {set round 0} {$round <= 12} {incr round} {
+  set added 0
+  dict for {driver mean} $leaves {
+    if {$mean >= $target - 6.0 || ![string match BUF* [get_property [get_cells $driver] ref_name]]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $driver/A] \
+      -location [delay_location [$block findInst $driver] [expr {$round + 1}]] \
+      -buffer_name clock_leaf_delay$delays -net_name clock_leaf_delay$delays
+    incr delays
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  lassign [leaf_arrivals] leaves
+}
+puts "leaves balanced with $delays buffers"
+
+set clock_net [[$block findBTerm clk] getNet]
+if {[llength [$clock_net getITerms]] != 1} {
+  error "the clk port drives [llength [$clock_net getITerms]] pins after the tree, expected its root alone"
+}
+set register_root [lindex [$clock_net getITerms] 0]
+set register_root_pin [get_pins [[$register_root getInst] getName]/[[$register_root getMTerm] getName]]
+
+# tile clock line
+# One buffer in the channel west of each column of tiles, in the middle of
+# the spine, passes the clock east from the port to the next column. Each
+# tile gets its own driver at the spine's edge beside its west edge, where
+# its clk pin is, so that each tile's pin can be delayed on its own.
+proc place_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach load $output {
+    $load connect $net
+  }
+  return $net
+}
+
+set columns {}
+foreach inst $tiles {
+  set box [$inst getBBox]
+  dict lappend columns [$box xMin] $inst
+}
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+foreach inst $tiles {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set spine_middle [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+set keepout $::env(KEEPOUT_UM)
+set line_net $clock_net
+set previous_east 0
+set column 0
+foreach west [lsort -integer [dict keys $columns]] {
+  set channel [expr {($west + $previous_east) / 2.0 / $dbu}]
+  set line_net [place_buffer clock_tile_tap$column BUFx16f_ASAP7_75t_L $channel $spine_middle $line_net {}]
+  foreach inst [dict get $columns $west] {
+    set box [$inst getBBox]
+    set previous_east [$box xMax]
+    if {[$inst getOrient] eq "R0"} {
+      set y [expr {$south_top / double($dbu) + $keepout + 0.5}]
+    } else {
+      set y [expr {$north_bottom / double($dbu) - $keepout - 1.5}]
+    }
+    place_buffer clock_tile_driver_[$inst getName] BUFx16f_ASAP7_75t_L $channel $y $line_net [$inst findITerm clk]
+  }
+  incr column
+}
+
+detailed_placement
+
+# register tree delay
+# The tiles' registers must see the clock when the spine's do, so each tile
+# pin needs it a tile's internal latency ahead of the spine's mean. The far
+# column's pin is reached last; the register tree is delayed at its root
+# until that pin is in time.
+estimate_parasitics -placement
+set latency [dict get [tile_latency] slow latency_mean_ps]
+set step 0
+while 1 {
+  if {$step > 20} {
+    error "the register tree took 20 delay buffers and the far tile is still late"
+  }
+  set slow [dict get [clock_offsets] slow]
+  set latest 0.0
+  dict for {stage tile} [dict get $slow tiles] {
+    set latest [expr {max($latest, [dict get $tile pin])}]
+  }
+  if {$latest + $latency <= [dict get $slow spine_mean]} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_root_pin \
+    -location [delay_location [$register_root getInst] [expr {$step + 1}]] \
+    -buffer_name clock_register_delay$step -net_name clock_register_delay$step
+  estimate_parasitics -placement
+  incr step
+}
+puts "register tree delayed by $step buffers"
+
+# tile pin delay
+# The nearer tiles are brought to the spine's mean by buffers ahead of their
+# drivers, and again after legalization, which moves the new buffers.
+foreach pass {1 2} {
+  for {set round 0} {[delay_tiles] > 0} {incr round} {
+    if {$round > 30} {
+      error "tile pins still early after 30 rounds of delay"
+    }
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_clock_offsets $reports/4_cts_tree_offsets.txt
+
+# timing repair against the built tree
+# scan_en and test_mode are freed as in placement, so that the scan enable
+# keeps its buffer tree and the shift paths get hold repair.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Every header input misses hold by some 60 ps, as its budget counts from the
+# early arrival at the mean register and the bank captures late. The kit's
+# delay cells take that in fewer cells than plain buffers. HB4 is left out,
+# as in the tile, and plain buffers finish the endpoints left.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+set_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_corners $reports/4_cts
+report_clock_offsets $reports/4_cts_offsets.txt
+summarize $reports/4_cts_summary.txt
+
+write_db $::env(OUT_DB)

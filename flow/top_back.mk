@@ -1,0 +1,91 @@
+# The top from its placed database to GDS. It reads the tile's views from
+# TOP_VIEWS, which must then be the routed tile's, since the top's macro LEF
+# has to match the tile GDS that is merged into its layout. The tile's own
+# report of its registers' clock latency sets the top's tree.
+TOP_TILE_LIB_FF = $(TOP_VIEWS)/mau_tile_ff.lib
+TOP_TILE_GDS ?= $(TILE)/6_final.gds
+TOP_TILE_LATENCY ?= $(TILE_REPORTS)/6_views_slow_latency.txt $(TILE_REPORTS)/6_views_fast_latency.txt
+
+# setup is repaired at the slow corner and hold at the fast one, both loaded
+TOP_CORNERS := slow fast
+TOP_HOLD_MARGIN_PS := 10
+
+TOP_BACK_ENV = \
+  $(TOP_ENV) \
+  CORNERS="$(TOP_CORNERS)" \
+  TILE_LIBS="slow $(TOP_TILE_LIB_SS) fast $(TOP_TILE_LIB_FF)" \
+  TILE_LATENCY="$(TOP_TILE_LATENCY)" \
+  HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
+  SDC_FILE=$(TOP_FUNC_SDC)
+
+TOP_BACK_INPUTS = $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_LATENCY) $(TOP_FUNC_SDC) flow/top/corners.tcl
+
+.PHONY: top-cts top-route top-final top-gds top-back top-signoff-layout
+
+# clock tree
+top-cts: $(TOP)/4_cts.odb
+
+$(TOP_STAMPS)/cts.sha: $(TOP)/3_place.odb $(TOP_BACK_INPUTS) flow/top/cts.tcl FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN_PS) $(TOP_KEEPOUT_UM) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+
+$(TOP)/4_cts.odb: $(TOP_STAMPS)/cts.sha | $(TOP)/logs $(TOP)/reports
+	$(call logged,env $(TOP_BACK_ENV) KEEPOUT_UM=$(TOP_KEEPOUT_UM) IN_DB=$(TOP)/3_place.odb OUT_DB=$@ \
+	  $(TOP_OPENROAD) flow/top/cts.tcl,$(TOP_LOGS)/4_cts.log)
+	cat $(TOP_REPORTS)/4_cts_summary.txt $(TOP_REPORTS)/4_cts_offsets.txt
+
+# routing
+# The tiles' abstracts block M1 to M6 over them, so the spine and the
+# channels carry every horizontal net. M2 keeps half its tracks for pin
+# access beside the rails.
+TOP_LAYER_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+
+top-route: $(TOP)/5_2_route.odb
+
+$(TOP_STAMPS)/route.sha: $(TOP)/4_cts.odb $(TOP_BACK_INPUTS) flow/top/route.tcl FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN_PS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+
+# the global route's database is written along the way
+$(TOP)/5_2_route.odb: $(TOP_STAMPS)/route.sha
+	$(call logged,env $(TOP_BACK_ENV) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	  IN_DB=$(TOP)/4_cts.odb GRT_DB=$(TOP)/5_1_grt.odb OUT_DB=$@ \
+	  $(TOP_OPENROAD) flow/top/route.tcl,$(TOP_LOGS)/5_route.log)
+	cat $(TOP_REPORTS)/5_1_grt_summary.txt
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_2_route.odb
+
+# fill, final database, netlist and parasitics
+TOP_FILL_CELLS := $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_L) FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+TOP_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+top-final: $(TOP)/6_final.odb
+
+$(TOP_STAMPS)/final.sha: $(TOP)/5_2_route.odb $(TOP_BACK_INPUTS) flow/top/finish.tcl FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_FILL_CELLS) $(TOP_RCX_RULES) $(LIBS_SS) $(LIBS_FF))
+
+$(TOP)/6_final.odb: $(TOP_STAMPS)/final.sha
+	$(call logged,env $(TOP_BACK_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" RCX_RULES=$(TOP_RCX_RULES) \
+	  IN_DB=$(TOP)/5_2_route.odb OUT_DEF=$(TOP)/6_final.def OUT_NETLIST=$(TOP)/6_final.v \
+	  OUT_SPEF=$(TOP)/6_final.spef OUT_DB=$@ \
+	  $(TOP_OPENROAD) flow/top/finish.tcl,$(TOP_LOGS)/6_final.log)
+	cat $(TOP_REPORTS)/6_final_summary.txt $(TOP_REPORTS)/6_final_offsets.txt
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# layout, with the cells and the tile as instances
+TOP_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+top-gds: $(TOP)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/top/gds.py
+	$(call logged,$(TOP_KLAYOUT_PYTHON) flow/top/gds.py $(TOP)/6_final.def $@.tmp --top $(TOP_DESIGN) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEFS) $(TOP_TILE_LEF) \
+	  --cells $(TOP_GDS_CELLS) --macros $(TOP_TILE_GDS),$(TOP_LOGS)/6_gds.log)
+	mv $@.tmp $@
+
+top-back: top-gds
+
+# sign-off of the layout alone; the whole run is the release's
+top-signoff-layout: $(TOP)/6_final.gds
+	signoff run signoff/mau_top.toml -j $(TOP_THREADS) -D tile_views=$(TOP_VIEWS) \
+	  --only placement,grid,routing,antenna,timing --out $(TOP)/signoff_layout
