@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow from the commit named. Setup is at SS with
 5% OCV and 28 ps uncertainty. Hold is at SS with ideal clocks before the
 clock tree, and at the corner named after it. Overflow is that of global
-routing, DRC the router's violations. Records of the runs that decided
+routing, DRC the router's violations. Area is cell area, and for the top
+after placement it includes the eight tiles. Records of the runs that decided
 something are beside this table.
 
 ======= ======== ======== ========= ========== ========= ========== ====== ============= =============================
@@ -19,4 +20,7 @@ tile    757a2fe  cts      +2.3      0          -1.3 (FF)                   3,382
 tile    757a2fe  grt      -0.7      -1.2       +3.8 (FF) 0                     3,458         
 tile    a536e28  route    -19.7     -38.7      +3.8 (FF) 0          0          3,458         :doc:`tile_first_pass`
 tile    a536e28  signoff  -19.7     -42.1      +4.7 (FF) 0          0          3,436         :doc:`tile_first_pass`
+top     3ff02f4  place    +83.4     0          +13.8                       2,093         
+top     267df1a  cts      -6.1      -6.1       +9.7 (FF)                   49,567        :doc:`top_first_route`
+top     267df1a  grt      -14.9     -1,704     +9.8 (FF) 0                     49,778        :doc:`top_first_route`
 ======= ======== ======== ========= ========== ========= ========== ====== ============= =============================
