@@ -17,28 +17,35 @@ behaviour), `integration.rst` and `design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size; the
-tile is being taken through the clock tree and routing. Figures below come
-from commit `757a2fe` for the RTL and flow unless another run is named, and
-each names the command that made it.
+The design is **not signed off**. Both levels are at full size. The tile has
+been through routing, GDS and a whole `signoff` run; the top is placed, its
+clock tree is built and it routes globally with no overflow, but it has no
+GDS and no whole sign-off run yet. RTL and flow figures come from commit
+`757a2fe` (RTL) and the commits named in `runs/runs.rst` (flow); each row
+names the command or run behind it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 1.06 G vectors/s | 1.0604 | `make sim TEST=workload` (FIGURE throughput_gvps) |
-| pipeline latency | at most 50 cycles | 41 | same run (FIGURE latency_cycles) |
-| stage latency | at most 5 cycles | 4 | same run, per stage |
-| tile cells | planned 26,000, ceiling 52,000 | 24,122 placed (25,542 synthesized) | `make tile`, `runs/sizing.rst` |
-| top's own cells | planned 16,000, ceiling 32,000 | 12,828 placed | `make top` |
-| tile setup at SS, placed | WNS no worse than -47 ps | -8.6 ps | `make tile`, `build/tile/reports/3_place_summary.txt` |
-| top setup at SS, placed | WNS no worse than -47 ps | +83.4 ps | `make top`, placed against the tile's placed views |
-| tile utilization | 52% at floorplan | 52.9% | `make tile` |
-| SLVT share | at most 32% per level | tile 3.2%, top 1.1% | placed netlists |
-| bench | every run passes | 11 of 11 | `make sim`, `signoff run ... --only lock,design,bench` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top) | `signoff run signoff/mau_top.toml --only mutants` |
-| setup and hold, both modes, SS and FF, routed | 0 ps or better | not measured yet | |
-| skew | 80 ps in a tile, 100 ps across | not measured yet | |
-| static IR drop | 0.8% tile, 1.6% top, at the measured power | not measured yet | |
-| clock buffer supply | 1.6% at the measured power | not measured yet | |
+| throughput | at least 1.06 G vectors/s | 1.0604 | `make sim TEST=workload`, FIGURE throughput_gvps |
+| pipeline latency | at most 50 cycles | 41 | same run, FIGURE latency_cycles |
+| stage latency | at most 5 cycles | 4 | specification and bench checks |
+| tile cells | planned 26,000, ceiling 52,000 | 25,546 synthesized, 22,684 logic cells | tile sign-off run, `runs/tile_first_pass.rst` |
+| top's own cells | planned 16,000, ceiling 32,000 | 8,935 synthesized, 12,828 placed | `make top` |
+| tile setup, func, SS / TT / FF | 0 ps or better | -19.7 / +91.0 / +144.4 ps | tile sign-off run |
+| tile hold, func, SS / TT / FF | 0 ps or better | +22.1 / +14.2 / +4.7 ps | tile sign-off run |
+| tile shift mode | 0 ps or better | setup +5.4 ns, hold +4.7 ps | tile sign-off run |
+| top setup at SS | 0 ps or better | -14.9 ps after global route | `runs/top_first_route.rst` |
+| top hold at SS / FF | 0 ps or better | +25.1 / +9.8 ps after global route | same |
+| skew in a tile | at most 80 ps | 24.7 ps | tile sign-off run (clock_skew_ns) |
+| skew across the block | at most 100 ps | 119.9 ps at SS after global route | `runs/top_first_route.rst` |
+| tile clock offset from the spine | at most 10 ps | -29.3 ps at SS, -17.1 ps at FF | same |
+| tile utilization | 52% at floorplan | 52.9% at floorplan, 62.4% routed | `make tile`, tile sign-off run |
+| SLVT share | at most 32% per level | tile 3.6%, top 1.1% | `make cell-share` |
+| static IR drop, tile | 0.8% at the measured power | 2.04% at 17.2 mW | tile sign-off run |
+| static IR drop, top | 1.6% at the measured power | not measured | |
+| clock buffer supply | 1.6% over both levels | not measured | needs the top's drop map |
+| bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | 11 of 11; 100% lines and branches; tile 29/30 and 19/20, top 29/30 and 20/20 | tile sign-off run, `signoff run ... --only mutants` |
+| gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass on the tile | tile sign-off run |
 
 Open items stand in `signoff/pending`.
 
@@ -53,11 +60,14 @@ link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` lock, design, bench and mutants at both levels, the tile through placement with its floorplan checks, early sign-off at both levels |
+| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants at both levels, the tile through placement with its floorplan checks, early sign-off at both levels |
 | `make sim`, `make sim TEST=workload` | the testbench on the RTL with Verilator |
 | `make sim-tables` | the bench at 3, 4 and 5 tables |
 | `make tile`, `make top` | each level through detailed placement |
+| `make tile-back`, `make top-back` | each level through the clock tree, routing, GDS and views |
+| `make signoff` | every level to GDS, then `signoff` and the own checks |
 | `make xcheck` | four-state reset simulation in Icarus |
+| `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy |
 | `make scan-sim LEVEL=tile NETLIST=build/tile/3_place.odb` | a pattern through every scan chain |
 | `make check-cases`, `make top-check-cases`, `make checks-cases` | each own check on an input that must fail |
 
