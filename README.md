@@ -47,7 +47,11 @@ names the command or run behind it.
 | bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | 11 of 11; 100% lines and branches; tile 29/30 and 19/20, top 29/30 and 20/20 | tile sign-off run, `signoff run ... --only mutants` |
 | gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass on the tile | tile sign-off run |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`. `make top-back` currently stops in
+the top's route stage: the tile delay trim after global routing inserts
+buffers with `insert_buffer`, which crashes OpenROAD (signal 8 in
+`dpl::Opendp::pointOffMacro`). The top's figures after global routing come
+from the run before that trim was added.
 
 ## Building
 
