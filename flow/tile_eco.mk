@@ -1,0 +1,82 @@
+# timing and port-buffer ECO on the finished tile, read with flow/tile_back.mk
+# Repair reads signoff's extracted parasitics when they are newer than the
+# final database, else the flow's own; one set of rules serves both corners.
+TILE_ECO_SETUP_MARGIN_PS := 5
+TILE_ECO_HOLD_MARGIN_PS := 2
+TILE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
+TILE_ECO_REPORTS := $(TILE)/eco_reports
+TILE_ECO_VIEWS := $(TILE)/eco_views
+TILE_SIGNOFF_SPEF := $(BUILD)/signoff/$(TILE_TOP)/parasitics
+TILE_ECO_SPEF := $(if $(shell [ $(TILE_SIGNOFF_SPEF)/SS.spef -nt $(TILE)/6_final.odb ] && echo newer),\
+  slow $(TILE_SIGNOFF_SPEF)/SS.spef fast $(TILE_SIGNOFF_SPEF)/FF.spef,\
+  slow $(TILE)/6_final.spef fast $(TILE)/6_final.spef)
+TILE_ECO_SIGNOFF := $(TILE)/signoff_eco.toml
+
+.PHONY: tile-eco tile-eco-signoff
+tile-eco: $(TILE)/7_eco.gds $(TILE_ECO_VIEWS)/mau_tile.lef \
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_ECO_VIEWS)/mau_tile_$(corner).lib)
+
+$(TILE_ECO_REPORTS) $(TILE_ECO_VIEWS):
+	mkdir -p $@
+
+# repair and reroute
+$(TILE_STAMPS)/eco.sha: $(TILE)/6_final.odb $(sort $(filter-out slow fast,$(TILE_ECO_SPEF))) $(TILE_FUNC_SDC) \
+  flow/tile/eco.tcl flow/tile/corners.tcl FORCE
+	$(call stamp,$(TILE_CORNERS) $(TILE_ECO_SPEF) $(TILE_ECO_SETUP_MARGIN_PS) $(TILE_ECO_HOLD_MARGIN_PS) \
+	  $(TILE_ECO_PORT_BUFFER) $(TILE_SLVT_LIMIT_PCT) $(TILE_MIN_LAYER) $(TILE_MAX_LAYER) $(DONT_USE))
+
+$(TILE)/7_1_eco_route.odb: $(TILE_STAMPS)/eco.sha | $(TILE_ECO_REPORTS)
+	$(call logged,env $(TILE_ENV) REPORTS=$(TILE_ECO_REPORTS) CORNERS="$(TILE_CORNERS)" SPEF_FILES="$(TILE_ECO_SPEF)" \
+	  SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(TILE_ECO_HOLD_MARGIN_PS) \
+	  PORT_BUFFER_CELL=$(TILE_ECO_PORT_BUFFER) SLVT_LIMIT_PCT=$(TILE_SLVT_LIMIT_PCT) \
+	  IN_DB=$(TILE)/6_final.odb SDC_FILE=$(TILE_FUNC_SDC) OUT_DB=$@ \
+	  $(OPENROAD) flow/tile/eco.tcl,$(TILE_LOGS)/7_1_eco.log)
+	cat $(TILE_ECO_REPORTS)/7_1_eco_repair.txt
+
+# fill, final database, netlist and parasitics, as for 6_final; finish.tcl
+# names its reports 6_final_*, here in the ECO's folder
+$(TILE_STAMPS)/eco_final.sha: $(TILE)/7_1_eco_route.odb $(TILE_FUNC_SDC) flow/tile/finish.tcl flow/tile/corners.tcl FORCE
+	$(call stamp,$(TILE_CORNERS) $(TILE_FILL_CELLS) $(TILE_RCX_RULES))
+
+$(TILE)/7_eco.odb: $(TILE_STAMPS)/eco_final.sha | $(TILE_ECO_REPORTS)
+	$(call logged,env $(TILE_ENV) REPORTS=$(TILE_ECO_REPORTS) CORNERS="$(TILE_CORNERS)" FILL_CELLS="$(TILE_FILL_CELLS)" \
+	  RCX_RULES=$(TILE_RCX_RULES) IN_DB=$(TILE)/7_1_eco_route.odb SDC_FILE=$(TILE_FUNC_SDC) OUT_DEF=$(TILE)/7_eco.def \
+	  OUT_NETLIST=$(TILE)/7_eco.v OUT_SPEF=$(TILE)/7_eco.spef OUT_DB=$@ \
+	  $(OPENROAD) flow/tile/finish.tcl,$(TILE_LOGS)/7_eco_final.log)
+	cat $(TILE_ECO_REPORTS)/6_final_summary.txt
+
+$(TILE)/7_eco.def $(TILE)/7_eco.v $(TILE)/7_eco.spef: $(TILE)/7_eco.odb
+
+# layout
+$(TILE_STAMPS)/eco_gds.sha: $(TILE)/7_eco.def flow/tile/gds.py FORCE
+	$(call stamp,$(TILE_GDS_CELLS) $(TECH_LEF) $(SC_LEFS))
+
+$(TILE)/7_eco.gds: $(TILE_STAMPS)/eco_gds.sha
+	$(call logged,$(KLAYOUT_PYTHON) flow/tile/gds.py $(TILE)/7_eco.def $@.tmp --top $(TILE_TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEFS) --cells $(TILE_GDS_CELLS),$(TILE_LOGS)/7_eco_gds.log)
+	mv $@.tmp $@
+
+# views, one corner a session
+$(TILE_STAMPS)/eco_views.sha: $(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/corners.tcl FORCE
+	$(call stamp)
+
+$(TILE_ECO_VIEWS)/mau_tile_ss.lib: $(TILE_STAMPS)/eco_views.sha | $(TILE_ECO_VIEWS)
+	$(call logged,env $(TILE_ENV) REPORTS=$(TILE_ECO_REPORTS) CORNERS=slow IN_DB=$(TILE)/7_eco.odb SPEF=$(TILE)/7_eco.spef \
+	  VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@ OUT_LEF=$(TILE_ECO_VIEWS)/mau_tile.lef \
+	  $(OPENROAD) flow/tile/views.tcl,$(TILE_LOGS)/7_eco_views_ss.log)
+
+$(TILE_ECO_VIEWS)/mau_tile.lef: $(TILE_ECO_VIEWS)/mau_tile_ss.lib
+
+$(TILE_ECO_VIEWS)/mau_tile_tt.lib $(TILE_ECO_VIEWS)/mau_tile_ff.lib: $(TILE_ECO_VIEWS)/mau_tile_%.lib: $(TILE_STAMPS)/eco_views.sha | $(TILE_ECO_VIEWS)
+	$(call logged,env $(TILE_ENV) REPORTS=$(TILE_ECO_REPORTS) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE)/7_eco.odb \
+	  SPEF=$(TILE)/7_eco.spef VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@ \
+	  $(OPENROAD) flow/tile/views.tcl,$(TILE_LOGS)/7_eco_views_$*.log)
+
+# sign-off of the ECO's layout, from the tile's configuration with its files
+# named in place of 6_final's
+$(TILE_ECO_SIGNOFF): signoff/mau_tile.toml
+	sed -e '1a name = "$(TILE_TOP)"' -e 's|build/tile/6_final\.|build/tile/7_eco.|' $< > $@
+	signoff validate $@
+
+tile-eco-signoff: tile-eco $(TILE_ECO_SIGNOFF)
+	signoff run $(TILE_ECO_SIGNOFF) --only electrical,slack,routing,placement -j $(THREADS) --out $(TILE)/signoff_eco
