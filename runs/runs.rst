@@ -23,4 +23,5 @@ tile    a536e28  signoff  -19.7     -42.1      +4.7 (FF) 0          0          3
 top     3ff02f4  place    +83.4     0          +13.8                       2,093         
 top     267df1a  cts      -6.1      -6.1       +9.7 (FF)                   49,567        :doc:`top_first_route`
 top     267df1a  grt      -14.9     -1,704     +9.8 (FF) 0                     49,778        :doc:`top_first_route`
+tile    a536e28  signoff  -16.0     -16.0      +0.2 (FF) 0          0          3,462         :doc:`tile_first_pass`
 ======= ======== ======== ========= ========== ========= ========== ====== ============= =============================

@@ -51,3 +51,13 @@ router violations                0
 power, power virus               17.24 mW (clock 3.68 mW)
 static drop                      2.04% (14.3 mV)
 ================================ ===================================
+
+A second pass with the scripts as committed in ``a536e28``, which buffer the
+ports at the clock tree stage and keep a margin in the repair after global
+routing, was checked with ``--only placement,grid,routing,antenna,timing``.
+Electrical passed, setup at SS improved to -16.0 ps on one endpoint and hold
+at FF fell to +0.16 ps. The remaining path starts at a configuration bit of
+word 4 that fans out to about 120 gates of the gateway compare (a BUFx24
+with 104 loads, then a BUFx4 with 17 loads taking 81 ps). Its finished files
+stand apart from the first pass's, because the ECO stage and the top's views
+were built from the first pass.

@@ -18,8 +18,9 @@ summarize $reports/5_1_grt_before_repair.txt
 # A few configuration words fan out to a hundred gates, and their wires only
 # show once routed. Setup keeps a margin of 20 ps, which the slow corner lost
 # from here to the extracted layout. Hold keeps only a small one: the tree's
-# margin still stands, hold moved by 1 ps from here to the extracted layout,
-# and each extra buffer on a match input costs it the setup slack it has.
+# margin still stands, hold moved by 2 ps or less from here to the extracted
+# layout, and each extra buffer on a match input costs it the setup slack it
+# has.
 repair_design
 global_route -start_incremental
 detailed_placement
