@@ -31,7 +31,7 @@ names the command or run behind it.
 | stage latency | at most 5 cycles | 4 | specification and bench checks |
 | tile cells | planned 26,000, ceiling 52,000 | 25,546 synthesized, 22,684 logic cells | tile sign-off run, `runs/tile_first_pass.rst` |
 | top's own cells | planned 16,000, ceiling 32,000 | 8,935 synthesized, 12,828 placed | `make top` |
-| tile setup, func, SS / TT / FF | 0 ps or better | -19.7 / +91.0 / +144.4 ps | tile sign-off run |
+| tile setup, func, SS / TT / FF | 0 ps or better | -19.7 / +91.0 / +144.4 ps (-16.0 ps at SS in the second pass) | tile sign-off run, `runs/tile_first_pass.rst` |
 | tile hold, func, SS / TT / FF | 0 ps or better | +22.1 / +14.2 / +4.7 ps | tile sign-off run |
 | tile shift mode | 0 ps or better | setup +5.4 ns, hold +4.7 ps | tile sign-off run |
 | top setup at SS | 0 ps or better | -14.9 ps after global route | `runs/top_first_route.rst` |
