@@ -22,9 +22,12 @@ FLAT := $(CHECKS2)/flat
 FLAT_DEV_STAGE ?= 3_place
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff
-flat_final = $(wildcard $(CHECKS_BUILD)/$(1)/6_final.v)
-flat_netlist = $(if $(call flat_final,$(1)),$(CHECKS_BUILD)/$(1)/6_final.v,$(FLAT)/dev/$(1).v)
-flat_spef = $(if $(call flat_final,$(1)),$(wildcard $(CHECKS_BUILD)/$(1)/6_final.spef),$(FLAT)/dev/$(1).spef)
+# the tile's final layout is its ECO stage's, the top's its final stage's
+final_stage_tile := 7_eco
+final_stage_top := 6_final
+flat_final = $(wildcard $(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).v)
+flat_netlist = $(if $(call flat_final,$(1)),$(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).v,$(FLAT)/dev/$(1).v)
+flat_spef = $(if $(call flat_final,$(1)),$(wildcard $(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).spef),$(FLAT)/dev/$(1).spef)
 FLAT_TOP_NETLIST := $(call flat_netlist,top)
 FLAT_TILE_NETLIST := $(call flat_netlist,tile)
 FLAT_TOP_SPEF := $(call flat_spef,top)
@@ -69,7 +72,7 @@ skew: $(addsuffix /session.log,$(SKEW_SESSIONS))
 	@$(PYTHON) checks/skew.py $(SKEW_SESSIONS)
 
 # slvt share and utilization of a level's latest database
-CELL_SHARE_STAGES := 6_final 5_2_route 5_1_grt 4_cts 3_place
+CELL_SHARE_STAGES = $(final_stage_$(LEVEL)) 6_final 5_2_route 5_1_grt 4_cts 3_place
 CELL_SHARE_DB ?= $(firstword $(wildcard $(foreach stage,$(CELL_SHARE_STAGES),$(CHECKS_BUILD)/$(LEVEL)/$(stage).odb)) \
   $(CHECKS_BUILD)/$(LEVEL)/3_place.odb)
 CELL_SHARE_TARGET := $(if $(filter tile,$(LEVEL)),--target 52)
@@ -79,7 +82,7 @@ cell-share:
 
 # supply at the clock cells over both levels, from signoff's ir maps, else
 # from own maps under $(CHECKS2)/ir
-CLOCK_SUPPLY_STAGE = $(firstword $(wildcard $(CHECKS_BUILD)/$(1)/6_final.odb) $(CHECKS_BUILD)/$(1)/3_place.odb)
+CLOCK_SUPPLY_STAGE = $(firstword $(wildcard $(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).odb) $(CHECKS_BUILD)/$(1)/3_place.odb)
 CLOCK_SUPPLY_TILE_DB ?= $(call CLOCK_SUPPLY_STAGE,tile)
 CLOCK_SUPPLY_TOP_DB ?= $(call CLOCK_SUPPLY_STAGE,top)
 CLOCK_SUPPLY_TILE_MAPS ?= $(BUILD)/signoff/mau_tile/ir $(CHECKS2)/ir/tile

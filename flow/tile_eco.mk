@@ -1,16 +1,13 @@
 # timing and port-buffer ECO on the finished tile, read with flow/tile_back.mk
-# Repair reads signoff's extracted parasitics when they are newer than the
-# final database, else the flow's own; one set of rules serves both corners.
+# Repair reads the flow's own extracted parasitics; one set of rules serves
+# both corners. The ECO's database, GDS and views are the tile's deliverables,
+# which sign-off, the top and the own checks read.
 TILE_ECO_SETUP_MARGIN_PS := 5
 TILE_ECO_HOLD_MARGIN_PS := 2
 TILE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 TILE_ECO_REPORTS := $(TILE)/eco_reports
 TILE_ECO_VIEWS := $(TILE)/eco_views
-TILE_SIGNOFF_SPEF := $(BUILD)/signoff/$(TILE_TOP)/parasitics
-TILE_ECO_SPEF := $(if $(shell [ $(TILE_SIGNOFF_SPEF)/SS.spef -nt $(TILE)/6_final.odb ] && echo newer),\
-  slow $(TILE_SIGNOFF_SPEF)/SS.spef fast $(TILE_SIGNOFF_SPEF)/FF.spef,\
-  slow $(TILE)/6_final.spef fast $(TILE)/6_final.spef)
-TILE_ECO_SIGNOFF := $(TILE)/signoff_eco.toml
+TILE_ECO_SPEF := slow $(TILE)/6_final.spef fast $(TILE)/6_final.spef
 
 .PHONY: tile-eco tile-eco-signoff
 tile-eco: $(TILE)/7_eco.gds $(TILE_ECO_VIEWS)/mau_tile.lef \
@@ -72,11 +69,11 @@ $(TILE_ECO_VIEWS)/mau_tile_tt.lib $(TILE_ECO_VIEWS)/mau_tile_ff.lib: $(TILE_ECO_
 	  SPEF=$(TILE)/7_eco.spef VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@ \
 	  $(OPENROAD) flow/tile/views.tcl,$(TILE_LOGS)/7_eco_views_$*.log)
 
-# sign-off of the ECO's layout, from the tile's configuration with its files
-# named in place of 6_final's
-$(TILE_ECO_SIGNOFF): signoff/mau_tile.toml
-	sed -e '1a name = "$(TILE_TOP)"' -e 's|build/tile/6_final\.|build/tile/7_eco.|' $< > $@
-	signoff validate $@
+# the clock latency reports that the top's tree reads, written by the views
+$(TILE_ECO_REPORTS)/6_views_slow_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_ss.lib
+$(TILE_ECO_REPORTS)/6_views_typical_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_tt.lib
+$(TILE_ECO_REPORTS)/6_views_fast_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_ff.lib
 
-tile-eco-signoff: tile-eco $(TILE_ECO_SIGNOFF)
-	signoff run $(TILE_ECO_SIGNOFF) --only electrical,slack,routing,placement -j $(THREADS) --out $(TILE)/signoff_eco
+# sign-off of the layout alone; the whole run is the release's
+tile-eco-signoff: tile-eco
+	signoff run signoff/mau_tile.toml --only placement,grid,routing,antenna,timing -j $(THREADS) --out $(TILE)/signoff_eco

@@ -1,10 +1,14 @@
-# The top from its placed database to GDS. It reads the tile's views from
-# TOP_VIEWS, which must then be the routed tile's, since the top's macro LEF
-# has to match the tile GDS that is merged into its layout. The tile's own
-# report of its registers' clock latency sets the top's tree.
-TOP_TILE_LIB_FF = $(TOP_VIEWS)/mau_tile_ff.lib
-TOP_TILE_GDS ?= $(TILE)/6_final.gds
-TOP_TILE_LATENCY ?= $(TILE_REPORTS)/6_views_slow_latency.txt $(TILE_REPORTS)/6_views_fast_latency.txt
+# The top from its placed database to GDS. Placement reads the views of the
+# placed tile (TOP_VIEWS); from the clock tree on, the top reads the tile's
+# deliverables after its ECO stage: the views, whose LEF must match the tile
+# GDS merged into the layout, and the tile's own report of its registers'
+# clock latency, which sets the top's tree.
+TOP_BACK_VIEWS ?= $(TILE_ECO_VIEWS)
+TOP_BACK_LEF = $(TOP_BACK_VIEWS)/mau_tile.lef
+TOP_BACK_LIB_SS = $(TOP_BACK_VIEWS)/mau_tile_ss.lib
+TOP_BACK_LIB_FF = $(TOP_BACK_VIEWS)/mau_tile_ff.lib
+TOP_TILE_GDS ?= $(TILE)/7_eco.gds
+TOP_TILE_LATENCY ?= $(TILE_ECO_REPORTS)/6_views_slow_latency.txt $(TILE_ECO_REPORTS)/6_views_fast_latency.txt
 
 # setup is repaired at the slow corner and hold at the fast one, both loaded
 TOP_CORNERS := slow fast
@@ -13,12 +17,12 @@ TOP_HOLD_MARGIN_PS := 10
 TOP_BACK_ENV = \
   $(TOP_ENV) \
   CORNERS="$(TOP_CORNERS)" \
-  TILE_LIBS="slow $(TOP_TILE_LIB_SS) fast $(TOP_TILE_LIB_FF)" \
+  TILE_LIBS="slow $(TOP_BACK_LIB_SS) fast $(TOP_BACK_LIB_FF)" \
   TILE_LATENCY="$(TOP_TILE_LATENCY)" \
   HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) \
   SDC_FILE=$(TOP_FUNC_SDC)
 
-TOP_BACK_INPUTS = $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_LATENCY) $(TOP_FUNC_SDC) flow/top/corners.tcl
+TOP_BACK_INPUTS = $(TOP_BACK_LIB_SS) $(TOP_BACK_LIB_FF) $(TOP_TILE_LATENCY) $(TOP_FUNC_SDC) flow/top/corners.tcl
 
 .PHONY: top-cts top-route top-final top-gds top-back top-signoff-layout
 
@@ -77,9 +81,9 @@ TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 
 top-gds: $(TOP)/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/top/gds.py
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_BACK_LEF) $(TOP_TILE_GDS) flow/top/gds.py
 	$(call logged,$(TOP_KLAYOUT_PYTHON) flow/top/gds.py $(TOP)/6_final.def $@.tmp --top $(TOP_DESIGN) \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEFS) $(TOP_TILE_LEF) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEFS) $(TOP_BACK_LEF) \
 	  --cells $(TOP_GDS_CELLS) --macros $(TOP_TILE_GDS),$(TOP_LOGS)/6_gds.log)
 	mv $@.tmp $@
 
@@ -87,5 +91,5 @@ top-back: top-gds
 
 # sign-off of the layout alone; the whole run is the release's
 top-signoff-layout: $(TOP)/6_final.gds
-	signoff run signoff/mau_top.toml -j $(TOP_THREADS) -D tile_views=$(TOP_VIEWS) \
+	signoff run signoff/mau_top.toml -j $(TOP_THREADS) -D tile_views=$(TOP_BACK_VIEWS) \
 	  --only placement,grid,routing,antenna,timing --out $(TOP)/signoff_layout

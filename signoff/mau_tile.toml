@@ -3,8 +3,8 @@ design = "designs/mau_tile.json"
 
 [files]
 synth = "build/tile/1_synth.v"
-odb = "build/tile/6_final.odb"
-gds = "build/tile/6_final.gds"
+odb = "build/tile/7_eco.odb"
+gds = "build/tile/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -14,15 +14,15 @@ sdc = ["constraints/mau_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mau_top_shift.sdc"]
 
-# the tile's views from its routed database; before it is routed, -D tile_views=build/top/tile_views
-# names those of its placed database
+# the tile's views from its routed database after the ECO stage; before it is routed,
+# -D tile_views=build/top/tile_views names those of its placed database
 [vars]
-tile_views = "build/tile"
+tile_views = "build/tile/eco_views"
 
 [[macro]]
 name = "mau_tile"
 lef = "$tile_views/mau_tile.lef"
-gds = "build/tile/6_final.gds"
+gds = "build/tile/7_eco.gds"
 lib = { slow = "$tile_views/mau_tile_ss.lib", typical = "$tile_views/mau_tile_tt.lib", fast = "$tile_views/mau_tile_ff.lib" }
 
 # resets

@@ -44,6 +44,8 @@ for {set round 0} {$round <= 10} {incr round} {
     break
   }
 }
+global_connect
+report_clock_offsets $reports/5_1_grt_trimmed_offsets.txt
 
 # repair against the global route
 # scan_en and test_mode are freed as in placement, so that the shift paths
