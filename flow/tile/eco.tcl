@@ -166,7 +166,7 @@ while 1 {
       incr cleared
     }
   }
-  if {$message ne "DRT-1231" || $cleared == 0} {
+  if {![string match *DRT-1231* $message] || $cleared == 0} {
     error $message
   }
 }
