@@ -259,8 +259,9 @@ Power
 ============ ============================================================================
 level        grid
 ============ ============================================================================
-tile         M1 and M2 rails, M5 and M6 straps, denser over the ALUs and the commit network
-             and placed to leave M5 and M6 tracks for it. Power pins on M6.
+tile         M1 and M2 rails, and a VDD and VSS pair of M5 and of M6 straps every 5.4 um over
+             the whole core, with an edge pair where the pitch leaves more than 1.5 um of
+             rail. Power pins on M6.
 top          M1 and M2 rails and M5 straps in the spine. M7 straps over the whole die
              joining the tile M6 pins. One M6 pair in each keep-out along the spine's
              edges joins the spine M5 to M7, since M5 and M7 both run vertically.

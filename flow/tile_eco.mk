@@ -3,7 +3,9 @@
 # both corners. The ECO's database, GDS and views are the tile's deliverables,
 # which sign-off, the top and the own checks read.
 TILE_ECO_SETUP_MARGIN_PS := 5
-TILE_ECO_HOLD_MARGIN_PS := 2
+# Hold keeps 5 ps in the tile, since flat timing reads hold inside a block
+# some 4 to 6 ps worse than the block alone.
+TILE_ECO_HOLD_MARGIN_PS := 5
 TILE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 TILE_ECO_REPORTS := $(TILE)/eco_reports
 TILE_ECO_VIEWS := $(TILE)/eco_views

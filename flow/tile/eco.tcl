@@ -77,7 +77,54 @@ unset_dont_touch $delay_cells
 set delay_masters [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}]
 unset_dont_use $delay_masters
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffering
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+
+# hold
+# With the extracted parasitics loaded, repair_timing cannot see what a new
+# buffer adds: on the first routed tile it inserted 19 and still read the
+# same -5.4 ps at the fast corner. Each endpoint that misses the hold margin
+# at the fast corner gets one delay cell ahead of its D pin instead, the
+# smallest whose fast delay covers the miss, where the slow corner's setup
+# slack leaves room for three times that delay.
+proc delay_hold_endpoints {margin dry_run} {
+  set cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 29}
+  set added 0
+  set left {}
+  # the timer's paths lapse at the first edit, so the endpoints are named first
+  set names {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set pin [get_pins $name]
+    set hold [get_property $pin slack_min]
+    set need [expr {$margin - $hold}]
+    set setup [get_property $pin slack_max]
+    set chosen ""
+    foreach {cell delay} $cells {
+      if {$delay >= $need} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq "" || $setup < 3 * $delay + 5} {
+      lappend left [format "%s hold %.1f setup %.1f" $name $hold $setup]
+      continue
+    }
+    puts [format "hold: %s before %s (hold %.1f ps, setup %.1f ps)" $chosen $name $hold $setup]
+    if {!$dry_run} {
+      insert_buffer -buffer_cell $chosen -load_pins $pin \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    }
+    incr added
+  }
+  foreach item $left {
+    puts "hold: left $item"
+  }
+  return $added
+}
+
+puts "hold: [delay_hold_endpoints $::env(HOLD_MARGIN_PS) 0] delay cells"
 set_dont_use $delay_masters
 
 # threshold voltage share
