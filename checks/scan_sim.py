@@ -109,7 +109,17 @@ def trace_chains(module, level):
         for pin, net in pins.items():
             if net:
                 sinks[aliases.find(net)].append((cell, name, pin, pins))
-    test_mode = aliases.find("test_mode")
+    # test_mode and every net that buffers of it drive, such as a port buffer
+    test_mode = set()
+    queue = collections.deque([aliases.find("test_mode")])
+    while queue:
+        current = queue.popleft()
+        if current in test_mode:
+            continue
+        test_mode.add(current)
+        for cell, name, pin, pins in sinks[current]:
+            if cell_kind(cell) == "buffer" and pin == "A":
+                queue.append(aliases.find(pins["Y"]))
     outputs = {aliases.find(f"scan_out[{index}]"): index for index in range(level["width"])}
 
     # the chain elements reachable from a net through buffers and inverters
@@ -134,7 +144,7 @@ def trace_chains(module, level):
                     queue.append((aliases.find(pins["Y"]), inversions + (kind == "inverter")))
                 elif kind == "and2" and pin in ("A", "B"):
                     other = pins["B" if pin == "A" else "A"]
-                    if aliases.find(other) == test_mode:
+                    if aliases.find(other) in test_mode:
                         found.append(("gate", name, pins["Y"], inversions))
         return found
 
