@@ -64,6 +64,65 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers at [llength $inserted] ports: $inserted"
 
+# slew
+# The library's 320 ps slew limit binds at the slow corner on a few nets
+# with many loads, which the extracted parasitics show and the placement
+# estimate did not: on the first rebuilt tile a BUFx5 drove 69 gate inputs
+# at 340 ps. repair_design would add nets that have no parasitics until
+# they are routed, so the driver of each such net is resized instead, to the
+# smallest buffer of at least twice its drive.
+proc upsize_slew_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  close $handle
+  set sizes {2 3 4 5 6 8 10 12 16 24}
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^BUFx(\d+)[f]?_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+      puts "slew: left $name ($master is no buffer)"
+      continue
+    }
+    set chosen ""
+    foreach size $sizes {
+      if {$size >= 2 * $drive} {
+        foreach candidate [list BUFx${size}_ASAP7_75t_$vt BUFx${size}f_ASAP7_75t_$vt] {
+          if {[get_lib_cells -quiet */$candidate] ne ""} {
+            set chosen $candidate
+            break
+          }
+        }
+      }
+      if {$chosen ne ""} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts "slew: left $name ($master has no larger buffer)"
+      continue
+    }
+    puts "slew: $name $master to $chosen"
+    replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+    incr resized
+  }
+  return $resized
+}
+puts "slew: [upsize_slew_drivers $reports/7_1_eco_slew_before.txt] drivers resized"
+report_check_types -max_slew -violators > $reports/7_1_eco_slew_after.txt
+
 # timing
 # Sizing only, since a net that the edits make has no parasitics until it is
 # routed. The delay cells on the inputs stay at first: setup repair took one
@@ -84,9 +143,12 @@ repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffering
 # same -5.4 ps at the fast corner. Each endpoint that misses the hold margin
 # at the fast corner gets one delay cell ahead of its D pin instead, the
 # smallest whose fast delay covers the miss, where the slow corner's setup
-# slack leaves room for three times that delay.
+# slack exceeds its slow delay by 5 ps. The slow delays are those read on
+# the routed tile: an HB1 took 42.5 ps at SS against 12 ps at FF, and a
+# first rule of three times the fast delay left -1.3 ps of setup.
 proc delay_hold_endpoints {margin dry_run} {
-  set cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 29}
+  # each cell's delay at the fast and the slow corner, in ps
+  set cells {HB1xp67_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 20 65 HB3xp67_ASAP7_75t_R 29 88}
   set added 0
   set left {}
   # the timer's paths lapse at the first edit, so the endpoints are named first
@@ -101,13 +163,13 @@ proc delay_hold_endpoints {margin dry_run} {
     set need [expr {$margin - $hold}]
     set setup [get_property $pin slack_max]
     set chosen ""
-    foreach {cell delay} $cells {
+    foreach {cell delay slow} $cells {
       if {$delay >= $need} {
         set chosen $cell
         break
       }
     }
-    if {$chosen eq "" || $setup < 3 * $delay + 5} {
+    if {$chosen eq "" || $setup < $slow + 5} {
       lappend left [format "%s hold %.1f setup %.1f" $name $hold $setup]
       continue
     }

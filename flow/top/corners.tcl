@@ -147,27 +147,6 @@ proc delay_location {inst count} {
   return [list [expr {$x / double($dbu) + 0.54 * $count}] [expr {$y / double($dbu)}]]
 }
 
-# A buffer ahead of one input pin, made in the database. insert_buffer
-# stopped the route stage with a floating-point exception in the detailed
-# placer's grid, which that session had not built; the buffer is legalized
-# by the caller's detailed_placement instead.
-proc delay_pin {inst pin name location} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set iterm [$inst findITerm $pin]
-  set input [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-  lassign $location x y
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-}
-
 # tile pin delay
 # One round puts a buffer ahead of the driver of each tile whose clk pin is
 # early by more than half a buffer's delay against the spine's mean less the
@@ -185,7 +164,9 @@ proc delay_tiles {} {
     set driver clock_tile_driver_$stage
     set count [expr {[llength [get_cells -quiet clock_tile_delay*_$stage]] + 1}]
     set name clock_tile_delay${count}_$stage
-    delay_pin [$block findInst $driver] A $name [delay_location [$block findInst $driver] $count]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $driver/A] \
+      -location [delay_location [$block findInst $driver] $count] \
+      -buffer_name $name -net_name $name
     incr added
   }
   return $added

@@ -30,10 +30,26 @@ estimate_parasitics -global_routing
 summarize $reports/5_1_grt_before_repair.txt
 report_clock_offsets $reports/5_1_grt_before_trim_offsets.txt
 
+# electrical repair against the global route
+# scan_en and test_mode are freed as in placement, so that the shift paths
+# keep their hold repair. repair_design runs before any incremental global
+# route in this session: after one, it stopped on an inconsistent
+# parasitics state (EST-0104).
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # tile pin trim
 # Routed on M4 to M7, the long clock line to the far column runs faster than
 # its M5 estimate at the tree, so the far tiles come early. They are delayed
-# again against the global route, before the repair of hold.
+# again against the global route, before the repair of hold. The detailed
+# placer's grid is built above: insert_buffer legalizes each new buffer with
+# it, and stopped with a floating-point exception in the placer's macro test
+# when the session had none.
 for {set round 0} {$round <= 10} {incr round} {
   global_route -start_incremental
   set added [delay_tiles]
@@ -47,16 +63,7 @@ for {set round 0} {$round <= 10} {incr round} {
 global_connect
 report_clock_offsets $reports/5_1_grt_trimmed_offsets.txt
 
-# repair against the global route
-# scan_en and test_mode are freed as in placement, so that the shift paths
-# keep their hold repair.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# timing repair against the global route
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 global_route -start_incremental
