@@ -60,7 +60,6 @@ for {set round 0} {$round <= 10} {incr round} {
     break
   }
 }
-global_connect
 report_clock_offsets $reports/5_1_grt_trimmed_offsets.txt
 
 # timing repair against the global route
@@ -77,6 +76,10 @@ estimate_parasitics -global_routing
 report_corners $reports/5_1_grt
 report_clock_offsets $reports/5_1_grt_offsets.txt
 summarize $reports/5_1_grt_summary.txt
+
+# supply pins of the new buffers; joined only here, since a global_connect
+# before the repairs left the parasitics estimator inconsistent (EST-0104)
+global_connect
 write_db $::env(GRT_DB)
 
 # antennas
