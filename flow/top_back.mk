@@ -58,7 +58,10 @@ $(TOP)/5_2_route.odb: $(TOP_STAMPS)/route.sha
 $(TOP)/5_1_grt.odb: $(TOP)/5_2_route.odb
 
 # fill, final database, netlist and parasitics
-TOP_FILL_CELLS := $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_L) FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# fill in each threshold voltage, since a gap takes the implant of its
+# neighbours: the port buffers, scan gates and hold cells are RVT
+TOP_FILL_CELLS := $(foreach vt,L R SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
+  FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 top-final: $(TOP)/6_final.odb

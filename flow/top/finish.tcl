@@ -2,6 +2,21 @@ source [file dirname [info script]]/corners.tcl
 open_built $::env(IN_DB) $::env(SDC_FILE)
 set reports $::env(REPORTS)
 
+# nets named as an instance
+# The tree's delay and tap buffers and their nets share names. SPEF names an
+# internal node NET:N and a pin INST:PIN, and the reader takes such a node
+# for a pin of the instance, so the first extracted run lost the clock
+# line's parasitics. Those nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that share an instance's name"
+
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect
