@@ -51,3 +51,15 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
+
+# functional crossings
+# In shift every scan flop takes its SI input, since scan_en is 1 here, and
+# no flop samples its D input. The kit's SDFH views put no condition on SE
+# in their D checks, so the functional paths between the two trees, whose
+# registers see the clock about 400 ps apart, would be held to hold checks
+# that shift never exercises. Hold is cut on the registers' D inputs for
+# paths between cfg_clk and clk only. The chain's own crossing passes the
+# lockup latch into an SI input, and stays timed.
+set data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == D"]
+set_false_path -hold -from [get_clocks cfg_clk] -through $data_pins -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -through $data_pins -to [get_clocks cfg_clk]

@@ -38,12 +38,6 @@ from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "the configuration reset pin is asynchronous and reaches only the two-flop synchronizer u_host_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizers' first stages take the chain's data, so the reset pins reach no register"
-
 # configuration handshake, cfg_clk to clk
 [[crossing]]
 scheme = "synchroniser"
@@ -53,7 +47,7 @@ reason = "the host side's request, synchronized into clk by u_cfg_bridge.u_reque
 
 [[crossing]]
 scheme = "qualified"
-from = ["request_write$*", "request_addr$*", "request_wdata$*"]
+from = ["request_write$*", "request_addr*", "request_wdata*"]
 modes = ["func"]
 reason = "address, data and direction are held in cfg_clk registers from before the request rises until the acknowledge is seen"
 
@@ -66,7 +60,7 @@ reason = "the core side's acknowledge, synchronized into cfg_clk by u_cfg_port.u
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_rdata$*"]
+from = ["core_rdata*"]
 modes = ["func"]
 reason = "read data is held in clk registers while the acknowledge is high, and captured on the synchronized acknowledge"
 

@@ -192,6 +192,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
@@ -207,6 +208,7 @@ set_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 detailed_placement
 optimize_mirroring

@@ -34,7 +34,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # tracks whose VDD and VSS pair leaves the widest gap to those pins, which
 # continues the tile's own strap lines. The tile places a pin in the gap
 # between the two straps of a pair, so a pin there counts as clear when it
-# keeps the spacing to both. The channels get no M5 straps.
+# keeps the spacing to both. The channels get theirs below.
 set m5_pitch 10.8
 set m5_width 0.12
 set m5_spacing 0.072
@@ -82,6 +82,41 @@ dict for {column pin_spans} $columns {
   puts [format "M5 straps from %.3f um, %d pairs, %.3f um from the nearest tile pin" $best_center $count $best_gap]
   add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
     -offset [expr {$best_center - $core_x}] -number_of_straps $count
+}
+
+# M5 straps in the margins and channels
+# The first whole run read a 5.1% drop on VDD at the spine's west end and
+# 4.9% on VSS at its east end, where the rails ran up to 10.8 um from the
+# nearest M5 strap, under the configuration port and the input bank with
+# their hold buffers. Each gap between tile columns, and between a column
+# and the die edge, gets VDD and VSS pairs at most 5.4 um apart, spread
+# evenly over it, which join the spine's M6 pairs and the port strips' rails.
+set column_spans [lsort -real -index 0 [dict keys $columns]]
+set gaps {}
+set previous 0.0
+foreach span $column_spans {
+  lassign $span left right
+  lappend gaps [list $previous $left]
+  set previous $right
+}
+lappend gaps [list $previous $die_width]
+foreach gap $gaps {
+  lassign $gap low high
+  set width [expr {$high - $low}]
+  if {$width < 2 * $pair} {
+    continue
+  }
+  set count [expr {max(1, int(ceil($width / 5.4)))}]
+  set step [expr {$width / $count}]
+  set first [expr {$low + $step / 2 - $pair / 2}]
+  puts [format "M5 straps in the gap from %.3f to %.3f um, %d pairs %.3f um apart" $low $high $count $step]
+  if {$count == 1} {
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+      -offset [expr {$first - $core_x}] -number_of_straps 1 -snap_to_grid
+  } else {
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $step \
+      -offset [expr {$first - $core_x}] -number_of_straps $count -snap_to_grid
+  }
 }
 
 # M6 straps

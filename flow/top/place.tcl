@@ -29,9 +29,12 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # The case analysis of the functional constraints hides the load of every scan
 # flop and clock gate on scan_en, which is constant in both modes. It is lifted
 # for the rest of the stage, so that scan_en and test_mode get buffer trees
-# and the scan paths are timed too.
+# and the scan paths are timed too. The scan inputs are held at 0 there as
+# well, and are freed so that their long nets to the tiles get repaired: the
+# first whole run read 706 ps of slew after their port buffers.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [get_lib_pins $::env(TIELO_CELL)/L]

@@ -37,6 +37,7 @@ report_clock_offsets $reports/5_1_grt_before_trim_offsets.txt
 # parasitics state (EST-0104).
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {scan_in[*]}]
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -71,6 +72,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 estimate_parasitics -global_routing
 report_corners $reports/5_1_grt
