@@ -31,7 +31,7 @@ are recorded under ``runs/``.
      - high
      - The drop shares allow 3% at a clock buffer against 2%.
      - The locked static shares stay. Clock buffers get 1.0% from the bumps to any tile pin and 0.6% inside the tile, at the measured power.
-     - Own script ``checks/clock_supply.py`` (``make clock-supply``) on the routed levels, before and after the hot-spot ECO.
+     - Own script ``checks/clock_supply.py`` (``make clock-supply``) on the routed levels with the drop maps of the whole sign-off runs; recorded in ``runs/full_pass.rst``. No hot-spot ECO has been run yet.
    * - 4
      - high
      - No port gives the cluster the header that it looks up. A stage 1 table keyed on a container that stage 0 writes cannot be looked up in time.
@@ -61,12 +61,12 @@ are recorded under ``runs/``.
      - medium
      - A 20 um spine cannot carry the horizontal traffic.
      - A spine of about 30 um without M6 straps, and the read return chained from tile to tile.
-     - Top global route with no overflow, with its congestion map under ``runs/``.
+     - Top global route with no overflow, with its congestion table under ``runs/`` (``runs/top_first_route.rst``, and again in ``runs/full_pass.rst``).
    * - 10
      - medium
      - Tile input hold has no margin for the offset between the tile's and the spine's clock means.
      - Tile input hold is closed against -30 ps. The top keeps each tile's mean clock within 10 ps of the spine's. Views are written one corner per session.
-     - Own flat timing script (``make flat-timing``) at SS, TT and FF, reporting hold on every tile input and each tile's clock offset.
+     - Own flat timing script (``make flat-timing``) at SS, TT and FF on both routed netlists and their parasitics, reporting hold on every tile input and each tile's clock offset; recorded in ``runs/full_pass.rst``.
    * - R2-1
      - high
      - A short core reset in the handshake repeats an access and falsely acknowledges the next one. A reset under 8 ns can clear the configuration unseen by ``cfg_clk``.

@@ -253,6 +253,22 @@ tiles, so every horizontal net crosses the spine. At the busiest cut about
 625 M4 tracks (48 nm) and 469 M6 tracks (64 nm) in 30 um. The spine has no M6
 straps for that reason.
 
+Outline and utilization at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at three tables. The outlines below are those of the
+flow's floorplans; the utilizations are cell area over core area, taps and
+fill left out, from ``make cell-share`` on each level's final database.
+
+======= ===================== ===================== ======================================
+level   die (um)              core (um)             utilization
+======= ===================== ===================== ======================================
+tile    97.632 x 60.480       95.040 x 58.320       52.8% at floorplan, 55.5% placed,
+                                                    62.8% after routing and the ECO
+top     438.048 x 159.300     438.048 x 158.760     eight tiles of 5,904.8 um2 each and
+                                                    2,262.5 um2 of the top's own cells
+======= ===================== ===================== ======================================
+
 Power
 -----
 

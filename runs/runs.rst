@@ -5,23 +5,38 @@ Each row is one run of the flow from the commit named. Setup is at SS with
 5% OCV and 28 ps uncertainty. Hold is at SS with ideal clocks before the
 clock tree, and at the corner named after it. Overflow is that of global
 routing, DRC the router's violations. Area is cell area, and for the top
-after placement it includes the eight tiles. Records of the runs that decided
-something are beside this table.
+after placement it includes the eight tiles. For the ECO, DRC counts the
+router's markers, all of the clock tree's double spacing (NDR), which
+sign-off does not judge. Records of the runs that decided something are
+beside this table.
 
-======= ======== ======== ========= ========== ========= ========== ====== ============= =============================
-level   commit   stage    WNS (ps)  TNS (ps)   hold (ps) overflow   DRC    area (um2)    record
-======= ======== ======== ========= ========== ========= ========== ====== ============= =============================
-tile    5dac7d4  synth                                                     2,920 (T=3)   :doc:`sizing`
-tile    5dac7d4  synth                                                     3,633 (T=4)   :doc:`sizing`
-tile    5dac7d4  synth                                                     4,420 (T=5)   :doc:`sizing`
-tile    ce5a4a5  place    -22.6     -144.2     -37.5                       3,053         :doc:`tile_place_config_bus`
-tile    757a2fe  place    -8.6      -39.1      -37.5                       3,098         :doc:`tile_place_config_bus`
-tile    757a2fe  cts      +2.3      0          -1.3 (FF)                   3,382         
-tile    757a2fe  grt      -0.7      -1.2       +3.8 (FF) 0                     3,458         
-tile    a536e28  route    -19.7     -38.7      +3.8 (FF) 0          0          3,458         :doc:`tile_first_pass`
-tile    a536e28  signoff  -19.7     -42.1      +4.7 (FF) 0          0          3,436         :doc:`tile_first_pass`
-top     3ff02f4  place    +83.4     0          +13.8                       2,093         
-top     267df1a  cts      -6.1      -6.1       +9.7 (FF)                   49,567        :doc:`top_first_route`
-top     267df1a  grt      -14.9     -1,704     +9.8 (FF) 0                     49,778        :doc:`top_first_route`
-tile    a536e28  signoff  -16.0     -16.0      +0.2 (FF) 0          0          3,462         :doc:`tile_first_pass`
-======= ======== ======== ========= ========== ========= ========== ====== ============= =============================
+======= ======== ======== ========= ========== ============ ========== ========= ============= =============================
+level   commit   stage    WNS (ps)  TNS (ps)   hold (ps)    overflow   DRC       area (um2)    record
+======= ======== ======== ========= ========== ============ ========== ========= ============= =============================
+tile    5dac7d4  synth                                                           2,920 (T=3)   :doc:`sizing`
+tile    5dac7d4  synth                                                           3,633 (T=4)   :doc:`sizing`
+tile    5dac7d4  synth                                                           4,420 (T=5)   :doc:`sizing`
+tile    ce5a4a5  place    -22.6     -144.2     -37.5                             3,053         :doc:`tile_place_config_bus`
+tile    757a2fe  place    -8.6      -39.1      -37.5                             3,098         :doc:`tile_place_config_bus`
+tile    757a2fe  cts      +2.3      0          -1.3 (FF)                         3,382
+tile    757a2fe  grt      -0.7      -1.2       +3.8 (FF)    0                    3,458
+tile    a536e28  route    -19.7     -38.7      +3.8 (FF)    0          0         3,458         :doc:`tile_first_pass`
+tile    a536e28  signoff  -19.7     -42.1      +4.7 (FF)    0          0         3,436         :doc:`tile_first_pass`
+top     3ff02f4  place    +83.4     0          +13.8                             2,093
+top     267df1a  cts      -6.1      -6.1       +9.7 (FF)                         49,567        :doc:`top_first_route`
+top     267df1a  grt      -14.9     -1,704     +9.8 (FF)    0                    49,778        :doc:`top_first_route`
+tile    a536e28  signoff  -16.0     -16.0      +0.2 (FF)    0          0         3,462         :doc:`tile_first_pass`
+tile    6b6f472  place    -5.5      -17.7      -38.0                             3,098         :doc:`tile_grid`
+tile    6b6f472  cts      -15.1     -108.0     -1.0 (FF)                         3,457
+tile    6b6f472  grt      -0.0      0          +1.2 (FF)    0                    3,487
+tile    6b6f472  route    +1.5      0          -5.4 (FF)    0          0         3,487         :doc:`tile_eco`
+tile    f9783bc  eco      +0.2      0          +2.8 (FF)    0          293 (NDR) 3,503         :doc:`tile_eco`
+tile    f9783bc  signoff  -1.3      -1.3       +2.9 (FF)    0          0         3,480         :doc:`tile_eco`
+tile    54df86b  eco      +4.4      0          +2.8 (FF)    0          293 (NDR) 3,502         :doc:`tile_eco`
+tile    54df86b  signoff  +2.8      0          +2.9 (FF)    0          0         3,479         :doc:`full_pass`
+top     68fb9e1  place    +225.2    0          +13.9                             2,095
+top     54df86b  cts      +0.2      0          +9.3 (FF)                         49,501        :doc:`full_pass`
+top     13732bb  grt      +10.0     0          +10.0 (FF)   0                    49,540        :doc:`full_pass`
+top     a9a1f34  route    +35.4     0          -3.4 (FF)    0          0         49,540        :doc:`full_pass`
+top     a9a1f34  signoff  +15.6     0          -318 (shift) 0          0         2,262 (own)   :doc:`full_pass`
+======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

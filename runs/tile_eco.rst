@@ -36,3 +36,34 @@ layout passed (6 of 6 items, 89 s) and notes that it holds nets with a
 non-default rule to the LEF's spacing, not to that rule's. These places
 therefore meet the kit's rules but not the tree's own double spacing, which
 stands as a listed weakness of the ECO stage; the first route had none.
+
+Second round
+------------
+
+The whole sign-off run of that ECO (``signoff run signoff/mau_tile.toml
+--record``) passed ir (0.36%), routing, DRC, LVS, gatesim, mutants and the
+rest, but failed slack by 1.3 ps at SS on ``mi_instr[63]`` into an HB1
+placed for hold (42.5 ps at SS against the 12 ps taken at FF), and
+electrical on 28 gate inputs over the 320 ps slew limit at SS, all on one
+net that a BUFx5 drove to 69 loads. The ECO of ``54df86b`` (6 threads)
+therefore rates each delay cell by its slow delay as well (HB1 45 ps, HB2 65
+ps, HB3 88 ps, plus 5 ps), and first resizes the driver of each net over the
+slew limit to a buffer of twice its drive. It resized ``place1875`` from
+BUFx5 to BUFx10, placed 254 HB1 cells and rerouted 521 nets; the router
+stopped once more on DRT-1231 at the same SI pin, and ended again with
+markers of the clock tree's double spacing only.
+
+=================================== ==============
+figure                              second round
+=================================== ==============
+setup WNS at SS (flow)              +4.4 ps
+hold WNS at FF (flow)               +2.8 ps
+setup WNS at SS (sign-off)          +2.8 ps
+hold WNS at FF (sign-off)           +2.9 ps
+slew at FF (sign-off)               331.9 ps on 21 inputs of net1875
+=================================== ==============
+
+The slow corner's slew passes since the resize; the fast corner's 331.9 ps
+comes from the net's wire, which a larger driver does not shorten. The net
+needs its loads split by a buffer, which is left to the next ECO round and
+stands in ``signoff/pending``.

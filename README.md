@@ -9,7 +9,10 @@ eight times in the top level, `mau_top`, which retimes the header between
 stages, holds the configuration port and collects errors. Configuration is
 held in flip-flops under a SEC-DED code with a scrubber.
 
-![placed tile](runs/pictures/tile_place.png)
+![routed top: eight tiles in two rows, the spine between them](runs/pictures/top_final.png)
+
+The picture shows the routed top on M3 to M6, the tiles as their abstracts.
+The routed tile is in `runs/pictures/tile_final.png` (M4 to M6).
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (structure,
 clocking, floorplan, budgets, power), `interface.rst` (ports, registers and
@@ -17,41 +20,61 @@ behaviour), `integration.rst` and `design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels are at full size. The tile has
-been through routing, GDS and a whole `signoff` run; the top is placed, its
-clock tree is built and it routes globally with no overflow, but it has no
-GDS and no whole sign-off run yet. RTL and flow figures come from commit
-`757a2fe` (RTL) and the commits named in `runs/runs.rst` (flow); each row
-names the command or run behind it.
+The design is **not signed off**. Both levels have been rebuilt from a clean
+`build/`, routed to GDS and run through a whole `signoff run` each; neither
+passes. The figures below come from the runs recorded in
+`runs/full_pass.rst`, `runs/tile_eco.rst` and `runs/tile_grid.rst`, on the
+scripts of commit `54df86b` for the tile and of `a9a1f34` for the top (the
+top's route and finish stages were run outside make, as that record says).
+RTL is that of `757a2fe`. Open items stand in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 1.06 G vectors/s | 1.0604 | `make sim TEST=workload`, FIGURE throughput_gvps |
-| pipeline latency | at most 50 cycles | 41 | same run, FIGURE latency_cycles |
+| throughput | at least 1.06 G vectors/s | 1.0604 | bench workload in both sign-off runs, FIGURE throughput_gvps |
+| pipeline latency | at most 50 cycles | 41 | same, FIGURE latency_cycles |
 | stage latency | at most 5 cycles | 4 | specification and bench checks |
-| tile cells | planned 26,000, ceiling 52,000 | 25,546 synthesized, 22,684 logic cells | tile sign-off run, `runs/tile_first_pass.rst` |
-| top's own cells | planned 16,000, ceiling 32,000 | 8,935 synthesized, 12,828 placed | `make top` |
-| tile setup, func, SS / TT / FF | 0 ps or better | -19.7 / +91.0 / +144.4 ps (-16.0 ps at SS in the second pass) | tile sign-off run, `runs/tile_first_pass.rst` |
-| tile hold, func, SS / TT / FF | 0 ps or better | +22.1 / +14.2 / +4.7 ps | tile sign-off run |
-| tile shift mode | 0 ps or better | setup +5.4 ns, hold +4.7 ps | tile sign-off run |
-| top setup at SS | 0 ps or better | -14.9 ps after global route | `runs/top_first_route.rst` |
-| top hold at SS / FF | 0 ps or better | +25.1 / +9.8 ps after global route | same |
-| skew in a tile | at most 80 ps | 24.7 ps | tile sign-off run (clock_skew_ns) |
-| skew across the block | at most 100 ps | 119.9 ps at SS after global route | `runs/top_first_route.rst` |
-| tile clock offset from the spine | at most 10 ps | -29.3 ps at SS, -17.1 ps at FF | same |
-| tile utilization | 52% at floorplan | 52.9% at floorplan, 62.4% routed | `make tile`, tile sign-off run |
-| SLVT share | at most 32% per level | tile 3.6%, top 1.1% | `make cell-share` |
-| static IR drop, tile | 0.8% at the measured power | 2.04% at 17.2 mW | tile sign-off run |
-| static IR drop, top | 1.6% at the measured power | not measured | |
-| clock buffer supply | 1.6% over both levels | not measured | needs the top's drop map |
-| bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | 11 of 11; 100% lines and branches; tile 29/30 and 19/20, top 29/30 and 20/20 | tile sign-off run, `signoff run ... --only mutants` |
-| gate-level simulation, equivalence, DRC, LVS, crossings | pass | pass on the tile | tile sign-off run |
+| tile cells | planned 26,000, ceiling 52,000 | 25,546 synthesized, 28,117 placed (22,684 logic) | tile sign-off run |
+| top's own cells | planned 16,000, ceiling 32,000 | 8,927 synthesized, 14,942 placed | top sign-off run |
+| tile setup, func, SS / TT / FF | 0 ps or better | +2.8 / +96.5 / +143.7 ps | tile sign-off run |
+| tile hold, func, SS / TT / FF | 0 ps or better | +7.6 / +5.5 / +2.9 ps | tile sign-off run |
+| top setup, func, SS / TT / FF | 0 ps or better | +15.6 / +104.3 / +147.3 ps (tile views) | top sign-off run |
+| top hold, func, SS / TT / FF | 0 ps or better | +22.5 / +17.3 / +6.6 ps (tile views) | top sign-off run |
+| top hold, shift | 0 ps or better | -318 ps (81 endpoints); -50.4 ps (7) with the constraints of `6c744ff` | top sign-off run, `--only` run |
+| flat setup at SS | 0 ps or better | -46.2 ps | `make flat-timing` |
+| tile input hold, flat, SS / TT / FF | 0 ps or better | +54.8 / +24.1 / +2.3 ps | `make flat-timing` |
+| skew in a tile | at most 80 ps | 24.7 ps (flat), 32.6 ps (tile sign-off) | `make skew`, tile sign-off run |
+| skew across the block | at most 100 ps | 71.8 ps at SS | `make skew` |
+| tile clock offset from the spine | at most 10 ps | +22.7 to +38.0 ps at SS, -1.9 to +30.2 ps at FF | `make flat-timing` |
+| slew | at most 320 ps | tile 331.9 ps at FF on one net; top 706 ps at SS on the scan inputs | both sign-off runs |
+| clock pin slew at TT | at most 60 ps | tile 30.1 ps; top 78.1 ps on 8 pins | both sign-off runs |
+| tile utilization | 52% at floorplan | 52.8% at floorplan, 62.8% routed | `make tile-check`, `make cell-share` |
+| SLVT share | at most 32% per level | tile 3.9%, top 1.0% | `make cell-share` |
+| power, power virus | | tile 17.66 mW, block 156.6 mW | both sign-off runs |
+| static IR drop, tile | 0.8% | 0.36% (2.49 mV) | tile sign-off run |
+| static IR drop, top | 1.6% | 5.08% (35.5 mV) at the spine's west end | top sign-off run |
+| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all | 3.52%, 0.661%, 4.18%; top's own 9.03% | `make clock-supply` |
+| global route overflow, top | none | none | `runs/full_pass.rst` |
+| routing, DRC, LVS | no violation | 0 and pass at both levels | both sign-off runs |
+| bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | pass; tile 100% / 100%, top 98.9% / 98.0% lines / branches; 96.7% at both levels | both sign-off runs |
+| gate-level simulation, equivalence, crossings | pass | pass at both levels (top crossings with the entries of `6c744ff`) | both sign-off runs, `--only` run |
+| scan shift of the final netlists | every chain | 8 tile chains, 8 top chains | `make scan-sim` |
 
-Open items stand in `signoff/pending`. `make top-back` currently stops in
-the top's route stage: the tile delay trim after global routing inserts
-buffers with `insert_buffer`, which crashes OpenROAD (signal 8 in
-`dpl::Opendp::pointOffMacro`). The top's figures after global routing come
-from the run before that trim was added.
+Closed in this pass: the tile's drop (2.04% before the grid change, now
+0.36%), the tile's setup and hold (ECO stage), the top's route stage, its
+fill and its SPEF, the top's crossing entries, and the scan shift check on
+a buffered `test_mode`. Open: the top's drop and the supply at clock buffers
+across both levels, the tile clock offsets against the spine, the flat
+setup path of the configuration write strobe, shift-mode hold at the top's
+chain heads, slew on one tile net at FF and on the top's scan inputs, clock
+pin slew at the top, the tile views' missing `scan_out` arcs, and the
+clock tree's double spacing, which the tile ECO's router leaves broken in
+213 places (sign-off holds those nets to the LEF's spacing). The top's
+second run, on the scripts of `6c744ff`, is recorded in `runs/full_pass.rst`
+where it finished.
+
+Checks that the project writes (`checks/`) stand beside sign-off; each is
+seen to fail on its case under `tests/cases/` (`make checks-cases
+signoff-checks-cases check-cases top-check-cases`).
 
 ## Building
 
@@ -69,6 +92,7 @@ link to a cache folder.
 | `make sim-tables` | the bench at 3, 4 and 5 tables |
 | `make tile`, `make top` | each level through detailed placement |
 | `make tile-back`, `make top-back` | each level through the clock tree, routing, GDS and views |
+| `make tile-eco` | the tile's timing and electrical ECO on its routed database, with its GDS and the views that the top reads |
 | `make signoff` | every level to GDS, then `signoff` and the own checks |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy |
