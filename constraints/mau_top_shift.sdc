@@ -59,7 +59,11 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # registers see the clock about 400 ps apart, would be held to hold checks
 # that shift never exercises. Hold is cut on the registers' D inputs for
 # paths between cfg_clk and clk only. The chain's own crossing passes the
-# lockup latch into an SI input, and stays timed.
-set data_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == D"]
-set_false_path -hold -from [get_clocks cfg_clk] -through $data_pins -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -through $data_pins -to [get_clocks cfg_clk]
+# lockup latch into an SI input, and stays timed. Each exception ends on the
+# D inputs of the other clock's registers: written with -through the D
+# inputs and -to the clock, they cut the paths but sign-off's exception
+# audit found no path for them.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "name == D"]
+set cfg_data_pins [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered -cells] -filter "name == D"]
+set_false_path -hold -from [get_clocks cfg_clk] -to $clk_data_pins
+set_false_path -hold -from [get_clocks clk] -to $cfg_data_pins

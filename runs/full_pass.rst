@@ -120,12 +120,22 @@ power, power virus               156.6 mW (141.3 mW in the tiles)
 static drop                      5.08% (35.5 mV), limit 1.6%
 ================================ ===================================
 
+The drop maps are drawn in ``runs/pictures/tile_ir_vdd.png`` and
+``runs/pictures/top_ir_vdd_first.png`` (``flow/common/ir_picture.py``, VDD,
+each on a scale that ends at the level's limit). The tile's is even, at
+2.41 mV at most. In the top's, the whole spine stands over the 1.6% limit,
+and its two ends are worst. The spine's rails reach M7 only through its M5
+straps, 0.12 um wide, which meet M6 only in the pairs along the spine's
+edges, so the middle of the 30 um spine is fed over some 15 um of thin M5.
+
 The causes, and what the next run changed (``6c744ff``):
 
 - ir: the worst points lie at the spine's two ends, where the rails ran up
   to 10.8 um from an M5 strap under the configuration port, the input bank
   and its hold buffers. The grid now puts M5 pairs at most 5.4 um apart in
-  every gap between tile columns and at the die's ends.
+  every gap between tile columns and at the die's ends. This does not feed
+  the spine's middle any better; that needs M6 inside the spine, against
+  the plan's spine without M6 straps (finding 9), or wider M5 there.
 - electrical: repair_design left the scan inputs' long nets to the tiles
   alone, since the functional constraints hold ``scan_in`` by case analysis.
   The placement, tree and route stages now free it for repair.
@@ -148,37 +158,110 @@ The causes, and what the next run changed (``6c744ff``):
   constraints, so the top's ``scan_out[63:0]`` are unconstrained in shift.
 - levels: follows the tile's verdict.
 
+Top, second run
+---------------
+
+``make top-back`` (8 threads) on the scripts of ``6c744ff``, from the power
+grid on, with the views and GDS of the tile's second ECO round throughout;
+the GDS came from ``make top-gds``. The grid script put two M5 pairs in each
+10.8 um gap (three, 3.6 um apart, in one, where the gap measured a hair over
+10.8 um) and one at the east end.
+
+=============================== ============== ============== ==============
+figure                          clock tree     global route   extracted
+=============================== ============== ============== ==============
+setup WNS at SS                 +0.9 ps        -4.0 ps        +19.2 ps
+hold WNS at SS / FF             +27.6 / +8.6   +23.7 / +10.0  +26.4 / +4.3
+tile clock offsets at SS        +1.5 to +18.7  -5.7 to +16.2  +19.2 to +48.5
+tile clock offsets at FF        -9.1 to +19.1  -23.0 to +2.7  -6.6 to +37.1
+skew across the block at SS     53.5 ps        68.3 ps        91.1 ps
+hold buffers added at the stage                973
+=============================== ============== ============== ==============
+
+Global routing again ended with no overflow (M4 the busiest at 37.2%), and
+detailed routing with no violation. Repair freed ``scan_in`` but still left
+the worst scan input at 362 ps of slew after global routing. The extracted
+clock line is slower than its global-route estimate, so the far tiles come
+late; the route stage's trim, made against the estimate, cannot see that.
+
+Whole run ``signoff run signoff/mau_top.toml -j 11 --record``::
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.2707 % (at most 1.6), 15.9 mV at clkbuf_1_0__f_u_hop8.data_clk (419.31, 78.84)
+           fail drop/VSS: 2.7197 % (at most 1.6), 19 mV at clkbuf_leaf_10_u_hop8.data_clk (430.488, 74.25)
+   OPEN  electrical   5 of 13 items passed
+           fail slew/func/SS: 43 pins over; worst port_buffer_scan_in_625164/Y 0.4908 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst _08984_/Y 24.4 fF (at most 23.04)
+   OPEN  slack        26 of 30 items passed
+           fail hold/func/FF: -0.005598 ns (at least 0), mi_s6_instr[75] to u_stage6/mi_instr[75]; 182 of 13385 endpoints miss
+           fail hold/shift/SS: -0.057715 ns (at least 0), scan_in[65] to u_hop0.out_data[254]$_DFF_P_/SI; 7 of 13458 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 71.778 ps (at most 60), hop0_rst_n$_DFF_P_/CLK; 8 of 3870 pins over
+   OPEN  constrained  18 of 19 items passed
+           fail endpoints/shift: 64 endpoints are unconstrained: scan_out[0], scan_out[10], ... and 59 more
+   FAIL  exceptions   2 of 3 items passed
+           fail paths: 2 of 20 exceptions match no path in any mode: set_false_path at constraints/mau_top_shift.sdc:64, set_false_path at constraints/mau_top_shift.sdc:65
+   OPEN  levels       0 of 1 items passed
+           fail mau_tile: build/signoff/mau_tile/report.json says OPEN
+   SIGNOFF FAIL mau_top (not signed off): 22 passed; failed: exceptions; open: ir, slack, clocks, electrical, constrained, levels
+
+Crossings passed 10 of 10 with the entries of ``6c744ff``, and every check
+that passed in the first run passed again. The two exceptions that fail are
+the shift constraints' hold cuts, written with ``-through`` the registers' D
+inputs and ``-to`` a clock: they cut the paths (the 81 shift hold misses
+fell to the 7 chain heads), but sign-off's exception audit finds no path for
+them. They are rewritten to end ``-to`` the D inputs of the other clock's
+registers; that form has not had a whole run.
+
+================================ ===================================
+figure                           value
+================================ ===================================
+setup WNS, func, SS / TT / FF    +25.6 / +107.6 / +148.6 ps
+hold WNS, func, SS / TT / FF     +26.4 / +11.4 / -5.6 ps
+shift, setup / hold at SS        +4.91 ns / -57.7 ps
+clock skew / latency at SS       67.1 / 449.5 ps (the top's registers)
+the top's own cells placed       15,432 (8,717 logic), 2,302.9 um2
+power, power virus               157.0 mW (141.3 mW in the tiles)
+static drop                      2.72% on VSS (19.0 mV), 2.27% on VDD
+================================ ===================================
+
+The drop fell from 5.08% to 2.72% with the straps in the gaps; its worst
+points are now the output bank's clock buffers at the east end, and the
+spine's middle still stands over the limit (``runs/pictures/top_ir_vdd.png``;
+the first run's map is ``runs/pictures/top_ir_vdd_first.png``).
+
 Across the hierarchy
 --------------------
 
-On the final netlists and parasitics of this run (tile ``7_eco``, top
-``6_final``):
+On the final netlists and parasitics of the tile's second ECO round and the
+top's second run (``make flat-timing``, ``make skew``, ``make clock-supply``
+on the two sign-off drop maps; the shift sessions read the shift
+constraints before their last change):
 
-- ``make flat-timing`` (6 sessions, 3 threads each): FAIL. At SS, setup
-  -46.2 ps from ``tile_wr[7]`` in the bridge to ``u_stage7``'s configuration
-  write register, where an INVx2 of the top drives the tile pin with 226 ps
-  of delay and the tile's first delay cell then takes 266 ps; the stage-5
-  match inputs miss by up to 29.7 ps. Hold on every tile input is positive
-  at every corner (worst +2.3 ps at FF, ``u_stage7/mi_data[134]``). The
-  tile clock offsets from the spine's mean are +22.7 to +38.0 ps at SS,
-  +8.9 to +33.2 ps at TT and -1.9 to +30.2 ps at FF, against 10 ps
-  (finding 10). In shift, hold misses by up to 318 ps on the same
-  cfg_clk-to-clk paths as sign-off's, since the session reads the shift
-  constraints as they were. Every session reports 1,820 drivers without
-  parasitics, which were not looked into.
-- ``make skew``: PASS. Inside each tile 24.6 to 24.7 ps (limit 80), across
-  the block 71.8 ps at SS, 61.0 at TT, 58.5 at FF (limit 100).
-- ``make clock-supply`` on the two sign-off drop maps: FAIL. Inside the
-  tile 0.661% at a gated clock buffer of the header banks (limit 0.6%),
-  bumps to tile pins 3.23% to 3.52% (limit 1.0%), in total 4.18% (limit
-  1.6%), and 9.03% at the top's own clock buffers at the east end (limit
-  1.6%). The shares count the VDD drop and the VSS rise together.
-- ``make scan-sim``: PASS on both final netlists; the tile's 8 chains in 418
-  shift cycles, the top's 8 chains in 548. The top's run simulates the tile
-  as an empty module, so the tiles' chains through the top's ports were
-  flushed only at the tile's level.
-- ``make cell-share``: PASS; SLVT 3.9% of the tile's 28,117 cells and 1.0% of
-  the top's 14,942.
+- ``make flat-timing``: FAIL. At SS, setup -31.8 ps into ``u_stage1``'s
+  match input registers (``mi_s1_instr[139]``); the first run's worst,
+  -46.2 ps from the bridge's ``tile_wr[7]`` into ``u_stage7``, where an INVx2
+  of the top drives the tile pin over a long wire, is gone. Hold on the tile
+  inputs is positive at SS (worst +46.1 ps) and TT (+17.8 ps) and -1.3 ps at
+  FF on ``u_stage6/mi_data[134]``. The tile clock offsets from the spine's
+  mean are +28.2 to +57.1 ps at SS, +8.8 to +47.4 ps at TT and -2.2 to +41.3
+  ps at FF, against 10 ps (finding 10). Every session reports about 1,820
+  drivers without parasitics, which were not looked into.
+- ``make skew``: PASS, barely. Inside each tile at most 32.6 ps at SS
+  (limit 80); across the block 99.7 ps at SS, 80.1 at TT and 72.1 at FF
+  (limit 100), from ``stage6_rst_n`` in the spine to ``u_stage6``'s table
+  registers. The first run gave 71.8 ps at SS.
+- ``make clock-supply``: FAIL. Inside the tile 0.661% at a gated clock
+  buffer of the header banks (limit 0.6%), bumps to tile pins 3.52% (limit
+  1.0%), in total 4.18% (limit 1.6%), and 4.98% at the top's own clock
+  buffers of the output bank (limit 1.6%; 9.03% in the first run). The
+  shares count the VDD drop and the VSS rise together.
+- ``make scan-sim``: PASS on both final netlists; the tile's 8 chains in
+  418 shift cycles, the top's 8 chains in 548. The top's run
+  simulates the tile as an empty module, so the tiles' chains through the
+  top's ports were flushed only at the tile's level.
+- ``make cell-share``: PASS; SLVT 3.9% of the tile's 28,117 cells and 1.7%
+  of the top's 15,432.
 - ``make xcheck`` (RTL): PASS.
 - Each own check's failing case (``make checks-cases signoff-checks-cases
   check-cases top-check-cases``): each failed as it should.

@@ -21,12 +21,16 @@ behaviour), `integration.rst` and `design_review.rst`.
 ## Status
 
 The design is **not signed off**. Both levels have been rebuilt from a clean
-`build/`, routed to GDS and run through a whole `signoff run` each; neither
-passes. The figures below come from the runs recorded in
-`runs/full_pass.rst`, `runs/tile_eco.rst` and `runs/tile_grid.rst`, on the
-scripts of commit `54df86b` for the tile and of `a9a1f34` for the top (the
-top's route and finish stages were run outside make, as that record says).
-RTL is that of `757a2fe`. Open items stand in `signoff/pending`.
+`build/`, routed to GDS and run through a whole `signoff run` each. The tile
+ends SIGNOFF OPEN, with slew at FF on one net its only miss; the top ends
+SIGNOFF FAIL on two shift-mode exceptions that sign-off's audit finds no
+path for, and is open on its drop, slew, hold, clock pin slew, shift
+constraints and the tile's verdict. The figures below come from the runs
+recorded in `runs/full_pass.rst`, `runs/tile_eco.rst` and
+`runs/tile_grid.rst`: the tile on the scripts of commit `54df86b`, the top's
+second run on those of `6c744ff`, all built by make, and the own checks on
+those final netlists. RTL is that of `757a2fe`. Open items stand in
+`signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -34,43 +38,45 @@ RTL is that of `757a2fe`. Open items stand in `signoff/pending`.
 | pipeline latency | at most 50 cycles | 41 | same, FIGURE latency_cycles |
 | stage latency | at most 5 cycles | 4 | specification and bench checks |
 | tile cells | planned 26,000, ceiling 52,000 | 25,546 synthesized, 28,117 placed (22,684 logic) | tile sign-off run |
-| top's own cells | planned 16,000, ceiling 32,000 | 8,927 synthesized, 14,942 placed | top sign-off run |
+| top's own cells | planned 16,000, ceiling 32,000 | 8,927 synthesized, 15,432 placed | top sign-off run |
 | tile setup, func, SS / TT / FF | 0 ps or better | +2.8 / +96.5 / +143.7 ps | tile sign-off run |
 | tile hold, func, SS / TT / FF | 0 ps or better | +7.6 / +5.5 / +2.9 ps | tile sign-off run |
-| top setup, func, SS / TT / FF | 0 ps or better | +15.6 / +104.3 / +147.3 ps (tile views) | top sign-off run |
-| top hold, func, SS / TT / FF | 0 ps or better | +22.5 / +17.3 / +6.6 ps (tile views) | top sign-off run |
-| top hold, shift | 0 ps or better | -318 ps (81 endpoints); -50.4 ps (7) with the constraints of `6c744ff` | top sign-off run, `--only` run |
-| flat setup at SS | 0 ps or better | -46.2 ps | `make flat-timing` |
-| tile input hold, flat, SS / TT / FF | 0 ps or better | +54.8 / +24.1 / +2.3 ps | `make flat-timing` |
-| skew in a tile | at most 80 ps | 24.7 ps (flat), 32.6 ps (tile sign-off) | `make skew`, tile sign-off run |
-| skew across the block | at most 100 ps | 71.8 ps at SS | `make skew` |
-| tile clock offset from the spine | at most 10 ps | +22.7 to +38.0 ps at SS, -1.9 to +30.2 ps at FF | `make flat-timing` |
-| slew | at most 320 ps | tile 331.9 ps at FF on one net; top 706 ps at SS on the scan inputs | both sign-off runs |
-| clock pin slew at TT | at most 60 ps | tile 30.1 ps; top 78.1 ps on 8 pins | both sign-off runs |
+| top setup, func, SS / TT / FF | 0 ps or better | +25.6 / +107.6 / +148.6 ps (tile views) | top sign-off run |
+| top hold, func, SS / TT / FF | 0 ps or better | +26.4 / +11.4 / -5.6 ps (tile views; 182 match inputs of u_stage6) | top sign-off run |
+| top hold, shift, SS | 0 ps or better | -57.7 ps on 7 chain heads | top sign-off run |
+| flat setup at SS | 0 ps or better | -31.8 ps (u_stage1 match inputs) | `make flat-timing` |
+| tile input hold, flat, SS / TT / FF | 0 ps or better | +46.1 / +17.8 / -1.3 ps | `make flat-timing` |
+| skew in a tile | at most 80 ps | 32.6 ps (flat), 32.6 ps (tile sign-off) | `make skew`, tile sign-off run |
+| skew across the block | at most 100 ps | 99.7 ps at SS | `make skew` |
+| tile clock offset from the spine | at most 10 ps | +28.2 to +57.1 ps at SS, -2.2 to +41.3 ps at FF | `make flat-timing` |
+| slew | at most 320 ps | tile 331.9 ps at FF on one net; top 491 ps at SS on the scan inputs | both sign-off runs |
+| clock pin slew at TT | at most 60 ps | tile 30.1 ps; top 71.8 ps on 8 pins | both sign-off runs |
 | tile utilization | 52% at floorplan | 52.8% at floorplan, 62.8% routed | `make tile-check`, `make cell-share` |
-| SLVT share | at most 32% per level | tile 3.9%, top 1.0% | `make cell-share` |
-| power, power virus | | tile 17.66 mW, block 156.6 mW | both sign-off runs |
+| SLVT share | at most 32% per level | tile 3.9%, top 1.7% | `make cell-share` |
+| power, power virus | | tile 17.66 mW, block 157.0 mW | both sign-off runs |
 | static IR drop, tile | 0.8% | 0.36% (2.49 mV) | tile sign-off run |
-| static IR drop, top | 1.6% | 5.08% (35.5 mV) at the spine's west end | top sign-off run |
-| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all | 3.52%, 0.661%, 4.18%; top's own 9.03% | `make clock-supply` |
+| static IR drop, top | 1.6% | 2.72% (19.0 mV) on VSS, at the output bank | top sign-off run |
+| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all | 3.52%, 0.661%, 4.18%; top's own 4.98% | `make clock-supply` |
 | global route overflow, top | none | none | `runs/full_pass.rst` |
 | routing, DRC, LVS | no violation | 0 and pass at both levels | both sign-off runs |
 | bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | pass; tile 100% / 100%, top 98.9% / 98.0% lines / branches; 96.7% at both levels | both sign-off runs |
-| gate-level simulation, equivalence, crossings | pass | pass at both levels (top crossings with the entries of `6c744ff`) | both sign-off runs, `--only` run |
+| gate-level simulation, equivalence, crossings | pass | pass at both levels | both sign-off runs |
 | scan shift of the final netlists | every chain | 8 tile chains, 8 top chains | `make scan-sim` |
 
 Closed in this pass: the tile's drop (2.04% before the grid change, now
 0.36%), the tile's setup and hold (ECO stage), the top's route stage, its
-fill and its SPEF, the top's crossing entries, and the scan shift check on
-a buffered `test_mode`. Open: the top's drop and the supply at clock buffers
-across both levels, the tile clock offsets against the spine, the flat
-setup path of the configuration write strobe, shift-mode hold at the top's
-chain heads, slew on one tile net at FF and on the top's scan inputs, clock
-pin slew at the top, the tile views' missing `scan_out` arcs, and the
-clock tree's double spacing, which the tile ECO's router leaves broken in
-213 places (sign-off holds those nets to the LEF's spacing). The top's
-second run, on the scripts of `6c744ff`, is recorded in `runs/full_pass.rst`
-where it finished.
+fill and its SPEF, the top's crossing entries, its drop at the spine's ends
+(5.08% in the first run), and the scan shift check on a buffered
+`test_mode`. Open: the top's drop in the spine's middle and the supply at
+clock buffers across both levels, the tile clock offsets against the spine
+once extracted, flat setup on match inputs and flat input hold at FF,
+shift-mode hold at the top's chain heads and the form of its two hold cuts,
+slew on one tile net at FF and on the top's scan inputs, clock pin slew at
+the top, the tile views' missing `scan_out` arcs, and the clock tree's
+double spacing, which the tile ECO's router leaves broken in 213 places
+(sign-off holds those nets to the LEF's spacing). `make signoff` has not
+been run from a clean checkout in one go; its steps were run one by one as
+`runs/full_pass.rst` says.
 
 Checks that the project writes (`checks/`) stand beside sign-off; each is
 seen to fail on its case under `tests/cases/` (`make checks-cases
