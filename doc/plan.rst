@@ -266,7 +266,7 @@ level   die (um)              core (um)             utilization
 tile    97.632 x 60.480       95.040 x 58.320       52.8% at floorplan, 55.5% placed,
                                                     62.8% after routing and the ECO
 top     438.048 x 159.300     438.048 x 158.760     eight tiles of 5,904.8 um2 each and
-                                                    2,262.5 um2 of the top's own cells
+                                                    2,302.9 um2 of the top's own cells
 ======= ===================== ===================== ======================================
 
 Power

@@ -39,4 +39,9 @@ top     54df86b  cts      +0.2      0          +9.3 (FF)                        
 top     13732bb  grt      +10.0     0          +10.0 (FF)   0                    49,540        :doc:`full_pass`
 top     a9a1f34  route    +35.4     0          -3.4 (FF)    0          0         49,540        :doc:`full_pass`
 top     a9a1f34  signoff  +15.6     0          -318 (shift) 0          0         2,262 (own)   :doc:`full_pass`
+top     6c744ff  place    +207.0    0          +14.0                             2,095
+top     6c744ff  cts      +0.9      0          +8.6 (FF)                         49,505        :doc:`full_pass`
+top     6c744ff  grt      -4.0      -42.2      +10.0 (FF)   0                    49,581        :doc:`full_pass`
+top     6c744ff  route    +19.2     0          +4.3 (FF)    0          0         49,581        :doc:`full_pass`
+top     6c744ff  signoff  +25.6     0          -5.6 (FF)    0          0         2,303 (own)   :doc:`full_pass`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================
