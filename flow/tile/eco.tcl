@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/eco_common.tcl
 open_built $::env(IN_DB) $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)
@@ -9,28 +10,10 @@ foreach {corner spef} $::env(SPEF_FILES) {
 }
 summarize $reports/7_1_eco_before.txt
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
 remove_fillers
 global_route -start_incremental
 
-# the routed cells and connections, to find what the edits change
-set routed_cells {}
-foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [[$inst getMaster] getName]
-}
-set routed_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set routed_nets [$net getName] [net_pins $net]
-  }
-}
+set snapshot [eco_snapshot]
 
 # port buffers
 # Buffers, delay cells and inverters count as port buffers. An input held by
@@ -121,6 +104,81 @@ proc upsize_slew_drivers {report} {
   return $resized
 }
 puts "slew: [upsize_slew_drivers $reports/7_1_eco_slew_before.txt] drivers resized"
+
+# load split
+# Where the slew stays near the limit after upsizing, the net's wire sets
+# it: on the second ECO round a BUFx10 drove 69 gate inputs at 331.9 ps at
+# the fast corner in sign-off, whose extraction reads a little above the
+# flow's. Each signal net with a load pin over SLEW_SPLIT_PS gets a buffer
+# of its driver's threshold voltage at the centre of the loads farther from
+# the driver than the median, which then take their signal from it.
+proc split_slew_nets {threshold} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chosen {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 9} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0.0
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {[get_property $pin is_clock]} {
+        set clocked 1
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lappend loads $iterm
+    }
+    if {$driver ne "" && !$clocked && $worst > $threshold} {
+      lappend chosen [list $net $driver $loads $worst]
+    }
+  }
+  set count 0
+  foreach entry $chosen {
+    lassign $entry net driver loads worst
+    set box [[$driver getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    foreach load $loads {
+      set box [[$load getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach item $far {
+      lassign $item distance load x y
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set vt R
+    regexp {_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> vt
+    set location [list [expr {$sx / [llength $far] / $dbu}] [expr {$sy / [llength $far] / $dbu}]]
+    puts [format "slew: %s %.1f ps, %d of %d loads to eco_split_%d at %.1f %.1f" [$net getName] $worst \
+      [llength $far] [llength $loads] $count {*}$location]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt -load_pins $pins -location $location \
+      -buffer_name eco_split_$count -net_name eco_split_net_$count
+    incr count
+  }
+  return $count
+}
+puts "slew: [split_slew_nets $::env(SLEW_SPLIT_PS)] nets split"
 report_check_types -max_slew -violators > $reports/7_1_eco_slew_after.txt
 
 # timing
@@ -137,56 +195,8 @@ set delay_masters [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp6
 unset_dont_use $delay_masters
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffering
 
-# hold
-# With the extracted parasitics loaded, repair_timing cannot see what a new
-# buffer adds: on the first routed tile it inserted 19 and still read the
-# same -5.4 ps at the fast corner. Each endpoint that misses the hold margin
-# at the fast corner gets one delay cell ahead of its D pin instead, the
-# smallest whose fast delay covers the miss, where the slow corner's setup
-# slack exceeds its slow delay by 5 ps. The slow delays are those read on
-# the routed tile: an HB1 took 42.5 ps at SS against 12 ps at FF, and a
-# first rule of three times the fast delay left -1.3 ps of setup.
-proc delay_hold_endpoints {margin dry_run} {
-  # each cell's delay at the fast and the slow corner, in ps
-  set cells {HB1xp67_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 20 65 HB3xp67_ASAP7_75t_R 29 88}
-  set added 0
-  set left {}
-  # the timer's paths lapse at the first edit, so the endpoints are named first
-  set names {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max $margin] {
-    lappend names [get_full_name [get_property $path endpoint]]
-  }
-  foreach name $names {
-    set pin [get_pins $name]
-    set hold [get_property $pin slack_min]
-    set need [expr {$margin - $hold}]
-    set setup [get_property $pin slack_max]
-    set chosen ""
-    foreach {cell delay slow} $cells {
-      if {$delay >= $need} {
-        set chosen $cell
-        break
-      }
-    }
-    if {$chosen eq "" || $setup < $slow + 5} {
-      lappend left [format "%s hold %.1f setup %.1f" $name $hold $setup]
-      continue
-    }
-    puts [format "hold: %s before %s (hold %.1f ps, setup %.1f ps)" $chosen $name $hold $setup]
-    if {!$dry_run} {
-      insert_buffer -buffer_cell $chosen -load_pins $pin \
-        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-    }
-    incr added
-  }
-  foreach item $left {
-    puts "hold: left $item"
-  }
-  return $added
-}
-
-puts "hold: [delay_hold_endpoints $::env(HOLD_MARGIN_PS) 0] delay cells"
+# hold, by a delay cell ahead of each endpoint (flow/common/eco_common.tcl)
+puts "hold: [eco_delay_hold_endpoints $::env(HOLD_MARGIN_PS) eco_hold 0] delay cells"
 set_dont_use $delay_masters
 
 # threshold voltage share
@@ -208,76 +218,12 @@ if {$slvt_pct >= $::env(SLVT_LIMIT_PCT)} {
 }
 summarize $reports/7_1_eco_repair.txt
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of the nets whose pins changed or moved
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net])} {
-    dict set changed $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne [[$inst getMaster] getName]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "rerouting [dict size $changed] nets"
+# only new and resized cells move, and the nets whose pins changed or moved
+# are routed again
+eco_legalize $snapshot
+puts "rerouting [eco_clear_changed $snapshot] nets"
 
 global_route -end_incremental -congestion_report_file $reports/7_1_eco_congestion.rpt
-
-# The router can stop on a pin without access (DRT-1231) on a net that the
-# edits left alone. That net loses its wires too, and routing starts again.
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/7_1_eco_drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set cleared 0
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    set net [[$block findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "rerouting [$net getName] for $pin"
-      incr cleared
-    }
-  }
-  if {![string match *DRT-1231* $message] || $cleared == 0} {
-    error $message
-  }
-}
+eco_detailed_route $reports/7_1_eco_drc.rpt
 
 write_db $::env(OUT_DB)
