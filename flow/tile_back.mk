@@ -72,14 +72,19 @@ $(TILE)/6_final.gds: $(TILE_STAMPS)/gds.sha
 	mv $@.tmp $@
 
 # views for the top, one corner a session, from the constraints without the
-# driving cells, which write_timing_model would count into every arc
+# driving cells, which write_timing_model would count into every arc, and
+# without the case analysis of scan_en and test_mode: held at 0, they left
+# the tile's scan_out pins without an arc, so that the top's scan_out ports
+# were unconstrained in shift. The top holds both pins by its own case
+# analysis in each mode.
 TILE_VIEW_SDC := $(TILE)/6_views.sdc
 TILE_VIEW_CORNERS := ss tt ff
 
 tile-views: $(TILE)/mau_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/mau_tile_$(corner).lib)
 
 $(TILE_VIEW_SDC): $(TILE_FUNC_SDC)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+	! grep -q -e '^set_driving_cell' -e '^set_case_analysis' $@
 
 $(TILE_STAMPS)/views.sha: $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/corners.tcl FORCE
 	$(call stamp)
