@@ -131,9 +131,12 @@ $(TOP)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 $(TOP_STAMPS)/pdn.sha: $(TOP)/2_1_floorplan.odb flow/top/pdn.tcl FORCE
 	$(call stamp,$(TOP_KEEPOUT_UM))
 
+# the bump points in the sign-off configuration must be the grid's
 $(TOP)/2_2_pdn.odb: $(TOP_STAMPS)/pdn.sha
-	$(call logged,env $(TOP_ENV) IN_DB=$(TOP)/2_1_floorplan.odb KEEPOUT_UM=$(TOP_KEEPOUT_UM) OUT_DB=$@ \
+	$(call logged,env $(TOP_ENV) IN_DB=$(TOP)/2_1_floorplan.odb KEEPOUT_UM=$(TOP_KEEPOUT_UM) OUT_DB=$@.tmp \
 	  $(TOP_OPENROAD) flow/top/pdn.tcl,$(TOP_LOGS)/2_2_pdn.log)
+	$(PYTHON) flow/top/power_sources.py $(TOP_REPORTS)/2_2_power_sources.toml signoff/mau_top.toml --check
+	mv $@.tmp $@
 
 $(TOP_STAMPS)/pins.sha: $(TOP)/2_2_pdn.odb flow/top/place_pins.py FORCE
 	$(call stamp)

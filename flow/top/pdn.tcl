@@ -120,7 +120,7 @@ foreach gap $gaps {
 }
 
 # M6 straps
-# M6 is the spine's main horizontal routing layer, so it carries no straps
+# M6 is the spine's main horizontal routing layer, so it carries few straps
 # there. One VDD and VSS pair runs along each long edge of the spine and along
 # the inner edge of each strip, in the keep-outs beside the tiles, where the
 # M5 straps end and the M7 straps cross them.
@@ -139,9 +139,23 @@ lassign $tile_edges south_bottom south_top north_bottom north_top
 set m6_width 0.288
 set m6_spacing 0.096
 set keepout $::env(KEEPOUT_UM)
+set m6_lines {}
 foreach {edge side} [list $south_bottom -1 $south_top 1 $north_bottom -1 $north_top 1] {
-  set middle [expr {$edge + $side * $keepout / 2}]
+  lappend m6_lines [expr {$edge + $side * $keepout / 2}]
+}
+# Inside the spine, two more pairs split it in three. The second whole run
+# read 2.72% on VSS and 2.27% on VDD against 1.6% in the spine's middle,
+# which its 0.12 um M5 straps fed over some 15 um from the edge pairs; the
+# two pairs bring every point of the spine within about 5 um of M6. They
+# take some 21 of the spine's 1,090 M4 and M6 tracks.
+set spine_low [expr {$south_top + $keepout}]
+set spine_high [expr {$north_bottom - $keepout}]
+foreach share {1 2} {
+  lappend m6_lines [expr {$spine_low + $share * ($spine_high - $spine_low) / 3.0}]
+}
+foreach middle $m6_lines {
   set first [expr {$middle - ($m6_width + $m6_spacing) / 2}]
+  puts [format "M6 pair at %.3f um" $middle]
   add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $die_height \
     -offset [expr {$first - $core_y}] -number_of_straps 1 -snap_to_grid
 }
@@ -210,8 +224,9 @@ foreach net {VDD VSS} {
       set x [expr {$bump_x0 + $column * $bump_pitch}]
       set y [expr {$bump_y0 + $row * $bump_pitch}]
       puts $bumps [format "%s,%.3f,%.3f,%.1f" $net $x $y $pad]
+      # points every 2.5 um along each strap under the 16 um pad
       foreach dx {-5 5} {
-        foreach dy {-5 0 5} {
+        foreach dy {-7.5 -5 -2.5 0 2.5 5 7.5} {
           lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
         }
       }
