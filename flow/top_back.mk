@@ -13,6 +13,9 @@ TOP_TILE_LATENCY ?= $(TILE_ECO_REPORTS)/6_views_slow_latency.txt $(TILE_ECO_REPO
 # setup is repaired at the slow corner and hold at the fast one, both loaded
 TOP_CORNERS := slow fast
 TOP_HOLD_MARGIN_PS := 10
+# register clock pins over this slew at the slow corner get a larger driver;
+# the specification's limit is 60 ps at TT
+TOP_CLOCK_PIN_SLEW_PS := 65
 
 TOP_BACK_ENV = \
   $(TOP_ENV) \
@@ -24,18 +27,36 @@ TOP_BACK_ENV = \
 
 TOP_BACK_INPUTS = $(TOP_BACK_LIB_SS) $(TOP_BACK_LIB_FF) $(TOP_TILE_LATENCY) $(TOP_FUNC_SDC) flow/top/corners.tcl
 
-.PHONY: top-cts top-route top-final top-gds top-back top-signoff-layout
+.PHONY: top-cts top-shift top-route top-final top-gds top-back top-signoff-layout
 
 # clock tree
 top-cts: $(TOP)/4_cts.odb
 
 $(TOP_STAMPS)/cts.sha: $(TOP)/3_place.odb $(TOP_BACK_INPUTS) flow/top/cts.tcl FORCE
-	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN_PS) $(TOP_KEEPOUT_UM) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN_PS) $(TOP_CLOCK_PIN_SLEW_PS) $(TOP_KEEPOUT_UM) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
 
 $(TOP)/4_cts.odb: $(TOP_STAMPS)/cts.sha | $(TOP)/logs $(TOP)/reports
-	$(call logged,env $(TOP_BACK_ENV) KEEPOUT_UM=$(TOP_KEEPOUT_UM) IN_DB=$(TOP)/3_place.odb OUT_DB=$@ \
+	$(call logged,env $(TOP_BACK_ENV) KEEPOUT_UM=$(TOP_KEEPOUT_UM) CLOCK_PIN_SLEW_PS=$(TOP_CLOCK_PIN_SLEW_PS) \
+	  IN_DB=$(TOP)/3_place.odb OUT_DB=$@ \
 	  $(TOP_OPENROAD) flow/top/cts.tcl,$(TOP_LOGS)/4_cts.log)
 	cat $(TOP_REPORTS)/4_cts_summary.txt $(TOP_REPORTS)/4_cts_offsets.txt
+
+# shift-mode repair, against the shift constraints alone
+TOP_SHIFT_HOLD_MARGIN_PS := 15
+TOP_SHIFT_SLEW_MARGIN_PCT := 20
+TOP_SHIFT_CAP_MARGIN_PCT := 10
+
+top-shift: $(TOP)/4_1_shift.odb
+
+$(TOP_STAMPS)/shift.sha: $(TOP)/4_cts.odb $(TOP_BACK_INPUTS) $(TOP_SHIFT_SDC) flow/top/shift.tcl FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_SHIFT_HOLD_MARGIN_PS) $(TOP_SHIFT_SLEW_MARGIN_PCT) $(TOP_SHIFT_CAP_MARGIN_PCT) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+
+$(TOP)/4_1_shift.odb: $(TOP_STAMPS)/shift.sha | $(TOP)/logs $(TOP)/reports
+	$(call logged,env $(TOP_BACK_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN_PS=$(TOP_SHIFT_HOLD_MARGIN_PS) \
+	  SLEW_MARGIN_PCT=$(TOP_SHIFT_SLEW_MARGIN_PCT) CAP_MARGIN_PCT=$(TOP_SHIFT_CAP_MARGIN_PCT) \
+	  IN_DB=$(TOP)/4_cts.odb OUT_DB=$@ \
+	  $(TOP_OPENROAD) flow/top/shift.tcl,$(TOP_LOGS)/4_1_shift.log)
+	cat $(TOP_REPORTS)/4_1_shift_summary.txt
 
 # routing
 # The tiles' abstracts block M1 to M6 over them, so the spine and the
@@ -45,13 +66,13 @@ TOP_LAYER_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 
 top-route: $(TOP)/5_2_route.odb
 
-$(TOP_STAMPS)/route.sha: $(TOP)/4_cts.odb $(TOP_BACK_INPUTS) flow/top/route.tcl FORCE
+$(TOP_STAMPS)/route.sha: $(TOP)/4_1_shift.odb $(TOP_BACK_INPUTS) flow/top/route.tcl FORCE
 	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN_PS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
 
 # the global route's database is written along the way
 $(TOP)/5_2_route.odb: $(TOP_STAMPS)/route.sha
 	$(call logged,env $(TOP_BACK_ENV) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
-	  IN_DB=$(TOP)/4_cts.odb GRT_DB=$(TOP)/5_1_grt.odb OUT_DB=$@ \
+	  IN_DB=$(TOP)/4_1_shift.odb GRT_DB=$(TOP)/5_1_grt.odb OUT_DB=$@ \
 	  $(TOP_OPENROAD) flow/top/route.tcl,$(TOP_LOGS)/5_route.log)
 	cat $(TOP_REPORTS)/5_1_grt_summary.txt
 

@@ -35,6 +35,47 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# clock pin slew
+# The second whole run read up to 71.8 ps of slew at TT on 8 of 3,870
+# register clock pins, against 60 ps. Each tree buffer that drives a
+# register clock pin over CLOCK_PIN_SLEW_PS at the slow corner takes the next
+# size of the tree's list, a round at a time, before the leaves are balanced.
+set tree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set drivers {}
+  set worst 0.0
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $::env(CLOCK_PIN_SLEW_PS)} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  puts [format "clock pin slew round %d: worst %.1f ps, %d drivers over %s ps" $round $worst \
+    [dict size $drivers] $::env(CLOCK_PIN_SLEW_PS)]
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    set index [lsearch -exact $tree_sizes $master]
+    if {$index < 0 || $index == [llength $tree_sizes] - 1} {
+      puts "clock pin slew: left $name ($master)"
+      continue
+    }
+    set larger [lindex $tree_sizes [expr {$index + 1}]]
+    puts "clock pin slew: $name $master to $larger"
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+    incr resized
+  }
+  if {$resized == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # leaf balance
 # The builder balances the gated banks to within a few ps, but leaves the
 # free registers' leaves, spread along the whole spine, up to 80 ps apart.
@@ -97,12 +138,20 @@ proc place_buffer {name master x y input output} {
   [$inst findITerm A] connect $input
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
+  $net setNonDefaultRule $::line_rule
   [$inst findITerm Y] connect $net
   foreach load $output {
     $load connect $net
   }
   return $net
 }
+
+# The line's nets run some 100 um between columns, and in the second run
+# their extracted delay exceeded the global route's estimate by up to 30 ps
+# at the far column, which set the tiles' clock offsets. Double width and
+# spacing on M4 to M7 halve their resistance and cut their coupling.
+create_ndr -name clock_line -spacing {M4:M7 *2} -width {M4:M7 *2}
+set line_rule [$block findNonDefaultRule clock_line]
 
 set columns {}
 foreach inst $tiles {

@@ -1,0 +1,40 @@
+# Shift-mode repair of the top after its clock tree
+# The other stages read the functional constraints, which hold the scan
+# inputs by case analysis and give them no budget, so the second whole run
+# left hold in shift at -57.7 ps on seven chain heads behind scan_in[64..71],
+# and up to 491 ps of slew on the scan inputs' long nets to the tiles. This
+# stage reads the shift constraints alone, with the tree built, and repairs
+# slew and capacitance and then hold there. Shift's period is 10 ns, so
+# setup leaves room for any delay; the functional stages that follow repair
+# setup again against their own constraints.
+source [file dirname [info script]]/corners.tcl
+open_built $::env(IN_DB) $::env(SHIFT_SDC)
+set_dont_use $::env(DONT_USE)
+set reports $::env(REPORTS)
+
+estimate_parasitics -placement
+summarize $reports/4_1_shift_before.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/4_1_shift_electrical_before.txt
+
+# electrical repair, with margins for the routed wires' excess over the
+# placement estimate
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+
+# hold, with the kit's delay cells as in the tree stage
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
+set_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_corners $reports/4_1_shift
+summarize $reports/4_1_shift_summary.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/4_1_shift_electrical.txt
+
+write_db $::env(OUT_DB)
