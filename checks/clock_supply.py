@@ -90,13 +90,14 @@ def read_map(folder, supply):
     return drops
 
 
-# drop of the supply across a cell, VDD's drop and VSS's rise, as a share of the supply
+# the worse rail at a cell, VDD's drop or VSS's rise, as a share of the supply;
+# the requirement holds each rail to its limit ("within 2% per rail")
 def cell_drop(drops, inst, supply, where):
     missing = [net for net in NETS if (inst, net) not in drops]
     if missing:
         raise CheckError(f"no {' or '.join(missing)} voltage for {inst} in the {where} map")
     vdd, vss = (drops[(inst, net)] for net in NETS)
-    return 100.0 * (vdd + vss) / supply, vdd, vss
+    return 100.0 * max(vdd, vss) / supply, vdd, vss
 
 
 def worst(drops, cells, supply, where):
@@ -156,8 +157,10 @@ def main():
             share, vdd, vss = cell_drop(top_drops, tile, args.supply, "top")
             print(f"  {tile} pins {share:.3f}%")
 
-        # the tile's map is the same for every copy, so the worst copy adds to the worst cell
-        total = (pins[0] + inside[0], pins[1] + inside[1], pins[2] + inside[2], f"{pins[3]}/{inside[3]}")
+        # the tile's map is the same for every copy, so the worst copy adds to the worst cell,
+        # rail by rail
+        vdd, vss = pins[1] + inside[1], pins[2] + inside[2]
+        total = (100.0 * max(vdd, vss) / args.supply, vdd, vss, f"{pins[3]}/{inside[3]}")
         passed &= line("tile_clock_drop_total", total, args.total)
         if top_cells:
             passed &= line("top_clock_drop", worst(top_drops, top_cells, args.supply, "top"), args.top_own)
