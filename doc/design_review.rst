@@ -60,7 +60,7 @@ are recorded under ``runs/``.
    * - 9
      - medium
      - A 20 um spine cannot carry the horizontal traffic.
-     - A spine of about 30 um without M6 straps, and the read return chained from tile to tile.
+     - A spine of about 30 um without an M6 strap mesh (two M6 pairs inside it for the drop, about 21 of its 1,094 M4 and M6 tracks), and the read return chained from tile to tile.
      - Top global route with no overflow, with its congestion table under ``runs/`` (``runs/top_first_route.rst``, and again in ``runs/full_pass.rst``).
    * - 10
      - medium

@@ -251,7 +251,8 @@ The top routes on M1 to M7 and has only M7, which is vertical, over the
 tiles, so every horizontal net crosses the spine. At the busiest cut about
 385 header, 64 scan, 50 configuration and 12 error nets cross, against
 625 M4 tracks (48 nm) and 469 M6 tracks (64 nm) in 30 um. The spine has no M6
-straps for that reason.
+strap mesh for that reason: two M6 pairs inside it, which the drop needs (see
+Power), take about 21 of those 1,094 tracks.
 
 Outline and utilization at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,16 +281,20 @@ tile         M1 and M2 rails, and a VDD and VSS pair of M5 and of M6 straps ever
              rail. Power pins on M6.
 top          M1 and M2 rails and M5 straps in the spine. M7 straps over the whole die
              joining the tile M6 pins. One M6 pair in each keep-out along the spine's
-             edges joins the spine M5 to M7, since M5 and M7 both run vertically.
+             edges, and two more that split the spine in three, join the spine M5 to
+             M7, since M5 and M7 both run vertically. With the edge pairs alone the
+             second whole run read 2.72% in the spine's middle against 1.6%.
              M8 and M9 from a VDD and VSS bump array at 50 um per rail (16 um pads,
-             VSS offset by 25 um in x and y).
+             VSS offset by 25 um in x and y), each pad feeding its two M9 straps at
+             seven points 2.5 um apart in sign-off.
 ============ ============================================================================
 
 The static drop limit is 3% at 1.25 times the power-virus power. Static drop
 scales with current, so the limit at the measured power is 3% / 1.25 = 2.4%,
 shared as 0.8% inside the tile and 1.6% from the bumps to the tile pins.
-Supply at every clock buffer's pins must stay within 2% at 1.25 times the
-power, which is 1.6% at the measured power, summed over both levels. The
+Supply at every clock buffer's pins must stay within 2% per rail at 1.25
+times the power, which is 1.6% at the measured power, summed over both
+levels. The
 static shares would allow 2.4% there, so clock buffers get their own split:
 at most 1.0% from the bumps to any tile pin and at most 0.6% inside the tile
 at its clock buffers. The top's own clock buffers stay within 1.6%. The grid
