@@ -103,6 +103,7 @@ link to a cache folder.
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy |
 | `make scan-sim LEVEL=tile NETLIST=build/tile/3_place.odb` | a pattern through every scan chain |
+| `make scan-sim-block TILE_NETLIST=build/tile/3_place.odb NETLIST=build/top/3_place.odb` | a pattern through all 72 chains of the block, tiles included |
 | `make check-cases`, `make top-check-cases`, `make checks-cases` | each own check on an input that must fail |
 
 `.ci/run` installs what these use and runs `make ci`.
