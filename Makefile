@@ -28,6 +28,7 @@ include flow/tile.mk
 -include flow/tile_back.mk
 -include flow/tile_eco.mk
 -include flow/top_back.mk
+-include flow/top_eco.mk
 -include tb/sim.mk
 
 .PHONY: help
@@ -66,6 +67,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) xcheck" \
   "$(MAKE) scan-sim LEVEL=tile NETLIST=$(BUILD)/tile/7_eco.v" \
   "$(MAKE) scan-sim LEVEL=top NETLIST=$(BUILD)/top/6_final.v" \
+  "$(MAKE) scan-sim-block TILE_NETLIST=$(BUILD)/tile/7_eco.v NETLIST=$(BUILD)/top/6_final.v" \
   "$(MAKE) flat-timing" \
   "$(MAKE) skew" \
   "$(MAKE) clock-supply" \

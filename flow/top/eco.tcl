@@ -1,0 +1,267 @@
+# Clock trim and hold ECO on the finished top, with the flow's extracted
+# parasitics loaded
+# The route stage trims the tiles' clock pins against the global route's
+# estimate. In the second whole run the extracted clock line came out slower,
+# so that the tiles' registers saw the clock 19 to 49 ps after the spine's
+# at SS, and -7 to +37 ps at FF, against the 10 ps of finding 10, and hold at
+# FF missed by 5.6 ps on u_stage6's match inputs. This stage sets the clock
+# line by sizing alone, since a resized cell keeps its nets and so their
+# extracted parasitics, and then mends the hold misses left by a delay cell
+# ahead of each endpoint.
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/eco_common.tcl
+open_built $::env(IN_DB) $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE)
+set reports $::env(REPORTS)
+set block [ord::get_db_block]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SPEF)
+}
+summarize $reports/7_1_eco_before.txt
+report_clock_offsets $reports/7_1_eco_before_offsets.txt
+
+remove_fillers
+global_route -start_incremental
+set snapshot [eco_snapshot]
+
+# masters the trim may give each kind of clock line cell
+set trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set drivers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+unset_dont_use [get_lib_cells [concat $trim_buffers $drivers]]
+
+proc master_of {name} {
+  return [[[[ord::get_db_block] findInst $name] getMaster] getName]
+}
+
+proc set_master {name master} {
+  if {[master_of $name] ne $master} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  }
+}
+
+# the spine's registers: the delay buffers ahead of the register tree's root,
+# found from the clock port along the cells that are not the tile line's
+proc spine_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set net [[$block findBTerm clk] getNet]
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![string match clock_tile_* [$inst getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend cells [$next getName]
+    if {![string match clock_register_delay* [$next getName]]} {
+      break
+    }
+    set net [[$next findITerm Y] getNet]
+  }
+  return $cells
+}
+
+# A pin's clock arrival in ps by corner. Reading a property brings the
+# timer's arrivals up to the pin's level, which the path iterator of
+# ::clock_arrival alone does not after an edit.
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set result {}
+  dict for {corner seconds} [dict get [::clock_arrival::at_vertex $vertex rise 1] clk] {
+    dict set result $corner [expr {$seconds * 1e12}]
+  }
+  return $result
+}
+
+# each tile's driver and the delay buffers ahead of it, found by walking
+# back from the driver, since insert_buffer numbers the names it is given
+proc tile_cells {stage} {
+  set block [ord::get_db_block]
+  set inst [$block findInst clock_tile_driver_$stage]
+  if {$inst eq "NULL"} {
+    error "no clock_tile_driver_$stage"
+  }
+  set cells [list [$inst getName]]
+  while 1 {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_tile_delay* [$driver getName]]} {
+      break
+    }
+    lappend cells [$driver getName]
+    set inst $driver
+  }
+  return $cells
+}
+
+# the spine first: its delay buffers and its tree's root are sized so that
+# the tiles that the line's trim can delay least, those with the fewest
+# delay buffers (the far column), sit on the spine at both corners. These cells move every spine
+# register alike, so the arrival at the last of them stands for the spine.
+set spine [spine_cells]
+puts "spine clock cells: $spine"
+set reference [get_pins [lindex $spine end]/Y]
+set base [clock_offsets]
+set reference_base [arrival $reference]
+set chain_lengths {}
+foreach pin [get_pins u_stage*/clk] {
+  set stage [file dirname [get_full_name $pin]]
+  dict set chain_lengths $stage [llength [tile_cells $stage]]
+}
+set shortest [tcl::mathfunc::min {*}[dict values $chain_lengths]]
+set fixed_tiles [dict keys [dict filter $chain_lengths value $shortest]]
+puts "spine set against $fixed_tiles"
+proc spine_centre {base reference reference_base tiles} {
+  set now [arrival $reference]
+  set worst 0.0
+  foreach corner $::env(CORNERS) {
+    set sum 0.0
+    foreach stage $tiles {
+      set sum [expr {$sum + [dict get $base $corner tiles $stage offset]}]
+    }
+    set shift [expr {[dict get $now $corner] - [dict get $reference_base $corner]}]
+    set worst [expr {max($worst, abs($sum / [llength $tiles] - $shift))}]
+  }
+  return $worst
+}
+foreach pass {1 2} {
+  foreach name $spine {
+    set choices [expr {[string match clock_register_delay* $name] ? $trim_buffers : $drivers}]
+    set best [master_of $name]
+    set best_score [spine_centre $base $reference $reference_base $fixed_tiles]
+    foreach master $choices {
+      set_master $name $master
+      set score [spine_centre $base $reference $reference_base $fixed_tiles]
+      if {$score < $best_score - 0.2} {
+        set best $master
+        set best_score $score
+      }
+    }
+    set_master $name $best
+    puts [format "spine trim pass %d: %s %s, offset of the fixed tiles %.1f ps" $pass $name $best $best_score]
+  }
+}
+
+# then each tile: its driver and its delay buffers, against the spine's
+# means, which these cells do not move. Tiles of one column share the line,
+# so every tile counts in each choice.
+set latency [tile_latency]
+set spine_means {}
+dict for {corner values} [clock_offsets] {
+  dict set spine_means $corner [dict get $values spine_mean]
+}
+set tile_pins {}
+foreach pin [get_pins u_stage*/clk] {
+  dict set tile_pins [file dirname [get_full_name $pin]] $pin
+}
+proc tile_offsets {tile_pins spine_means latency} {
+  set offsets {}
+  dict for {stage pin} $tile_pins {
+    set arrivals [arrival $pin]
+    foreach corner $::env(CORNERS) {
+      dict set offsets $stage $corner [expr {[dict get $arrivals $corner] + \
+        [dict get $latency $corner latency_mean_ps] - [dict get $spine_means $corner]}]
+    }
+  }
+  return $offsets
+}
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {stage corners} $offsets {
+    dict for {corner offset} $corners {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  return $worst
+}
+
+# sum of squares over tiles and corners, so that every tile gains in a pass
+# where the worst holds
+proc offset_score {offsets} {
+  set sum 0.0
+  dict for {stage corners} $offsets {
+    dict for {corner offset} $corners {
+      set sum [expr {$sum + $offset * $offset}]
+    }
+  }
+  return $sum
+}
+set knobs {}
+dict for {stage pin} $tile_pins {
+  lappend knobs {*}[tile_cells $stage]
+}
+foreach pass {1 2 3} {
+  foreach name $knobs {
+    set choices [expr {[string match clock_tile_driver* $name] ? $drivers : $trim_buffers}]
+    set best [master_of $name]
+    set offsets [tile_offsets $tile_pins $spine_means $latency]
+    set best_worst [worst_offset $offsets]
+    set best_score [offset_score $offsets]
+    foreach master $choices {
+      set_master $name $master
+      set offsets [tile_offsets $tile_pins $spine_means $latency]
+      set worst [worst_offset $offsets]
+      set score [offset_score $offsets]
+      if {$worst < $best_worst - 0.2 || ($worst <= $best_worst + 0.05 && $score < $best_score - 0.5)} {
+        set best $master
+        set best_worst $worst
+        set best_score $score
+      }
+    }
+    set_master $name $best
+  }
+  puts [format "tile trim pass %d: worst offset %.1f ps" $pass \
+    [worst_offset [tile_offsets $tile_pins $spine_means $latency]]]
+}
+foreach name $knobs {
+  puts "tile trim: $name [master_of $name]"
+}
+set_dont_use $::env(DONT_USE)
+report_clock_offsets $reports/7_1_eco_trimmed_offsets.txt
+
+# setup, by sizing alone, with the delay cells held
+set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+if {[llength $delay_cells] > 0} {
+  set_dont_touch $delay_cells
+}
+set line_cells [get_cells -quiet clock_*]
+if {[llength $line_cells] > 0} {
+  set_dont_touch $line_cells
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_gate_cloning -skip_buffering
+if {[llength $delay_cells] > 0} {
+  unset_dont_touch $delay_cells
+}
+
+# hold, by a delay cell ahead of each endpoint (flow/common/eco_common.tcl)
+set delay_masters [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
+unset_dont_use $delay_masters
+puts "hold: [eco_delay_hold_endpoints $::env(HOLD_MARGIN_PS) eco_hold 0] delay cells"
+set_dont_use $delay_masters
+if {[llength $line_cells] > 0} {
+  unset_dont_touch $line_cells
+}
+summarize $reports/7_1_eco_repair.txt
+report_clock_offsets $reports/7_1_eco_repair_offsets.txt
+
+# only new and resized cells move, and the nets whose pins changed or moved
+# are routed again
+eco_legalize $snapshot
+puts "rerouting [eco_clear_changed $snapshot] nets"
+
+global_route -end_incremental -congestion_report_file $reports/7_1_eco_congestion.rpt
+eco_detailed_route $reports/7_1_eco_drc.rpt
+
+write_db $::env(OUT_DB)
