@@ -44,4 +44,12 @@ top     6c744ff  cts      +0.9      0          +8.6 (FF)                        
 top     6c744ff  grt      -4.0      -42.2      +10.0 (FF)   0                    49,581        :doc:`full_pass`
 top     6c744ff  route    +19.2     0          +4.3 (FF)    0          0         49,581        :doc:`full_pass`
 top     6c744ff  signoff  +25.6     0          -5.6 (FF)    0          0         2,303 (own)   :doc:`full_pass`
+tile    92d4057  cts      -15.1     -108.0     -1.0 (FF)                         3,457         :doc:`clean_rebuild`
+tile    92d4057  grt      -0.0      0          +1.2 (FF)    0                    3,487         :doc:`clean_rebuild`
+tile    92d4057  route    -0.0      0          -5.4 (FF)    0          0         3,487         :doc:`clean_rebuild`
+tile    92d4057  eco      +5.0      0          +2.3 (FF)    0          281 (NDR) 3,502         :doc:`clean_rebuild`
+tile    92d4057  signoff  +2.4      0          +2.9 (FF)    0          0         3,480         :doc:`clean_rebuild`
+top     e261fb8  place    +188.1    0          +13.7                             2,096         :doc:`clean_rebuild`
+top     e261fb8  cts      +3.2      0          +8.4 (FF)                         49,499        :doc:`clean_rebuild`
+top     e261fb8  route    +15.1     0          +0.1 (FF)    0          12        49,608        :doc:`clean_rebuild`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

@@ -20,16 +20,17 @@ behaviour), `integration.rst` and `design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Both levels have been rebuilt from a clean
-`build/`, routed to GDS and run through a whole `signoff run` each. The tile
-ends SIGNOFF OPEN, with slew at FF on one net its only miss; the top ends
-SIGNOFF FAIL on two shift-mode exceptions that sign-off's audit finds no
-path for, and is open on its drop, slew, hold, clock pin slew, shift
-constraints and the tile's verdict. The figures below come from the runs
-recorded in `runs/full_pass.rst`, `runs/tile_eco.rst` and
-`runs/tile_grid.rst`: the tile on the scripts of commit `54df86b`, the top's
-second run on those of `6c744ff`, all built by make, and the own checks on
-those final netlists. RTL is that of `757a2fe`. Open items stand in
+The design is **not signed off**. In the latest build, made by make from an
+empty `build/` (`runs/clean_rebuild.rst`), the tile ends **SIGNOFF PASS**
+(26 checks, scripts of commit `92d4057`, recorded at `69638e6`). The top of
+that build was routed and finished (scripts of `e261fb8`) with 12 router
+violations left, and was not run through sign-off before the session ended.
+The top's sign-off figures below are therefore still those of its second
+run (`runs/full_pass.rst`, scripts of `6c744ff`), which predates the spine's
+M6 pairs, the shift-mode repair stage, the clock pin slew repair and the
+tile views' `scan_out` arcs. The tile rows come from the clean build; the
+rest from the runs named in `runs/full_pass.rst`, `runs/tile_eco.rst` and
+`runs/tile_grid.rst`. RTL is that of `757a2fe`. Open items stand in
 `signoff/pending`.
 
 | target | limit | measured | source |
@@ -39,8 +40,8 @@ those final netlists. RTL is that of `757a2fe`. Open items stand in
 | stage latency | at most 5 cycles | 4 | specification and bench checks |
 | tile cells | planned 26,000, ceiling 52,000 | 25,546 synthesized, 28,117 placed (22,684 logic) | tile sign-off run |
 | top's own cells | planned 16,000, ceiling 32,000 | 8,927 synthesized, 15,432 placed | top sign-off run |
-| tile setup, func, SS / TT / FF | 0 ps or better | +2.8 / +96.5 / +143.7 ps | tile sign-off run |
-| tile hold, func, SS / TT / FF | 0 ps or better | +7.6 / +5.5 / +2.9 ps | tile sign-off run |
+| tile setup, func, SS / TT / FF | 0 ps or better | +2.4 / +97.0 / +144.5 ps | tile sign-off run, clean build |
+| tile hold, func, SS / TT / FF | 0 ps or better | +7.6 / +5.4 / +2.9 ps | tile sign-off run, clean build |
 | top setup, func, SS / TT / FF | 0 ps or better | +25.6 / +107.6 / +148.6 ps (tile views) | top sign-off run |
 | top hold, func, SS / TT / FF | 0 ps or better | +26.4 / +11.4 / -5.6 ps (tile views; 182 match inputs of u_stage6) | top sign-off run |
 | top hold, shift, SS | 0 ps or better | -57.7 ps on 7 chain heads | top sign-off run |
@@ -49,12 +50,12 @@ those final netlists. RTL is that of `757a2fe`. Open items stand in
 | skew in a tile | at most 80 ps | 32.6 ps (flat), 32.6 ps (tile sign-off) | `make skew`, tile sign-off run |
 | skew across the block | at most 100 ps | 99.7 ps at SS | `make skew` |
 | tile clock offset from the spine | at most 10 ps | +28.2 to +57.1 ps at SS, -2.2 to +41.3 ps at FF | `make flat-timing` |
-| slew | at most 320 ps | tile 331.9 ps at FF on one net; top 491 ps at SS on the scan inputs | both sign-off runs |
+| slew | at most 320 ps | tile 314 ps at SS (pass); top 491 ps at SS on the scan inputs | tile clean build, top second run |
 | clock pin slew at TT | at most 60 ps | tile 30.1 ps; top 71.8 ps on 8 pins | both sign-off runs |
 | tile utilization | 52% at floorplan | 52.8% at floorplan, 62.8% routed | `make tile-check`, `make cell-share` |
 | SLVT share | at most 32% per level | tile 3.9%, top 1.7% | `make cell-share` |
 | power, power virus | | tile 17.66 mW, block 157.0 mW | both sign-off runs |
-| static IR drop, tile | 0.8% | 0.36% (2.49 mV) | tile sign-off run |
+| static IR drop, tile | 0.8% | 0.355% (2.49 mV) | tile sign-off run, clean build |
 | static IR drop, top | 1.6% | 2.72% (19.0 mV) on VSS, at the output bank | top sign-off run |
 | clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all | 3.52%, 0.661%, 4.18%; top's own 4.98% | `make clock-supply` |
 | global route overflow, top | none | none | `runs/full_pass.rst` |
@@ -63,20 +64,18 @@ those final netlists. RTL is that of `757a2fe`. Open items stand in
 | gate-level simulation, equivalence, crossings | pass | pass at both levels | both sign-off runs |
 | scan shift of the final netlists | every chain | 8 tile chains, 8 top chains | `make scan-sim` |
 
-Closed in this pass: the tile's drop (2.04% before the grid change, now
-0.36%), the tile's setup and hold (ECO stage), the top's route stage, its
-fill and its SPEF, the top's crossing entries, its drop at the spine's ends
-(5.08% in the first run), and the scan shift check on a buffered
-`test_mode`. Open: the top's drop in the spine's middle and the supply at
-clock buffers across both levels, the tile clock offsets against the spine
-once extracted, flat setup on match inputs and flat input hold at FF,
-shift-mode hold at the top's chain heads and the form of its two hold cuts,
-slew on one tile net at FF and on the top's scan inputs, clock pin slew at
-the top, the tile views' missing `scan_out` arcs, and the clock tree's
-double spacing, which the tile ECO's router leaves broken in 213 places
-(sign-off holds those nets to the LEF's spacing). `make signoff` has not
-been run from a clean checkout in one go; its steps were run one by one as
-`runs/full_pass.rst` says.
+Closed in the clean build: the tile's slew at FF (ECO load split), and so
+the tile's sign-off. Changed but not yet measured at the top: two M6 pairs
+inside the spine for its drop, seven feed points a bump, a shift-mode
+repair stage for the chain heads' hold and the scan inputs' slew, clock pin
+slew repair at the tree, a double-width clock line, and `scan_out` arcs in
+the tile views. Written but not yet run on a routed top: the top's clock
+trim and hold ECO (`make top-eco`) for the tile clock offsets (finding 10).
+Open: everything the top's rows below show, the top's 12 router violations
+in the clean build, and the tile ECO router's 281 markers on the clock
+tree's double spacing, which sign-off does not judge. `make signoff` has
+still not run in one go; in the clean build its stages ran under make and
+the tile's sign-off by hand with the same command.
 
 Checks that the project writes (`checks/`) stand beside sign-off; each is
 seen to fail on its case under `tests/cases/` (`make checks-cases
@@ -99,6 +98,7 @@ link to a cache folder.
 | `make tile`, `make top` | each level through detailed placement |
 | `make tile-back`, `make top-back` | each level through the clock tree, routing, GDS and views |
 | `make tile-eco` | the tile's timing and electrical ECO on its routed database, with its GDS and the views that the top reads |
+| `make top-eco` | the top's clock trim and hold ECO on its finished database (not yet part of sign-off) |
 | `make signoff` | every level to GDS, then `signoff` and the own checks |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy |
