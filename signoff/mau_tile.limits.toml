@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 97.632 x 60.480 um, 52% utilization at floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 5905

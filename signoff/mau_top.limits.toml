@@ -86,3 +86,8 @@ min = 1.06
 [[goal]]
 figure = "bench_latency_cycles"
 max = 50
+
+# outline at RTL freeze: 438.048 x 159.300 um, two rows of four tiles and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 69782
