@@ -195,3 +195,7 @@ check-cases: $(TILE)/3_place.odb
 	@$(call expect_failure,macro,$(TILE_CHECK_FLOORPLAN) $(TILE_CASES)/macro.odb,FAIL macros)
 	@$(call expect_failure,utilization,$(ODB_PYTHON) flow/tile/check_floorplan.py $(TILE)/3_place.odb \
 	  --floorplan $(TILE_CASES)/utilization.odb --chains $(TILE_SCAN_CHAINS),FAIL utilization)
+	@$(call expect_failure,eco_markers,env CASE_COUNT=4 CASE_REPORT=tests/cases/eco_markers/markers.rpt \
+	  $(OPENROAD) tests/cases/eco_markers/end_of_stage.tcl,4 router markers left)
+	@$(call expect_failure,eco_marker_count,env CASE_COUNT=none CASE_REPORT=tests/cases/eco_markers/markers.rpt \
+	  $(OPENROAD) tests/cases/eco_markers/end_of_stage.tcl,gives no count)

@@ -77,9 +77,11 @@ proc eco_clear_changed {snapshot} {
 
 # The router can stop on a pin without access (DRT-1231) on a net that the
 # edits left alone. That net loses its wires too, and routing starts again.
+# Returns the router's log.
 proc eco_detailed_route {drc_report} {
   set block [ord::get_db_block]
   while 1 {
+    file delete -force $drc_report
     utl::teeStringBegin
     set failed [catch {
       detailed_route \
@@ -89,7 +91,7 @@ proc eco_detailed_route {drc_report} {
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      break
+      return $log
     }
     set cleared 0
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
@@ -103,6 +105,99 @@ proc eco_detailed_route {drc_report} {
     if {![string match *DRT-1231* $message] || $cleared == 0} {
       error $message
     }
+  }
+}
+
+# the router's markers: the count that its log ends with, and the nets that
+# its report names; a log without a count, or a report that disagrees with
+# it, stops the stage
+proc eco_markers {log drc_report} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {[llength $counts] == 0} {
+    error "the router's log gives no count of violations"
+  }
+  set count [lindex $counts end]
+  set markers 0
+  set nets {}
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr markers
+      } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        # names as the database holds them, escapes included
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+          dict set nets $name 1
+        }
+      }
+    }
+    close $handle
+  } elseif {$count != 0} {
+    error "the router counts $count violations but wrote no report $drc_report"
+  }
+  if {$markers != $count} {
+    error "the router counts $count violations, its report $drc_report lists $markers"
+  }
+  return [list $count [dict keys $nets]]
+}
+
+# The clock's nets carry double spacing: the tree builder's rules (CTS_NDR_*)
+# and the top's clock line. The clock runs on MIN_CLK_ROUTING_LAYER and up;
+# below it its nets only reach the cells' pins, which stand at the layer's
+# own spacing from the rails. On the rebuilt tile the ECO router left 281
+# markers after 60 iterations without change, 271 on M1 and M2 and 195 of
+# them between a clock net and a rail. The rules keep their double spacing
+# from MIN_CLK_ROUTING_LAYER up, and take each lower layer's own spacing.
+# Returns the number of layer rules changed.
+proc eco_clock_rules_from {min_layer} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set min_level [[$tech findLayer $min_layer] getRoutingLevel]
+  set changed 0
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $min_level} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+        $layer_rule setSpacing [$layer getSpacing]
+        incr changed
+      }
+    }
+  }
+  return $changed
+}
+
+# Detailed routing that must end without a marker. After each pass the nets
+# that the markers name lose their wires and are routed again, up to
+# $rounds more passes; a marker left then stops the stage.
+proc eco_route_clean {drc_report rounds} {
+  set block [ord::get_db_block]
+  set log [eco_detailed_route $drc_report]
+  for {set round 1} {1} {incr round} {
+    lassign [eco_markers $log $drc_report] count nets
+    puts "router markers after pass $round: $count"
+    if {$count == 0} {
+      return
+    }
+    if {$round > $rounds} {
+      file copy -force $drc_report $drc_report.left
+      error "$count router markers left after [expr {$rounds + 1}] passes, see $drc_report"
+    }
+    set cleared 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "rerouting $cleared nets named by the markers"
+    if {$cleared == 0} {
+      error "$count router markers left on nets without wires to reroute, see $drc_report"
+    }
+    set log [eco_detailed_route $drc_report]
   }
 }
 

@@ -11,6 +11,8 @@ foreach {corner spef} $::env(SPEF_FILES) {
 summarize $reports/7_1_eco_before.txt
 
 remove_fillers
+# clock double spacing from the clock's own layers up (flow/common/eco_common.tcl)
+puts "clock rules: [eco_clock_rules_from $::env(MIN_CLK_ROUTING_LAYER)] layer rules take the layer's spacing"
 global_route -start_incremental
 
 set snapshot [eco_snapshot]
@@ -224,6 +226,6 @@ eco_legalize $snapshot
 puts "rerouting [eco_clear_changed $snapshot] nets"
 
 global_route -end_incremental -congestion_report_file $reports/7_1_eco_congestion.rpt
-eco_detailed_route $reports/7_1_eco_drc.rpt
+eco_route_clean $reports/7_1_eco_drc.rpt 2
 
 write_db $::env(OUT_DB)
