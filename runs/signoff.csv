@@ -19,16 +19,16 @@ mau_top,bench_latency_cycles,41
 mau_top,bench_throughput_gvps,1.0604
 mau_top,bench_workload_end_ns,22423.4
 mau_top,bench_workload_start_ns,3527.8
-mau_top,cell_area_um2,2302.87
+mau_top,cell_area_um2,2330.63
 mau_top,core_area_um2,69544.5
 mau_top,die_area_um2,69781
-mau_top,excepted_endpoints,228
+mau_top,excepted_endpoints,337
 mau_top,exceptions,20
-mau_top,hold_slack_ns,-0.057715
+mau_top,hold_slack_ns,-0.051095
 mau_top,max_delays_ns,10.943
 mau_top,period_ns,0.943
-mau_top,power_mw,156.995
-mau_top,setup_slack_ns,0.025639
+mau_top,power_mw,157.115
+mau_top,setup_slack_ns,0.000805
 mau_top,synth_cells,8927
-mau_top,timed_endpoints,27758
-mau_top,wire_length_um,414079
+mau_top,timed_endpoints,27822
+mau_top,wire_length_um,415393

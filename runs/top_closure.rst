@@ -1,0 +1,125 @@
+Top closure
+===========
+
+Records of the runs that close the top, class by class. Each section gives
+the tool's lines, the cause read from them, the fix and the figures before
+and after.
+
+Sign-off of the clean build, before any change
+----------------------------------------------
+
+``signoff run signoff/mau_top.toml -j 8 --record`` on the clean build's top
+(scripts of ``e261fb8``, routed ``6_final``), with the tile's ECO views of
+``92d4057``, at commit ``9084505``. It took 36 minutes::
+
+   SIGNOFF FAIL mau_top (not signed off): 21 passed; failed: drc, clocks,
+   constrained, levels; open: routing, ir, slack, electrical
+
+``clocks``, ``constrained`` and ``levels`` failed only on their pending rows,
+since nothing failed under them any more: the clock pin slew at TT, the
+``scan_out`` ports in shift (the tile's views now carry the arcs) and the
+tile's verdict. The rows were removed. The rest, by class:
+
+======================= ===========================================================================
+class                   sign-off's lines
+======================= ===========================================================================
+routing                 ``rules/Rect_Only/M5: 12``, all on ``clock_tile_tap0..2``, the clock line
+drc                     ``M4.W.3`` 28, ``M5.AUX.3`` 6, ``M5.W.3`` 6, ``M6.W.3`` 6, ``M7.W.3`` 2, all
+                        at the clock line (x of 5 to 7 um and 112 um, y of 63 to 93 um)
+ir                      ``power.sources: ['M9', 14.024, 9.65] lies on no wire of VDD``; VSS 1.92%
+                        (13.5 mV) at u_stage3's pins, against 1.6%
+electrical              17 pins over 320 ps at SS, worst ``port_buffer_scan_in_605174/Y`` 418 ps
+slack                   hold in shift -51.1 ps at SS, -45.4 ps at FF, ``scan_in[65]`` to
+                        ``u_hop0.out_data[361]$_DFF_P_/SI``, 6 endpoints; setup at SS +0.8 ps
+======================= ===========================================================================
+
+Routing and DRC: the clock line's width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's report of ``e261fb8``'s top lists 12 ``Rect Only`` markers on
+M5, all on ``clock_tile_tap0``, ``1`` and ``2``. Between ``6c744ff`` (routed
+clean) and ``e261fb8`` the clock line got the rule ``clock_line``: double
+width and spacing on M4 to M7. Double width (0.048 um on M4 and M5, 0.064
+um on M6 and M7) is in none of the layers' width tables (M5: 0.024, 0.12,
+0.216 ... um), and where such a wire meets a via or turns, the shape is no
+rectangle. Sign-off's deck read the same nets as width and bend errors. The
+rule now keeps double spacing at the layers' own width.
+
+The tile's ECO router: the clock's spacing on the pin layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean build's tile ECO ended with 281 markers, unchanged from the
+fourth to the 64th iteration (30 minutes). By layer: 85 on M1, 186 on M2,
+9 on M3, 1 on V4. 195 lie between a clock net carrying the tree builder's
+double spacing (``CTS_NDR_*``) and a rail, for example::
+
+   violation type: Metal Spacing
+     srcs: net:clknet_0_g_header_bank\[1\].g_group\[0\].u_gate.gated_clk net:VSS
+     bbox = (49.5940, 44.2890) - (49.6310, 44.3160) on Layer M2
+
+The clock routes on M4 and up (``MIN_CLK_ROUTING_LAYER``); below it its nets
+only reach the cells' pins, which stand at the layers' own spacing from the
+rails. The ECO stage now gives the rules the layer's own spacing below M4
+(129 layer rules), routes, and after each pass reroutes the nets that the
+markers name, up to two more passes. It fails when a marker is left, or when
+the router's log and report disagree on their number
+(``tests/cases/eco_markers``, run by ``make check-cases``).
+
+Power grid: the bump points and the mesh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off could not solve VDD: pdngen ends an M9 strap at its last via, at
+y = 11.35 um, and the south row of VDD bumps (center 17.15 um) had its
+lowest points at 9.65 um. The pdn stage now takes the points from the straps
+as built, and fails if a bump covers fewer than three straps of its net.
+
+VSS read 1.92% (13.5 mV) against 1.6%, worst at the south tiles' pins
+(u_stage3 13.5 mV, u_stage1 13.1, u_stage5 12.2; north row 10.4 to 11.6 mV),
+and the whole die sat some 8 mV down, the spine and the strips of port
+buffers included (picture ``pictures/top_ir_vss_9084505.png``). A drop that
+even over the die is set above M7: the M8 and M9 mesh (1.6 um pairs every
+10 um, a third of the area, M9 at 0.4 ohm a square) and the bumps' feed.
+M7 carried 0.8% of the signal routing. The grid now has:
+
+- M8 and M9 pairs every 5 um, 1.5 um wide (the deck wants 1 um between
+  wires of 1 um or more), 60% of the area, set 1.25 um off the bump grid so
+  that each 16 um pad covers three straps of its net, fed at 21 points;
+- M7 pairs every 5.4 um instead of 10.8 um, at 0.544 um, the widest of its
+  width table, which doubles the vias down to the tiles' M6 pins.
+
+Electrical: the scan inputs' long nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 17 slew misses were port buffers of ``scan_in`` and three ``place``
+buffers of the configuration bus. ``scan_in[60]`` enters at the west edge
+(3.4 um) and runs to ``u_stage7/scan_in[4]`` at 336 um, 340 um behind one
+BUFx3. The route stage's ``repair_design`` found them (``RSZ-0034 Found 9
+slew violations``) but only resized one cell. Placement and the route stage
+now give ``repair_design -max_wire_length 100``: at placement it buffered
+369 long wires with 698 buffers.
+
+Hold in shift: clock gates under case analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift stage read +15.0 ps of hold at FF, while sign-off read -51.1 ps
+from ``scan_in[65]`` to ``u_hop0.out_data[361]$_DFF_P_/SI``. Opened as the
+stage opens it, the timer found no path there::
+
+   Endpoint: u_hop0.out_data[361]$_DFF_P_ (rising edge-triggered flip-flop)
+   Path Group: unconstrained
+
+The shift constraints hold ``test_mode`` at 1, so every clock gate's SE is
+1, and OpenSTA passes no clock edge through such a gate: the registers
+behind the top's gates had no clock in the flow. The shift stage now frees
+``test_mode``. The top's ECO stage, on the extracted layout, adds a second
+hold pass in shift after the functional one (``scan_en`` at 1, the scan
+inputs budgeted from the mean clock arrival with a minimum of 0, as the
+shift constraints set them).
+
+Clock pin slew loop
+~~~~~~~~~~~~~~~~~~~
+
+The tree stage printed 83.1 ps in each round, and no reading after its last
+repair. It now computes the delays afresh before each reading
+(``sta::delays_invalid``), names the worst pin, and prints the reading after
+the last round. Sign-off passed the clock pin slew at TT on this build.
