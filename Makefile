@@ -66,8 +66,8 @@ SIGNOFF_STEPS := \
   "signoff run signoff/mau_top.toml -j $(THREADS)" \
   "$(MAKE) xcheck" \
   "$(MAKE) scan-sim LEVEL=tile NETLIST=$(BUILD)/tile/7_eco.v" \
-  "$(MAKE) scan-sim LEVEL=top NETLIST=$(BUILD)/top/6_final.v" \
-  "$(MAKE) scan-sim-block TILE_NETLIST=$(BUILD)/tile/7_eco.v NETLIST=$(BUILD)/top/6_final.v" \
+  "$(MAKE) scan-sim LEVEL=top NETLIST=$(BUILD)/top/7_eco.v" \
+  "$(MAKE) scan-sim-block TILE_NETLIST=$(BUILD)/tile/7_eco.v NETLIST=$(BUILD)/top/7_eco.v" \
   "$(MAKE) flat-timing" \
   "$(MAKE) skew" \
   "$(MAKE) clock-supply" \
@@ -75,7 +75,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) cell-share LEVEL=top"
 
 .PHONY: signoff
-signoff: tile-eco top-back
+signoff: tile-eco top-eco
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if ! eval "$$step"; then echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \

@@ -22,9 +22,9 @@ FLAT := $(CHECKS2)/flat
 FLAT_DEV_STAGE ?= 3_place
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff
-# the tile's final layout is its ECO stage's, the top's its final stage's
+# each level's final layout is its ECO stage's
 final_stage_tile := 7_eco
-final_stage_top := 6_final
+final_stage_top := 7_eco
 flat_final = $(wildcard $(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).v)
 flat_netlist = $(if $(call flat_final,$(1)),$(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).v,$(FLAT)/dev/$(1).v)
 flat_spef = $(if $(call flat_final,$(1)),$(wildcard $(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).spef),$(FLAT)/dev/$(1).spef)

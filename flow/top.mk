@@ -61,8 +61,13 @@ TOP_SCAN_GATE := AND2x2_ASAP7_75t_R
 TOP_PLACE_DENSITY := 0.5
 TOP_BANK_LANE := 0.5
 
+# repair puts repeaters on wires longer than this, at placement and against
+# the global route
+TOP_MAX_WIRE_UM := 100
+
 TOP_ENV = \
   DESIGN_TOP=$(TOP_DESIGN) \
+  MAX_WIRE_UM=$(TOP_MAX_WIRE_UM) \
   REPORTS=$(TOP_REPORTS) \
   THREADS=$(TOP_THREADS) \
   MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) \
@@ -178,7 +183,7 @@ $(TOP)/3_2_stitch.odb: $(TOP_STAMPS)/stitch.sha
 	  --report $(TOP_REPORTS)/3_2_chains.txt,$(TOP_LOGS)/3_2_stitch.log)
 
 $(TOP_STAMPS)/place.sha: $(TOP)/3_2_stitch.odb $(TOP_TILE_LIB_SS) $(TOP_FUNC_SDC) flow/top/place.tcl $(FLOW_COMMON)/open.tcl FORCE
-	$(call stamp,$(DONT_USE))
+	$(call stamp,$(DONT_USE) $(TOP_MAX_WIRE_UM))
 
 $(TOP)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(call logged,env $(TOP_ENV) IN_DB=$(TOP)/3_2_stitch.odb SDC_FILE=$(TOP_FUNC_SDC) TILE_LIB=$(TOP_TILE_LIB_SS) \

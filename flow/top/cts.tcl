@@ -40,21 +40,37 @@ detailed_placement
 # register clock pins, against 60 ps. Each tree buffer that drives a
 # register clock pin over CLOCK_PIN_SLEW_PS at the slow corner takes the next
 # size of the tree's list, a round at a time, before the leaves are balanced.
+# The clean build's loop printed 83.1 ps in each of its three rounds, though
+# it resized the same four drivers twice: the delays are now computed afresh
+# before each reading, and the reading after the last round is printed too.
 set tree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-estimate_parasitics -placement
-for {set round 0} {$round < 4} {incr round} {
+proc clock_pin_slews {limit} {
+  estimate_parasitics -placement
+  sta::delays_invalid
   set drivers {}
   set worst 0.0
+  set worst_pin ""
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
     set slew [get_property $pin slew_max]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > $::env(CLOCK_PIN_SLEW_PS)} {
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $limit} {
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
         dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
       }
     }
   }
-  puts [format "clock pin slew round %d: worst %.1f ps, %d drivers over %s ps" $round $worst \
+  return [list $worst $worst_pin [dict keys $drivers]]
+}
+for {set round 0} {$round < 4} {incr round} {
+  lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
+  set drivers {}
+  foreach name $driver_names {
+    dict set drivers $name 1
+  }
+  puts [format "clock pin slew round %d: worst %.1f ps at %s, %d drivers over %s ps" $round $worst $worst_pin \
     [dict size $drivers] $::env(CLOCK_PIN_SLEW_PS)]
   set resized 0
   foreach name [dict keys $drivers] {
@@ -73,8 +89,10 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
 }
+lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
+puts [format "clock pin slew after repair: worst %.1f ps at %s, %d drivers over %s ps" $worst $worst_pin \
+  [llength $driver_names] $::env(CLOCK_PIN_SLEW_PS)]
 
 # leaf balance
 # The builder balances the gated banks to within a few ps, but leaves the
@@ -148,9 +166,12 @@ proc place_buffer {name master x y input output} {
 
 # The line's nets run some 100 um between columns, and in the second run
 # their extracted delay exceeded the global route's estimate by up to 30 ps
-# at the far column, which set the tiles' clock offsets. Double width and
-# spacing on M4 to M7 halve their resistance and cut their coupling.
-create_ndr -name clock_line -spacing {M4:M7 *2} -width {M4:M7 *2}
+# at the far column, which set the tiles' clock offsets. Double spacing on
+# M4 to M7 cuts their coupling. Double width (run e261fb8) is not a width of
+# the layers' width tables (M5: 0.024, 0.12, ...), and the router left 12
+# rect-only markers on M5 where such wires met their vias; the tiles' clock
+# offsets are trimmed on the extracted layout by the top's ECO stage instead.
+create_ndr -name clock_line -spacing {M4:M7 *2}
 set line_rule [$block findNonDefaultRule clock_line]
 
 set columns {}

@@ -22,6 +22,8 @@ summarize $reports/7_1_eco_before.txt
 report_clock_offsets $reports/7_1_eco_before_offsets.txt
 
 remove_fillers
+# clock double spacing from the clock's own layers up (flow/common/eco_common.tcl)
+puts "clock rules: [eco_clock_rules_from $::env(MIN_CLK_ROUTING_LAYER)] layer rules take the layer's spacing"
 global_route -start_incremental
 set snapshot [eco_snapshot]
 
@@ -256,12 +258,30 @@ if {[llength $line_cells] > 0} {
 summarize $reports/7_1_eco_repair.txt
 report_clock_offsets $reports/7_1_eco_repair_offsets.txt
 
+# hold in shift
+# The functional constraints hold the scan inputs at 0, so the pass above
+# leaves the chain heads' shift paths alone: in the clean build sign-off read
+# hold in shift at -51.1 ps on six chain heads behind scan_in[64..71]. Shift
+# is set here as its constraints set it: scan_en at 1, and the scan inputs
+# budgeted from the registers' mean clock arrival with a minimum of 0.
+# test_mode stays free, since held at 1 it holds every clock gate's SE at 1,
+# and OpenSTA then passes no clock edge through the gates. Hold does not
+# depend on the period, and both modes take the same uncertainty and derates.
+set_case_analysis 1 [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]
+unset_dont_use $delay_masters
+puts "shift hold: [eco_delay_hold_endpoints $::env(HOLD_MARGIN_PS) eco_shift_hold 0] delay cells"
+set_dont_use $delay_masters
+summarize $reports/7_1_eco_shift.txt
+
 # only new and resized cells move, and the nets whose pins changed or moved
 # are routed again
 eco_legalize $snapshot
 puts "rerouting [eco_clear_changed $snapshot] nets"
 
 global_route -end_incremental -congestion_report_file $reports/7_1_eco_congestion.rpt
-eco_detailed_route $reports/7_1_eco_drc.rpt
+eco_route_clean $reports/7_1_eco_drc.rpt 2
 
 write_db $::env(OUT_DB)

@@ -161,7 +161,10 @@ foreach middle $m6_lines {
 }
 
 # M7 straps over the whole die, across the tiles' M6 pins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -starts_with POWER
+# A pair every 5.4 um, at 0.544 um the widest of M7's width table. The clean
+# build's pair every 10.8 um read 1.92% of drop on VSS at the south tiles
+# against 1.6%; signal routing used 0.8% of M7.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7 -starts_with POWER
 
 # bumps
 # A VDD bump every 50 um each way, and a VSS bump offset by 25 um in x and y,
@@ -174,13 +177,19 @@ set bump_x0 [expr {($die_width - $columns * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - $rows * $bump_pitch) / 2}]
 
 # M8 and M9 straps
-# A pair every 10 um, placed so that each pad covers two straps of its own
-# net, 5 um either side of its center.
-set mesh_pitch 10.0
-set mesh_width 1.6
+# A pair every 5 um, 1.5 um wide: the deck wants 1 um between wires of 1 um
+# and more, so 1.5 um is the widest at this pitch. The clean build's pairs of
+# 1.6 um every 10 um covered a third of the die and read 1.92% of drop on VSS
+# against 1.6%, all of the die some 8 mV down, which the thin M9 (0.4 ohm a
+# square in sign-off) sets. The pairs stand 1.25 um off the bump grid, so
+# that each 16 um pad covers three straps of its own net, at -6.25, -1.25
+# and +3.75 um from a VDD bump's center and -3.75, +1.25 and +6.25 um from a
+# VSS bump's.
+set mesh_pitch 5.0
+set mesh_width 1.5
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set m9_offset [expr {fmod($bump_x0 - $core_x + $mesh_pitch, $mesh_pitch)}]
-set m8_offset [expr {fmod($bump_y0 - $core_y + $mesh_pitch, $mesh_pitch)}]
+set m9_offset [expr {fmod($bump_x0 + 1.25 - $core_x + $mesh_pitch, $mesh_pitch)}]
+set m8_offset [expr {fmod($bump_y0 + 1.25 - $core_y + $mesh_pitch, $mesh_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -210,8 +219,23 @@ foreach net {VDD VSS} {
 }
 
 # bump list, with the points on the M9 straps under each pad that feed it
+# The points are taken from the straps as built: pdngen ends a strap at its
+# last via, and in the clean build the south VDD bumps' lowest points lay
+# 0.9 um below their straps' ends, which sign-off refused.
+set straps {VDD {} VSS {}}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend straps $net [list [microns [$box xMin]] [microns [$box yMin]] \
+          [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+}
+set half [expr {$pad / 2}]
 set bumps [open $::env(REPORTS)/2_2_bumps.csv w]
-puts $bumps "net,x_um,y_um,pad_um"
+puts $bumps "net,x_um,y_um,pad_um,straps,points"
 set sources [open $::env(REPORTS)/2_2_power_sources.toml w]
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
@@ -223,13 +247,32 @@ foreach net {VDD VSS} {
       }
       set x [expr {$bump_x0 + $column * $bump_pitch}]
       set y [expr {$bump_y0 + $row * $bump_pitch}]
-      puts $bumps [format "%s,%.3f,%.3f,%.1f" $net $x $y $pad]
-      # points every 2.5 um along each strap under the 16 um pad
-      foreach dx {-5 5} {
+      # points every 2.5 um along each strap of the net whose width lies
+      # under the pad, where the strap is
+      set fed 0
+      set count 0
+      foreach box [dict get $straps $net] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 < $x - $half || $x1 > $x + $half || $y1 < $y - $half || $y0 > $y + $half} {
+          continue
+        }
+        set strap_points 0
         foreach dy {-7.5 -5 -2.5 0 2.5 5 7.5} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+          set py [expr {$y + $dy}]
+          if {$py >= $y0 && $py <= $y1} {
+            lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $py]
+            incr strap_points
+          }
+        }
+        if {$strap_points > 0} {
+          incr fed
+          incr count $strap_points
         }
       }
+      if {$fed < 3} {
+        error [format "the %s bump at %.3f %.3f um covers %d of its straps, not 3" $net $x $y $fed]
+      }
+      puts $bumps [format "%s,%.3f,%.3f,%.1f,%d,%d" $net $x $y $pad $fed $count]
     }
   }
   puts $sources "sources.$net = \[[join $points {, }]\]"

@@ -36,7 +36,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
 estimate_parasitics -placement
-repair_design
+# Wires over MAX_WIRE_UM get repeaters. The clean build left 17 pins over the
+# 320 ps slew limit at sign-off (up to 418 ps), most of them port buffers on
+# the scan inputs' nets from the west edge to the tiles, up to 340 um long,
+# which repair by slew alone did not buffer against either estimate.
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
 repair_tie_fanout -separation 2 [get_lib_pins $::env(TIELO_CELL)/L]
 repair_tie_fanout -separation 2 [get_lib_pins $::env(TIEHI_CELL)/H]
 

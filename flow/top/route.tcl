@@ -38,7 +38,7 @@ report_clock_offsets $reports/5_1_grt_before_trim_offsets.txt
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

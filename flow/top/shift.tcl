@@ -12,13 +12,21 @@ open_built $::env(IN_DB) $::env(SHIFT_SDC)
 set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)
 
+# test_mode is freed here. Held at 1 it holds every clock gate's SE at 1, and
+# OpenSTA then passes no clock edge through the gate, so that the registers
+# behind the gates were untimed in this stage: in the clean build it found
+# no path from scan_in[65] to u_hop0's chain head, which sign-off, timing
+# the gates, read at -51.1 ps of hold in shift.
+unset_case_analysis [get_ports test_mode]
+
 estimate_parasitics -placement
 summarize $reports/4_1_shift_before.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/4_1_shift_electrical_before.txt
 
 # electrical repair, with margins for the routed wires' excess over the
 # placement estimate
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+  -max_wire_length $::env(MAX_WIRE_UM)
 
 # hold, with the kit's delay cells as in the tree stage
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
