@@ -62,8 +62,8 @@ ci-early-top: $(BUILD)/top/1_synth.v
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # every step runs, and the target fails at the end if any step failed
 SIGNOFF_STEPS := \
-  "signoff run signoff/mau_tile.toml -j $(THREADS)" \
-  "signoff run signoff/mau_top.toml -j $(THREADS)" \
+  "signoff run signoff/mau_tile.toml -j $(THREADS) --record" \
+  "signoff run signoff/mau_top.toml -j $(THREADS) --record" \
   "$(MAKE) xcheck" \
   "$(MAKE) scan-sim LEVEL=tile NETLIST=$(BUILD)/tile/7_eco.v" \
   "$(MAKE) scan-sim LEVEL=top NETLIST=$(BUILD)/top/7_eco.v" \
