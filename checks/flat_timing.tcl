@@ -94,6 +94,13 @@ if {[catch {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+  # The shift constraints hold test_mode at 1, and with it every clock gate's
+  # SE; OpenSTA then passes no clock edge through the gate, so the registers
+  # behind the gates would go untimed in shift (sign-off times them). Freed,
+  # test_mode is timed at both values.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+  }
 
   puts "mode $mode, corner $corner"
   puts "top netlist $::env(FLAT_TOP_NETLIST)"

@@ -15,12 +15,12 @@ $(TOP_ECO_REPORTS):
 $(TOP_STAMPS)/eco.sha: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_BACK_INPUTS) flow/top/eco.tcl \
   flow/common/eco_common.tcl FORCE
 	$(call stamp,$(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) \
-	  $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+	  $(TOP_CLOCK_PIN_SLEW_PS) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
 
 $(TOP)/7_1_eco_route.odb: $(TOP_STAMPS)/eco.sha | $(TOP_ECO_REPORTS)
 	$(call logged,env $(TOP_BACK_ENV) REPORTS=$(TOP_ECO_REPORTS) SPEF=$(TOP)/6_final.spef \
 	  SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
-	  IN_DB=$(TOP)/6_final.odb OUT_DB=$@ \
+	  CLOCK_PIN_SLEW_PS=$(TOP_CLOCK_PIN_SLEW_PS) IN_DB=$(TOP)/6_final.odb OUT_DB=$@ \
 	  $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP_LOGS)/7_1_eco.log)
 	cat $(TOP_ECO_REPORTS)/7_1_eco_repair.txt $(TOP_ECO_REPORTS)/7_1_eco_repair_offsets.txt
 

@@ -27,6 +27,29 @@ puts "clock rules: [eco_clock_rules_from $::env(MIN_CLK_ROUTING_LAYER)] layer ru
 global_route -start_incremental
 set snapshot [eco_snapshot]
 
+# clock pin slew
+# A register hung on a trunk net of the register tree takes that net's slew:
+# in the tree stage of 31a120e hop1_rst_n's clock pin read 152 ps at SS on a
+# 135 um net that also feeds four leaf buffers, and sizing its driver (the
+# largest buffer already) changed nothing. Each register clock pin over
+# CLOCK_PIN_SLEW_PS at SS on the extracted layout gets a leaf buffer of its
+# own ahead of it.
+set slewed {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  if {[get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW_PS)} {
+    lappend slewed [get_full_name $pin]
+  }
+}
+set leaf 0
+foreach name $slewed {
+  set pin [get_pins $name]
+  puts [format "clock pin slew: leaf buffer ahead of %s (%.1f ps)" $name [get_property $pin slew_max]]
+  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name eco_clock_leaf_$leaf -net_name eco_clock_leaf_net_$leaf
+  incr leaf
+}
+puts "clock pin slew: $leaf leaf buffers"
+
 # masters the trim may give each kind of clock line cell
 set trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
