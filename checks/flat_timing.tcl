@@ -94,12 +94,15 @@ if {[catch {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  # The shift constraints hold test_mode at 1, and with it every clock gate's
-  # SE; OpenSTA then passes no clock edge through the gate, so the registers
-  # behind the gates would go untimed in shift (sign-off times them). Freed,
-  # test_mode is timed at both values.
+  # The shift constraints hold scan_en at 1, and with it every clock gate's
+  # SE, which scan_en drives; OpenSTA then passes no clock edge through the
+  # gate, so that the registers behind the gates went untimed in shift (320
+  # of the top's 3,776 registers had a clock; sign-off times them all). Here
+  # the value 1 is set on the scan flops' SE pins alone.
   if {$mode eq "shift"} {
-    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -hierarchical -filter "name == SE" \
+      -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"]]
   }
 
   puts "mode $mode, corner $corner"

@@ -287,10 +287,12 @@ report_clock_offsets $reports/7_1_eco_repair_offsets.txt
 # hold in shift at -51.1 ps on six chain heads behind scan_in[64..71]. Shift
 # is set here as its constraints set it: scan_en at 1, and the scan inputs
 # budgeted from the registers' mean clock arrival with a minimum of 0.
-# test_mode stays free, since held at 1 it holds every clock gate's SE at 1,
-# and OpenSTA then passes no clock edge through the gates. Hold does not
-# depend on the period, and both modes take the same uncertainty and derates.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en's 1 is set on the scan flops' SE pins alone: at the port it would
+# hold the clock gates' SE at 1 too, and OpenSTA then passes no clock edge
+# through the gates. test_mode is free. Hold does not depend on the period,
+# and both modes take the same uncertainty and derates.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -filter "name == SE" -of_objects [get_cells -filter "ref_name =~ SDF*"]]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]

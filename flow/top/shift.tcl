@@ -12,12 +12,14 @@ open_built $::env(IN_DB) $::env(SHIFT_SDC)
 set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)
 
-# test_mode is freed here. Held at 1 it holds every clock gate's SE at 1, and
-# OpenSTA then passes no clock edge through the gate, so that the registers
-# behind the gates were untimed in this stage: in the clean build it found
-# no path from scan_in[65] to u_hop0's chain head, which sign-off, timing
-# the gates, read at -51.1 ps of hold in shift.
-unset_case_analysis [get_ports test_mode]
+# scan_en's value 1 is set on the scan flops' SE pins alone. Held at the
+# port it holds every clock gate's SE at 1 too, since scan_en is the gates'
+# test enable, and OpenSTA then passes no clock edge through the gate, so
+# that the registers behind the gates were untimed in this stage: in the
+# clean build it found no path from scan_in[65] to u_hop0's chain head,
+# which sign-off, timing the gates, read at -51.1 ps of hold in shift.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -filter "name == SE" -of_objects [get_cells -filter "ref_name =~ SDF*"]]
 
 estimate_parasitics -placement
 summarize $reports/4_1_shift_before.txt
