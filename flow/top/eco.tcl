@@ -50,6 +50,77 @@ foreach name $slewed {
 }
 puts "clock pin slew: $leaf leaf buffers"
 
+# slew
+# The rerun top's final stage read two pins over the library's 320 ps at SS
+# on the extracted layout, on the configuration read chain along the spine
+# (reg_rdata[5]$_SDFF_PN0_/D 346.8 ps, _08974_/Y 340.8 ps), where the route
+# stage's estimate had none. Each driver of a pin over the limit takes the
+# smallest variant of its own function, threshold voltage and footprint
+# kind with at least twice its drive; a resized cell keeps its nets and so
+# their extracted parasitics.
+proc drive_of {text} {
+  if {[string match p* $text]} {
+    return [expr {double("0.[string range $text 1 end]")}]
+  }
+  return [expr {double($text)}]
+}
+proc upsize_slew_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "slew: no pin $name, read from $report"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  close $handle
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(\w+?)x(p?\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix vt]} {
+      puts "slew: left $name ($master has no drive in its name)"
+      continue
+    }
+    set need [expr {2 * [drive_of $drive]}]
+    set chosen ""
+    set chosen_drive 0
+    foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+      set candidate [get_name $lib_cell]
+      if {[regexp "^${base}x(p?\\d+)${suffix}_ASAP7_75t_$vt\$" $candidate -> other]} {
+        set other_drive [drive_of $other]
+        if {$other_drive >= $need && ($chosen eq "" || $other_drive < $chosen_drive)} {
+          set chosen $candidate
+          set chosen_drive $other_drive
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      # AOI21x1, whose function has no larger drive, gets a buffer at its
+      # output, whose net the router then routes
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      set label [string map {[ _ ] _ . _ $ _} $name]
+      insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name eco_slew_buffer_$label -net_name eco_slew_net_$label
+      puts "slew: $name $master has no variant of twice its drive, BUFx4_ASAP7_75t_R at its output"
+      incr resized
+      continue
+    }
+    puts "slew: $name $master to $chosen"
+    replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+    incr resized
+  }
+  return $resized
+}
+puts "slew: [upsize_slew_drivers $reports/7_1_eco_slew_before.txt] drivers resized or buffered"
+report_check_types -max_slew -violators > $reports/7_1_eco_slew_after.txt
+
 # masters the trim may give each kind of clock line cell
 set trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
