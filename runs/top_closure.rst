@@ -123,3 +123,51 @@ The tree stage printed 83.1 ps in each round, and no reading after its last
 repair. It now computes the delays afresh before each reading
 (``sta::delays_invalid``), names the worst pin, and prints the reading after
 the last round. Sign-off passed the clock pin slew at TT on this build.
+
+The tile's ECO, rerun
+---------------------
+
+``make tile-eco`` at 6 threads on the tile of ``92d4057`` with the scripts
+of ``9f0f40e`` (33 minutes). The clock rules took the layer's own spacing
+on 129 layer rules; the router went from 489 markers to 16, 13 and 0 in
+four iterations::
+
+   router markers after pass 1: 0
+
+Finish stage (flow's extraction): setup +5.1 / +146.6 ps (SS / FF), hold
++8.0 / +2.1 ps, clock pin slew 33.9 / 30.1 / 29.0 ps (SS / TT / FF).
+``signoff run signoff/mau_tile.toml -j 3 --record`` (44 minutes) ended::
+
+   SIGNOFF PASS mau_tile: 27 passed
+
+with setup +2.7 ps and hold +4.1 ps, 17.66 mW, die area 5,904.8 um2
+against the locked 5,905.
+
+The top, rerun from its grid
+----------------------------
+
+Scripts of ``31a120e`` to ``204e208``: the grid and placement at 4 threads,
+the clock tree and shift stage at 4 threads (``ff3fb85``'s shift stage,
+which freed ``test_mode`` and so still left the gated registers unclocked),
+global and detailed routing at 8 threads, then the ECO stage at 8 threads.
+The shift stage of ``037398e``, which sets ``scan_en`` on the flops' SE pins
+alone, did not run on this layout; the ECO's shift pass, which times shift
+the same way on the extracted layout, did.
+
+- Placement: setup +207.7 ps (estimate); 698 repeaters on 369 long wires.
+- Clock tree: offsets +8.3 to +15.8 ps at SS; the clock pin slew loop read
+  152.0 ps at ``hop1_rst_n`` in each round, after every repair too: that
+  register hangs on a 135 um trunk net whose driver is the largest buffer,
+  which the ECO now answers with a leaf buffer of its own.
+- Detailed routing: 27 iterations, 45 minutes, **no violation**.
+- Finish (flow's extraction): setup +12.0 ps at SS, hold +0.6 ps at FF;
+  tile offsets +8.0 to +27.5 ps at SS, -6.5 to +24.5 ps at FF; two pins
+  over 320 ps (``reg_rdata[5]/D`` 346.8 ps, ``_08974_/Y`` 340.8 ps).
+- ECO: 10 leaf buffers ahead of register clock pins over 65 ps at SS (63.6
+  to 132.4 ps); a BUFx4 after ``_08974_`` (AOI21x1 has no larger drive);
+  the spine and tile trim by sizing left the tile offsets at -10.5 to +4.3
+  ps at SS and -9.5 to +10.3 ps at FF (the far column's clock line is
+  early at SS and late at FF, so that sizing could not bring both corners
+  within 10 ps); 2 functional hold cells; in shift, 7 chain heads behind
+  ``scan_in[64..71]`` missed by 34.1 to 43.9 ps at FF, beyond the largest
+  delay cell, and took an HB3 and then a second delay cell each.

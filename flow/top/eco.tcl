@@ -368,6 +368,32 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]
 unset_dont_use $delay_masters
+# The chain heads behind scan_in[64..71] missed by up to 43.9 ps on the rerun
+# top, beyond the 29 ps of the largest delay cell at FF: each endpoint that
+# needs more gets an HB3 first, a round at a time, and the last cell is
+# chosen by eco_delay_hold_endpoints. Shift's 10 ns period leaves setup to
+# the scan inputs' SI pins unbounded, and in the functional mode no SI pin
+# is read.
+set long 0
+for {set round 0} {$round < 3} {incr round} {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max [expr {$::env(HOLD_MARGIN_PS) - 29.0}]] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  if {[llength $names] == 0} {
+    break
+  }
+  foreach name $names {
+    set pin [get_pins $name]
+    puts [format "shift hold: HB3xp67_ASAP7_75t_R before %s (hold %.1f ps)" $name \
+      [get_property $pin slack_min]]
+    insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_shift_long_$long -net_name eco_shift_long_net_$long
+    incr long
+  }
+}
+puts "shift hold: $long long delay cells"
 puts "shift hold: [eco_delay_hold_endpoints $::env(HOLD_MARGIN_PS) eco_shift_hold 0] delay cells"
 set_dont_use $delay_masters
 summarize $reports/7_1_eco_shift.txt
