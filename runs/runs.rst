@@ -52,4 +52,11 @@ tile    92d4057  signoff  +2.4      0          +2.9 (FF)    0          0        
 top     e261fb8  place    +188.1    0          +13.7                             2,096         :doc:`clean_rebuild`
 top     e261fb8  cts      +3.2      0          +8.4 (FF)                         49,499        :doc:`clean_rebuild`
 top     e261fb8  route    +15.1     0          +0.1 (FF)    0          12        49,608        :doc:`clean_rebuild`
+top     9084505  signoff  +0.8      0          -51 (shift)  0          12        2,331 (own)   :doc:`top_closure`
+tile    9f0f40e  eco      +5.1      0          +2.1 (FF)    0          0         3,502         :doc:`top_closure`
+tile    9f0f40e  signoff  +2.7      0          +4.1         0          0         3,480         :doc:`top_closure`
+top     31a120e  place    +207.7    0          +13.5                             2,221         :doc:`top_closure`
+top     ff3fb85  route    +12.0     0          +0.6 (FF)    0          0         49,675        :doc:`top_closure`
+top     775b9a2  eco                           -23.0 (FF)   0          0         49,685        :doc:`top_closure`
+top     775b9a2  signoff  -14.0     -1,833     -23.0 (FF)   0          0                       :doc:`top_closure`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

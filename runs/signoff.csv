@@ -8,27 +8,27 @@ mau_tile,core_area_um2,5542.73
 mau_tile,die_area_um2,5904.78
 mau_tile,excepted_endpoints,0
 mau_tile,exceptions,4
-mau_tile,hold_slack_ns,0.002885
+mau_tile,hold_slack_ns,0.00414
 mau_tile,period_ns,0.943
-mau_tile,power_mw,17.6598
-mau_tile,setup_slack_ns,0.002402
+mau_tile,power_mw,17.6585
+mau_tile,setup_slack_ns,0.002716
 mau_tile,synth_cells,25546
 mau_tile,timed_endpoints,12240
-mau_tile,wire_length_um,180845
+mau_tile,wire_length_um,180831
 mau_top,bench_latency_cycles,41
 mau_top,bench_throughput_gvps,1.0604
 mau_top,bench_workload_end_ns,22423.4
 mau_top,bench_workload_start_ns,3527.8
-mau_top,cell_area_um2,2330.63
+mau_top,cell_area_um2,2407.25
 mau_top,core_area_um2,69544.5
 mau_top,die_area_um2,69781
 mau_top,excepted_endpoints,337
 mau_top,exceptions,20
-mau_top,hold_slack_ns,-0.051095
+mau_top,hold_slack_ns,-0.023024
 mau_top,max_delays_ns,10.943
 mau_top,period_ns,0.943
-mau_top,power_mw,157.115
-mau_top,setup_slack_ns,0.000805
+mau_top,power_mw,156.967
+mau_top,setup_slack_ns,-0.014017
 mau_top,synth_cells,8927
 mau_top,timed_endpoints,27822
-mau_top,wire_length_um,415393
+mau_top,wire_length_um,416618

@@ -171,3 +171,40 @@ the same way on the extracted layout, did.
   within 10 ps); 2 functional hold cells; in shift, 7 chain heads behind
   ``scan_in[64..71]`` missed by 34.1 to 43.9 ps at FF, beyond the largest
   delay cell, and took an HB3 and then a second delay cell each.
+
+Sign-off of the rerun top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mau_top.toml -j 9 --record`` on ``7_eco`` (31
+minutes)::
+
+   SIGNOFF FAIL mau_top (not signed off): 24 passed; failed: routing, ir,
+   clocks, electrical; open: slack
+
+routing, ir and electrical failed only on their pending rows, which matched
+nothing and are removed: the router's and the deck's errors are gone, the
+drop reads VDD 1.007% (7.05 mV at u_stage6) and VSS 1.015% (7.10 mV at
+u_stage5) against 1.6% (picture ``pictures/top_ir_vss_775b9a2.png``, same
+14 mV scale as before), and no pin is over 320 ps. The chain heads' hold in
+shift is met. What fails::
+
+   fail setup/func/SS: -0.014017 ns, mi_s6_instr[96] to u_stage6/mi_instr[96]; 365 of 13388 endpoints
+   fail hold/func/FF: -0.023024 ns, u_hop0.out_data[103]$_DFF_P_/QN to u_hop0.out_valid$_SDFF_PN0_/SI; 5 endpoints
+   fail port_skew/func/SS/clk: 0.11555 ns (at most 0.04715), u_hop0.out_valid$_SDFF_PN0_/CLK
+   fail slew/func/TT: 81.963 ps (at most 60), core_rdata[9]$_DFFE_PP_/CLK
+
+Cause, read from the ECO's final report and flat timing: the ECO's leaf
+buffer ahead of u_hop0.out_valid's clock pin sits at the end of a 97 ps
+slew wire from its leaf, and adds 32 ps of wire and 27 ps of cell at FF,
+which the hold pass did not see, since the new net had no parasitics. The
+clock trim sized the line's cells against the finished stage's extraction,
+but ``eco_clear_changed`` destroys the wires of every net on a resized
+cell, so that the clock line was routed again and the extracted offsets
+moved: flat timing reads u_stage0 +44.1 ps at SS, where the trim's own
+estimate read +3.3 ps, and the block's skew rose to 141.6 ps. Setup into
+u_stage6's match inputs (-14.0 ps) follows from the same moves.
+
+For the next run: trim the clock with the line's wires held (the ECO
+routes only the nets whose pins change, not those of resized cells), and
+put the clock pin slew fixes in the tree stage, where the leaf buffers are
+balanced and timed with the rest of the tree.

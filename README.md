@@ -20,62 +20,71 @@ behaviour), `integration.rst` and `design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. In the latest build, made by make from an
-empty `build/` (`runs/clean_rebuild.rst`), the tile ends **SIGNOFF PASS**
-(26 checks, scripts of commit `92d4057`, recorded at `69638e6`). The top of
-that build was routed and finished (scripts of `e261fb8`) with 12 router
-violations left, and was not run through sign-off before the session ended.
-The top's sign-off figures below are therefore still those of its second
-run (`runs/full_pass.rst`, scripts of `6c744ff`), which predates the spine's
-M6 pairs, the shift-mode repair stage, the clock pin slew repair and the
-tile views' `scan_out` arcs. The tile rows come from the clean build; the
-rest from the runs named in `runs/full_pass.rst`, `runs/tile_eco.rst` and
-`runs/tile_grid.rst`. RTL is that of `757a2fe`. Open items stand in
-`signoff/pending`.
+The design is **not signed off**. Figures below come from commit `775b9a2`
+and are recorded in `runs/top_closure.rst`; the tile and the top were
+each run through `signoff run ... --record` on that layout.
+
+- **mau_tile: SIGNOFF PASS** (27 checks). Its ECO stage now ends with no
+  router marker and fails on any (the clock's double spacing holds from M4
+  up; the ECO reroutes marked nets).
+- **mau_top: SIGNOFF FAIL**, 24 checks passed. Routing, DRC, IR drop (both
+  rails), electrical, constrained and levels pass on their items. The
+  run's verdict lists routing, ir and electrical as failed only because
+  their pending rows from the earlier build matched nothing; the rows are
+  removed. Open: `slack` (setup -14.0 ps at SS into
+  u_stage6's match inputs; hold -23.0 ps at FF on u_hop0.out_valid) and
+  `clocks` (port skew 115.6 ps at u_hop0.out_valid; one clock pin at 82 ps
+  at TT). Both come from the top ECO stage, which added a leaf buffer ahead
+  of each slow register clock pin and trimmed the clock line by sizing. The
+  router then rerouted every net of the resized cells, so the extracted
+  clock moved away from the trim.
+- `make flat-timing`, `make skew` and `make clock-supply` fail (see
+  `signoff/pending`). `make signoff` in one go from a fresh clone has not
+  run to its end: a clone at `037398e` (scripts `775b9a2`), with `build/`
+  linked to an empty folder, rebuilt the tile to a clean route
+  bit-for-bit equal to this checkout's (synthesis to `5_2_route.odb`). It
+  was stopped in the tile's ECO stage, since it could not end within the
+  session.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 1.06 G vectors/s | 1.0604 | bench workload in both sign-off runs, FIGURE throughput_gvps |
-| pipeline latency | at most 50 cycles | 41 | same, FIGURE latency_cycles |
-| stage latency | at most 5 cycles | 4 | specification and bench checks |
-| tile cells | planned 26,000, ceiling 52,000 | 25,546 synthesized, 28,117 placed (22,684 logic) | tile sign-off run |
-| top's own cells | planned 16,000, ceiling 32,000 | 8,927 synthesized, 15,432 placed | top sign-off run |
-| tile setup, func, SS / TT / FF | 0 ps or better | +2.4 / +97.0 / +144.5 ps | tile sign-off run, clean build |
-| tile hold, func, SS / TT / FF | 0 ps or better | +7.6 / +5.4 / +2.9 ps | tile sign-off run, clean build |
-| top setup, func, SS / TT / FF | 0 ps or better | +25.6 / +107.6 / +148.6 ps (tile views) | top sign-off run |
-| top hold, func, SS / TT / FF | 0 ps or better | +26.4 / +11.4 / -5.6 ps (tile views; 182 match inputs of u_stage6) | top sign-off run |
-| top hold, shift, SS | 0 ps or better | -57.7 ps on 7 chain heads | top sign-off run |
-| flat setup at SS | 0 ps or better | -31.8 ps (u_stage1 match inputs) | `make flat-timing` |
-| tile input hold, flat, SS / TT / FF | 0 ps or better | +46.1 / +17.8 / -1.3 ps | `make flat-timing` |
-| skew in a tile | at most 80 ps | 32.6 ps (flat), 32.6 ps (tile sign-off) | `make skew`, tile sign-off run |
-| skew across the block | at most 100 ps | 99.7 ps at SS | `make skew` |
-| tile clock offset from the spine | at most 10 ps | +28.2 to +57.1 ps at SS, -2.2 to +41.3 ps at FF | `make flat-timing` |
-| slew | at most 320 ps | tile 314 ps at SS (pass); top 491 ps at SS on the scan inputs | tile clean build, top second run |
-| clock pin slew at TT | at most 60 ps | tile 30.1 ps; top 71.8 ps on 8 pins | both sign-off runs |
-| tile utilization | 52% at floorplan | 52.8% at floorplan, 62.8% routed | `make tile-check`, `make cell-share` |
-| SLVT share | at most 32% per level | tile 3.9%, top 1.7% | `make cell-share` |
-| power, power virus | | tile 17.66 mW, block 157.0 mW | both sign-off runs |
-| static IR drop, tile | 0.8% | 0.355% (2.49 mV) | tile sign-off run, clean build |
-| static IR drop, top | 1.6% | 2.72% (19.0 mV) on VSS, at the output bank | top sign-off run |
-| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all | 3.52%, 0.661%, 4.18%; top's own 4.98% | `make clock-supply` |
-| global route overflow, top | none | none | `runs/full_pass.rst` |
-| routing, DRC, LVS | no violation | 0 and pass at both levels | both sign-off runs |
-| bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | pass; tile 100% / 100%, top 98.9% / 98.0% lines / branches; 96.7% at both levels | both sign-off runs |
-| gate-level simulation, equivalence, crossings | pass | pass at both levels | both sign-off runs |
-| scan shift of the final netlists | every chain | 8 tile chains, 8 top chains | `make scan-sim` |
+| throughput | at least 1.06 G vectors/s | 1.0604 | bench workload, both sign-off runs |
+| pipeline latency | at most 50 cycles | 41 | same |
+| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 um2 | both sign-off runs |
+| tile setup / hold, func | 0 ps or better | +2.7 / +4.1 ps | tile sign-off, `775b9a2` |
+| top setup, func, SS | 0 ps or better | -14.0 ps, 365 endpoints (u_stage6 match inputs) | top sign-off, `775b9a2` |
+| top hold, func and shift, FF | 0 ps or better | -23.0 ps, 5 endpoints (u_hop0.out_valid) | top sign-off, `775b9a2` |
+| top hold in shift, chain heads | 0 ps or better | met (was -51.1 ps) | top sign-off, `775b9a2` |
+| top slew | at most 320 ps | met (was 418 ps on the scan inputs) | top sign-off, `775b9a2` |
+| top clock pin slew at TT | at most 60 ps | 82.0 ps on one pin | top sign-off, `775b9a2` |
+| top port skew | at most 47.15 ps | 115.6 ps at SS on one register | top sign-off, `775b9a2` |
+| routing and DRC, top | no violation | none (was 12 router markers and 48 DRC errors) | top sign-off, `775b9a2` |
+| static IR drop, top | 1.6% | VDD 1.007%, VSS 1.015% (was 1.92% on VSS) | top sign-off, `775b9a2` |
+| static IR drop, tile | 0.8% | 0.355% | tile sign-off, `775b9a2` |
+| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all, top's own 1.6% | 1.015%, 0.355%, 1.370%, 0.850% | `make clock-supply` |
+| flat setup / hold | 0 ps or better | -41.5 ps at SS / -23.0 ps at FF | `make flat-timing` |
+| tile clock offset from the spine | at most 10 ps | -7.9 to +44.1 ps at SS, -2.5 to +17.8 ps at FF | `make flat-timing` |
+| skew across the block | at most 100 ps | 141.6 ps at SS | `make skew` |
+| power, power virus | | tile 17.66 mW | tile sign-off run |
 
-Closed in the clean build: the tile's slew at FF (ECO load split), and so
-the tile's sign-off. Changed but not yet measured at the top: two M6 pairs
-inside the spine for its drop, seven feed points a bump, a shift-mode
-repair stage for the chain heads' hold and the scan inputs' slew, clock pin
-slew repair at the tree, a double-width clock line, and `scan_out` arcs in
-the tile views. Written but not yet run on a routed top: the top's clock
-trim and hold ECO (`make top-eco`) for the tile clock offsets (finding 10).
-Open: everything the top's rows below show, the top's 12 router violations
-in the clean build, and the tile ECO router's 281 markers on the clock
-tree's double spacing, which sign-off does not judge. `make signoff` has
-still not run in one go; in the clean build its stages ran under make and
-the tile's sign-off by hand with the same command.
+Known misses and weaknesses, beyond `signoff/pending`:
+
+- The top ECO's clock trim assumes that a resized cell keeps its wires, but
+  the stage reroutes every net of a changed cell. Its leaf buffers were
+  timed without parasitics on their input nets. Both made the clock worse
+  on the extracted layout, as the table shows.
+- The top layout measured here ran its shift stage with the scripts of
+  `ff3fb85` (`test_mode` freed, which did not clock the gated registers);
+  the committed stage (`037398e`) has not run on a routed top. The ECO's
+  shift pass, which times shift the committed way, closed the chain heads.
+- Flat timing gives a tile's port nets only one level's parasitics: 1,818
+  drivers inside the tiles read as unannotated.
+- Mutant 19 of the top (`rtl/mau_err_collect.sv:37`, the saturation
+  compare of `single_count[1]` reading counter 3) survives. Killing it
+  needs 65,535 single errors on one stage, which no short bench reaches.
+  The mutants check passes with it as a survivor.
+- The top ECO's slew procedure duplicates part of the tile's, which was left
+  alone so as not to change the tile's ECO stage.
 
 Checks that the project writes (`checks/`) stand beside sign-off; each is
 seen to fail on its case under `tests/cases/` (`make checks-cases
