@@ -13,9 +13,11 @@ TOP_TILE_LATENCY ?= $(TILE_ECO_REPORTS)/6_views_slow_latency.txt $(TILE_ECO_REPO
 # setup is repaired at the slow corner and hold at the fast one, both loaded
 TOP_CORNERS := slow fast
 TOP_HOLD_MARGIN_PS := 10
-# register clock pins over this slew at the slow corner get a larger driver;
-# the specification's limit is 60 ps at TT
-TOP_CLOCK_PIN_SLEW_PS := 65
+# register clock pins over this slew at the slow corner get a larger driver,
+# or a leaf buffer; the specification's limit is 60 ps at TT. At 65 ps the
+# tree of 31a120e left pins at up to 82 ps at TT once routed (sign-off of
+# 775b9a2), so the tree now aims at 60 ps at SS.
+TOP_CLOCK_PIN_SLEW_PS := 60
 
 TOP_BACK_ENV = \
   $(TOP_ENV) \

@@ -20,3 +20,27 @@ set report [open $::env(REPORTS)/6_views_${corner}_clock.txt w]
 puts $report [format "%s clock_pin_slew_max_ps %.1f" $corner $worst]
 close $report
 report_latency_spread $::env(REPORTS)/6_views_${corner}_latency.txt
+
+# The same spread with a slew at the clk port. The views and the report
+# above take an ideal edge at the port, but the top drives each tile's clk
+# pin from a buffer of its clock line; the top scales the difference of the
+# two means by the slew that it reads at each tile's pin. In the top's second
+# run flat timing read the tiles' registers 9 to 10 ps later against the
+# spine than the top's own estimate from the ideal-edge report.
+set input_slew_ps 40.0
+set_input_transition $input_slew_ps [get_ports clk]
+set slewed {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  dict for {name seconds} $corners {
+    lappend slewed [expr {$seconds * 1e12}]
+  }
+}
+if {[llength $slewed] == 0} {
+  error "no register clock arrivals with the port slew"
+}
+set slewed [lsort -real $slewed]
+set report [open $::env(REPORTS)/6_views_${corner}_latency.txt a]
+puts $report [format "%s input_slew_ps %.1f slewed_registers %d slewed_latency_min_ps %.1f slewed_latency_mean_ps %.1f slewed_latency_max_ps %.1f" \
+  $corner $input_slew_ps [llength $slewed] [lindex $slewed 0] [expr {[tcl::mathop::+ {*}$slewed] / [llength $slewed]}] \
+  [lindex $slewed end]]
+close $report

@@ -78,6 +78,32 @@ proc tile_latency {} {
   return $latency
 }
 
+# A tile's latency at a corner for the slew at its clk pin: the report's
+# ideal-edge figure, plus the difference to its figure at input_slew_ps scaled
+# by the pin's slew at that corner. key is one of latency_min_ps,
+# latency_mean_ps and latency_max_ps. A report without the slewed figures
+# stops the stage.
+proc pin_slew_ps {pin corner} {
+  get_property $pin slew_max
+  set vertex [lindex [$pin vertices] 0]
+  set slew [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 3]
+  if {![string is double -strict $slew]} {
+    error "no slew at [get_full_name $pin] for $corner: $slew"
+  }
+  return $slew
+}
+proc tile_latency_at {latency corner pin key} {
+  set tile [dict get $latency $corner]
+  foreach needed [list $key slewed_$key input_slew_ps] {
+    if {![dict exists $tile $needed]} {
+      error "the tile's latency report for $corner has no $needed"
+    }
+  }
+  set ideal [dict get $tile $key]
+  set scale [expr {[pin_slew_ps $pin $corner] / [dict get $tile input_slew_ps]}]
+  return [expr {$ideal + ([dict get $tile slewed_$key] - $ideal) * $scale}]
+}
+
 # clock arrival at each tile against the spine
 # A tile's registers see the arrival at its clk pin plus its own tree. Each
 # tile's mean is set against the mean of the top's own registers of clk, and
@@ -104,14 +130,13 @@ proc clock_offsets {} {
     dict set result $corner spine_mean $spine_mean
     dict set result $corner spine_min $low
     dict set result $corner spine_max $high
-    set tile [dict get $latency $corner]
     dict for {stage pin} $tile_pins {
       set vertex [lindex [$pin vertices] 0]
       set arrival [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner] * 1e12}]
-      set mean [expr {$arrival + [dict get $tile latency_mean_ps]}]
+      set mean [expr {$arrival + [tile_latency_at $latency $corner $pin latency_mean_ps]}]
       dict set result $corner tiles $stage [dict create pin $arrival mean $mean offset [expr {$mean - $spine_mean}]]
-      set low [expr {min($low, $arrival + [dict get $tile latency_min_ps])}]
-      set high [expr {max($high, $arrival + [dict get $tile latency_max_ps])}]
+      set low [expr {min($low, $arrival + [tile_latency_at $latency $corner $pin latency_min_ps])}]
+      set high [expr {max($high, $arrival + [tile_latency_at $latency $corner $pin latency_max_ps])}]
     }
     dict set result $corner block_min $low
     dict set result $corner block_max $high
@@ -153,12 +178,11 @@ proc delay_location {inst count} {
 # tile's own latency. It returns the number of buffers added.
 proc delay_tiles {} {
   set block [ord::get_db_block]
-  set latency [dict get [tile_latency] slow latency_mean_ps]
   set slow [dict get [clock_offsets] slow]
-  set wanted [expr {[dict get $slow spine_mean] - $latency}]
   set added 0
   dict for {stage tile} [dict get $slow tiles] {
-    if {[dict get $tile pin] >= $wanted - 6.0} {
+    # the tile's offset is its pin's arrival plus its latency at the pin's slew
+    if {[dict get $tile offset] >= -6.0} {
       continue
     }
     set driver clock_tile_driver_$stage

@@ -64,6 +64,7 @@ proc clock_pin_slews {limit} {
   }
   return [list $worst $worst_pin [dict keys $drivers]]
 }
+set slew_leaves 0
 for {set round 0} {$round < 4} {incr round} {
   lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
   set drivers {}
@@ -77,7 +78,34 @@ for {set round 0} {$round < 4} {incr round} {
     set master [get_property [get_cells $name] ref_name]
     set index [lsearch -exact $tree_sizes $master]
     if {$index < 0 || $index == [llength $tree_sizes] - 1} {
-      puts "clock pin slew: left $name ($master)"
+      # A register hung on a trunk net takes that net's slew: in the tree
+      # stage of 31a120e hop1_rst_n's clock pin read 152 ps at SS on a 135 um
+      # net of the largest buffer, which no size mends. Each register pin
+      # over the limit on such a net gets a leaf buffer of its own here,
+      # where the leaf balance below and the hold repair see it (the top's
+      # ECO of 775b9a2 added them on the extracted layout, unbalanced and
+      # timed without the new nets' parasitics).
+      set net [get_nets -of_objects [get_pins $name/Y]]
+      set leaves 0
+      foreach pin [get_pins -quiet -of_objects $net -filter "is_clock==1"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin slew_max] <= $::env(CLOCK_PIN_SLEW_PS)} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        lassign [$inst getLocation] x y
+        puts [format "clock pin slew: leaf buffer ahead of %s (%.1f ps, driver %s %s)" [get_full_name $pin] \
+          [get_property $pin slew_max] $name $master]
+        insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L \
+          -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+          -buffer_name clock_slew_leaf$::slew_leaves -net_name clock_slew_leaf$::slew_leaves
+        incr ::slew_leaves
+        incr leaves
+        incr resized
+      }
+      if {$leaves == 0} {
+        puts "clock pin slew: left $name ($master)"
+      }
       continue
     }
     set larger [lindex $tree_sizes [expr {$index + 1}]]
@@ -91,8 +119,8 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
 }
 lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
-puts [format "clock pin slew after repair: worst %.1f ps at %s, %d drivers over %s ps" $worst $worst_pin \
-  [llength $driver_names] $::env(CLOCK_PIN_SLEW_PS)]
+puts [format "clock pin slew after repair: worst %.1f ps at %s, %d drivers over %s ps, %d leaf buffers" $worst $worst_pin \
+  [llength $driver_names] $::env(CLOCK_PIN_SLEW_PS) $slew_leaves]
 
 # leaf balance
 # The builder balances the gated banks to within a few ps, but leaves the
@@ -218,18 +246,16 @@ detailed_placement
 # column's pin is reached last; the register tree is delayed at its root
 # until that pin is in time.
 estimate_parasitics -placement
-set latency [dict get [tile_latency] slow latency_mean_ps]
 set step 0
 while 1 {
   if {$step > 20} {
     error "the register tree took 20 delay buffers and the far tile is still late"
   }
-  set slow [dict get [clock_offsets] slow]
-  set latest 0.0
-  dict for {stage tile} [dict get $slow tiles] {
-    set latest [expr {max($latest, [dict get $tile pin])}]
+  set latest -1e9
+  dict for {stage tile} [dict get [clock_offsets] slow tiles] {
+    set latest [expr {max($latest, [dict get $tile offset])}]
   }
-  if {$latest + $latency <= [dict get $slow spine_mean]} {
+  if {$latest <= 0.0} {
     break
   }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_root_pin \

@@ -5,9 +5,16 @@
 # so that the tiles' registers saw the clock 19 to 49 ps after the spine's
 # at SS, and -7 to +37 ps at FF, against the 10 ps of finding 10, and hold at
 # FF missed by 5.6 ps on u_stage6's match inputs. This stage sets the clock
-# line by sizing alone, since a resized cell keeps its nets and so their
-# extracted parasitics, and then mends the hold misses left by a delay cell
-# ahead of each endpoint.
+# line by threshold voltage alone, and then mends the hold misses left by a
+# delay cell ahead of each endpoint.
+# In the ECO of 775b9a2 the trim sized the line's cells, and the stage then
+# rerouted every net of a resized cell, the line's own included: flat timing
+# read u_stage0 at +44.1 ps at SS where the trim had estimated +3.3. A cell's
+# twins of another threshold voltage share its footprint and pin shapes, so
+# a swap keeps every wire, and the extracted parasitics that the trim reads
+# stay those of the layout. The swaps are made before the stage's snapshot,
+# which then counts those cells as unchanged: they stay locked and their
+# nets keep their wires.
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../common/eco_common.tcl
 open_built $::env(IN_DB) $::env(SDC_FILE)
@@ -21,112 +28,49 @@ foreach corner $::env(CORNERS) {
 summarize $reports/7_1_eco_before.txt
 report_clock_offsets $reports/7_1_eco_before_offsets.txt
 
-remove_fillers
-# clock double spacing from the clock's own layers up (flow/common/eco_common.tcl)
-puts "clock rules: [eco_clock_rules_from $::env(MIN_CLK_ROUTING_LAYER)] layer rules take the layer's spacing"
-global_route -start_incremental
-set snapshot [eco_snapshot]
+# threshold voltage twins: the same cell in L, R and SL, which share the
+# footprint and the pin shapes
+proc vt_twins {master} {
+  if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
+    return [list $master]
+  }
+  set twins {}
+  foreach other {L R SL} {
+    if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_$other]] > 0} {
+      lappend twins ${base}_ASAP7_75t_$other
+    }
+  }
+  return $twins
+}
 
 # clock pin slew
-# A register hung on a trunk net of the register tree takes that net's slew:
-# in the tree stage of 31a120e hop1_rst_n's clock pin read 152 ps at SS on a
-# 135 um net that also feeds four leaf buffers, and sizing its driver (the
-# largest buffer already) changed nothing. Each register clock pin over
-# CLOCK_PIN_SLEW_PS at SS on the extracted layout gets a leaf buffer of its
-# own ahead of it.
-set slewed {}
+# The tree stage gives registers on trunk nets a leaf buffer of their own.
+# Each driver of a register clock pin still over CLOCK_PIN_SLEW_PS at SS on
+# the extracted layout takes its SLVT twin, which keeps its wires; the ECO
+# of 775b9a2 put a leaf buffer there instead, which the router then routed
+# unbalanced and untimed (hold -23.0 ps at FF behind it at sign-off).
+set slew_drivers {}
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
   if {[get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW_PS)} {
-    lappend slewed [get_full_name $pin]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+    }
   }
 }
-set leaf 0
-foreach name $slewed {
-  set pin [get_pins $name]
-  puts [format "clock pin slew: leaf buffer ahead of %s (%.1f ps)" $name [get_property $pin slew_max]]
-  insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name eco_clock_leaf_$leaf -net_name eco_clock_leaf_net_$leaf
-  incr leaf
+dict for {name pin} $slew_drivers {
+  set master [get_property [get_cells $name] ref_name]
+  set twin [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL}]
+  if {$twin eq $master || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    puts [format "clock pin slew: left %s %s (%s %.1f ps)" $name $master $pin [get_property [get_pins $pin] slew_max]]
+    continue
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+  puts [format "clock pin slew: %s %s to %s (%s now %.1f ps)" $name $master $twin $pin \
+    [get_property [get_pins $pin] slew_max]]
 }
-puts "clock pin slew: $leaf leaf buffers"
+puts "clock pin slew: [dict size $slew_drivers] drivers"
 
-# slew
-# The rerun top's final stage read two pins over the library's 320 ps at SS
-# on the extracted layout, on the configuration read chain along the spine
-# (reg_rdata[5]$_SDFF_PN0_/D 346.8 ps, _08974_/Y 340.8 ps), where the route
-# stage's estimate had none. Each driver of a pin over the limit takes the
-# smallest variant of its own function, threshold voltage and footprint
-# kind with at least twice its drive; a resized cell keeps its nets and so
-# their extracted parasitics.
-proc drive_of {text} {
-  if {[string match p* $text]} {
-    return [expr {double("0.[string range $text 1 end]")}]
-  }
-  return [expr {double($text)}]
-}
-proc upsize_slew_drivers {report} {
-  report_check_types -max_slew -violators > $report
-  set drivers {}
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        error "slew: no pin $name, read from $report"
-      }
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-      }
-    }
-  }
-  close $handle
-  set resized 0
-  foreach name [dict keys $drivers] {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(\w+?)x(p?\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix vt]} {
-      puts "slew: left $name ($master has no drive in its name)"
-      continue
-    }
-    set need [expr {2 * [drive_of $drive]}]
-    set chosen ""
-    set chosen_drive 0
-    foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
-      set candidate [get_name $lib_cell]
-      if {[regexp "^${base}x(p?\\d+)${suffix}_ASAP7_75t_$vt\$" $candidate -> other]} {
-        set other_drive [drive_of $other]
-        if {$other_drive >= $need && ($chosen eq "" || $other_drive < $chosen_drive)} {
-          set chosen $candidate
-          set chosen_drive $other_drive
-        }
-      }
-    }
-    if {$chosen eq ""} {
-      # AOI21x1, whose function has no larger drive, gets a buffer at its
-      # output, whose net the router then routes
-      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-      set label [string map {[ _ ] _ . _ $ _} $name]
-      insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R \
-        -buffer_name eco_slew_buffer_$label -net_name eco_slew_net_$label
-      puts "slew: $name $master has no variant of twice its drive, BUFx4_ASAP7_75t_R at its output"
-      incr resized
-      continue
-    }
-    puts "slew: $name $master to $chosen"
-    replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
-    incr resized
-  }
-  return $resized
-}
-puts "slew: [upsize_slew_drivers $reports/7_1_eco_slew_before.txt] drivers resized or buffered"
-report_check_types -max_slew -violators > $reports/7_1_eco_slew_after.txt
-
-# masters the trim may give each kind of clock line cell
-set trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-set drivers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  BUFx24_ASAP7_75t_L}
-unset_dont_use [get_lib_cells [concat $trim_buffers $drivers]]
+# each line cell may take its threshold voltage twins alone
 
 proc master_of {name} {
   return [[[[ord::get_db_block] findInst $name] getMaster] getName]
@@ -202,7 +146,7 @@ proc tile_cells {stage} {
   return $cells
 }
 
-# the spine first: its delay buffers and its tree's root are sized so that
+# the spine first: its delay buffers and its tree's root are swapped so that
 # the tiles that the line's trim can delay least, those with the fewest
 # delay buffers (the far column), sit on the spine at both corners. These cells move every spine
 # register alike, so the arrival at the last of them stands for the spine.
@@ -234,7 +178,7 @@ proc spine_centre {base reference reference_base tiles} {
 }
 foreach pass {1 2} {
   foreach name $spine {
-    set choices [expr {[string match clock_register_delay* $name] ? $trim_buffers : $drivers}]
+    set choices [vt_twins [master_of $name]]
     set best [master_of $name]
     set best_score [spine_centre $base $reference $reference_base $fixed_tiles]
     foreach master $choices {
@@ -268,7 +212,7 @@ proc tile_offsets {tile_pins spine_means latency} {
     set arrivals [arrival $pin]
     foreach corner $::env(CORNERS) {
       dict set offsets $stage $corner [expr {[dict get $arrivals $corner] + \
-        [dict get $latency $corner latency_mean_ps] - [dict get $spine_means $corner]}]
+        [tile_latency_at $latency $corner $pin latency_mean_ps] - [dict get $spine_means $corner]}]
     }
   }
   return $offsets
@@ -294,13 +238,15 @@ proc offset_score {offsets} {
   }
   return $sum
 }
-set knobs {}
+# the column taps, each shared by the columns east of it, and each tile's
+# driver and delay buffers
+set knobs [lsort -dictionary [get_full_name [get_cells -quiet clock_tile_tap*]]]
 dict for {stage pin} $tile_pins {
   lappend knobs {*}[tile_cells $stage]
 }
 foreach pass {1 2 3} {
   foreach name $knobs {
-    set choices [expr {[string match clock_tile_driver* $name] ? $drivers : $trim_buffers}]
+    set choices [vt_twins [master_of $name]]
     set best [master_of $name]
     set offsets [tile_offsets $tile_pins $spine_means $latency]
     set best_worst [worst_offset $offsets]
@@ -324,8 +270,85 @@ foreach pass {1 2 3} {
 foreach name $knobs {
   puts "tile trim: $name [master_of $name]"
 }
-set_dont_use $::env(DONT_USE)
 report_clock_offsets $reports/7_1_eco_trimmed_offsets.txt
+
+remove_fillers
+# clock double spacing from the clock's own layers up (flow/common/eco_common.tcl)
+puts "clock rules: [eco_clock_rules_from $::env(MIN_CLK_ROUTING_LAYER)] layer rules take the layer's spacing"
+global_route -start_incremental
+set snapshot [eco_snapshot]
+
+# slew
+# The rerun top's final stage read two pins over the library's 320 ps at SS
+# on the extracted layout, on the configuration read chain along the spine
+# (reg_rdata[5]$_SDFF_PN0_/D 346.8 ps, _08974_/Y 340.8 ps), where the route
+# stage's estimate had none. Each driver of a pin over the limit takes the
+# smallest variant of its own function, threshold voltage and footprint
+# kind with at least twice its drive; the nets of a resized cell are routed
+# again.
+proc drive_of {text} {
+  if {[string match p* $text]} {
+    return [expr {double("0.[string range $text 1 end]")}]
+  }
+  return [expr {double($text)}]
+}
+proc upsize_slew_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "slew: no pin $name, read from $report"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  close $handle
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(\w+?)x(p?\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive suffix vt]} {
+      puts "slew: left $name ($master has no drive in its name)"
+      continue
+    }
+    set need [expr {2 * [drive_of $drive]}]
+    set chosen ""
+    set chosen_drive 0
+    foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+      set candidate [get_name $lib_cell]
+      if {[regexp "^${base}x(p?\\d+)${suffix}_ASAP7_75t_$vt\$" $candidate -> other]} {
+        set other_drive [drive_of $other]
+        if {$other_drive >= $need && ($chosen eq "" || $other_drive < $chosen_drive)} {
+          set chosen $candidate
+          set chosen_drive $other_drive
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      # AOI21x1, whose function has no larger drive, gets a buffer at its
+      # output, whose net the router then routes
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      set label [string map {[ _ ] _ . _ $ _} $name]
+      insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name eco_slew_buffer_$label -net_name eco_slew_net_$label
+      puts "slew: $name $master has no variant of twice its drive, BUFx4_ASAP7_75t_R at its output"
+      incr resized
+      continue
+    }
+    puts "slew: $name $master to $chosen"
+    replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+    incr resized
+  }
+  return $resized
+}
+puts "slew: [upsize_slew_drivers $reports/7_1_eco_slew_before.txt] drivers resized or buffered"
+report_check_types -max_slew -violators > $reports/7_1_eco_slew_after.txt
+
 
 # setup, by sizing alone, with the delay cells held
 set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
