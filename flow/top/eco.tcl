@@ -25,6 +25,10 @@ set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SPEF)
 }
+# the port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read, here first without
+# parasitics: read them again
+read_constraints $::env(SDC_FILE)
 summarize $reports/7_1_eco_before.txt
 report_clock_offsets $reports/7_1_eco_before_offsets.txt
 
@@ -271,6 +275,10 @@ foreach name $knobs {
   puts "tile trim: $name [master_of $name]"
 }
 report_clock_offsets $reports/7_1_eco_trimmed_offsets.txt
+
+# The trim moved the spine, and so which register stands nearest its mean
+# clock arrival, from which the port budgets count: read them again.
+read_constraints $::env(SDC_FILE)
 
 remove_fillers
 # clock double spacing from the clock's own layers up (flow/common/eco_common.tcl)

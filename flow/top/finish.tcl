@@ -50,6 +50,10 @@ write_spef $::env(OUT_SPEF)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OUT_SPEF)
 }
+# the port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read, here first without
+# parasitics: read them again
+read_constraints $::env(SDC_FILE)
 
 # timing with extracted parasitics
 report_corners $reports/6_final

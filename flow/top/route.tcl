@@ -27,6 +27,10 @@ if {![file exists $reports/5_1_congestion.rpt]} {
 }
 
 estimate_parasitics -global_routing
+# the port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read, here first without
+# parasitics (the tile pin trim below leaves the spine alone): read them again
+read_constraints $::env(SDC_FILE)
 summarize $reports/5_1_grt_before_repair.txt
 report_clock_offsets $reports/5_1_grt_before_trim_offsets.txt
 
