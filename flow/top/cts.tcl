@@ -51,6 +51,10 @@ proc clock_pin_slews {limit} {
   set worst 0.0
   set worst_pin ""
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    # the tiles' clk pins, once the tile line is built, are the line's
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
       set worst $slew
@@ -64,7 +68,6 @@ proc clock_pin_slews {limit} {
   }
   return [list $worst $worst_pin [dict keys $drivers]]
 }
-set slew_leaves 0
 for {set round 0} {$round < 4} {incr round} {
   lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
   set drivers {}
@@ -78,34 +81,7 @@ for {set round 0} {$round < 4} {incr round} {
     set master [get_property [get_cells $name] ref_name]
     set index [lsearch -exact $tree_sizes $master]
     if {$index < 0 || $index == [llength $tree_sizes] - 1} {
-      # A register hung on a trunk net takes that net's slew: in the tree
-      # stage of 31a120e hop1_rst_n's clock pin read 152 ps at SS on a 135 um
-      # net of the largest buffer, which no size mends. Each register pin
-      # over the limit on such a net gets a leaf buffer of its own here,
-      # where the leaf balance below and the hold repair see it (the top's
-      # ECO of 775b9a2 added them on the extracted layout, unbalanced and
-      # timed without the new nets' parasitics).
-      set net [get_nets -of_objects [get_pins $name/Y]]
-      set leaves 0
-      foreach pin [get_pins -quiet -of_objects $net -filter "is_clock==1"] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $pin slew_max] <= $::env(CLOCK_PIN_SLEW_PS)} {
-          continue
-        }
-        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-        lassign [$inst getLocation] x y
-        puts [format "clock pin slew: leaf buffer ahead of %s (%.1f ps, driver %s %s)" [get_full_name $pin] \
-          [get_property $pin slew_max] $name $master]
-        insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L \
-          -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-          -buffer_name clock_slew_leaf$::slew_leaves -net_name clock_slew_leaf$::slew_leaves
-        incr ::slew_leaves
-        incr leaves
-        incr resized
-      }
-      if {$leaves == 0} {
-        puts "clock pin slew: left $name ($master)"
-      }
+      puts "clock pin slew: left $name ($master), for a sibling driver below"
       continue
     }
     set larger [lindex $tree_sizes [expr {$index + 1}]]
@@ -118,9 +94,6 @@ for {set round 0} {$round < 4} {incr round} {
   }
   detailed_placement
 }
-lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
-puts [format "clock pin slew after repair: worst %.1f ps at %s, %d drivers over %s ps, %d leaf buffers" $worst $worst_pin \
-  [llength $driver_names] $::env(CLOCK_PIN_SLEW_PS) $slew_leaves]
 
 # leaf balance
 # The builder balances the gated banks to within a few ps, but leaves the
@@ -141,28 +114,171 @@ proc leaf_arrivals {} {
     [expr {[dict get $means slow] * 1e12}]]
 }
 
-estimate_parasitics -placement
-lassign [leaf_arrivals] leaves target
-set delays 0
-for {set round 0} {$round <= 12} {incr round} {
-  set added 0
-  dict for {driver mean} $leaves {
-    if {$mean >= $target - 6.0 || ![string match BUF* [get_property [get_cells $driver] ref_name]]} {
-      continue
-    }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $driver/A] \
-      -location [delay_location [$block findInst $driver] [expr {$round + 1}]] \
-      -buffer_name clock_leaf_delay$delays -net_name clock_leaf_delay$delays
-    incr delays
-    incr added
-  }
-  if {$added == 0} {
-    break
-  }
+# Leaves late against the spine's mean by more than 12 ps take the next size
+# of the tree's list first, a round at a time: in a trial of this stage the
+# error collector's leaf (a BUFx8) sat 40 ps after the mean at SS, where
+# padding cannot reach it.
+set promoted {}
+proc late_leaves {} {
+  global tree_sizes promoted
   estimate_parasitics -placement
-  lassign [leaf_arrivals] leaves
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [leaf_arrivals] leaves target
+    set resized 0
+    dict for {driver mean} $leaves {
+      set master [get_property [get_cells $driver] ref_name]
+      set index [lsearch -exact $tree_sizes $master]
+      if {$mean <= $target + 12.0 || ![string match BUF* $master]} {
+        continue
+      }
+      if {$index < 0 || $index == [llength $tree_sizes] - 1} {
+        # A late leaf at the largest size is fed from its parent's input
+        # instead, a level up; the padding below then brings it back. In the
+        # trial, clkbuf_leaf_11 (BUFx16f) sat 38 to 43 ps after the mean at SS
+        # with all its registers, among them u_hop4.out_valid on a port path.
+        if {[dict exists $promoted $driver]} {
+          continue
+        }
+        dict set promoted $driver 1
+        set inst [sta::sta_to_db_inst [get_cells $driver]]
+        set parent ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+          }
+        }
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+          puts [format "late leaf: left %s %s (%+.1f ps), its parent is no buffer" $driver $master [expr {$mean - $target}]]
+          continue
+        }
+        set feed [[$parent findITerm A] getNet]
+        set old_net [[$inst findITerm A] getNet]
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $feed
+        # a parent left without loads goes, with its net
+        if {[llength [$old_net getITerms]] == 1} {
+          puts "late leaf: removed [$parent getName], left without loads"
+          odb::dbInst_destroy $parent
+          odb::dbNet_destroy $old_net
+        }
+        puts [format "late leaf: %s %s fed from %s's input (%+.1f ps)" $driver $master [$parent getName] \
+          [expr {$mean - $target}]]
+        incr resized
+        continue
+      }
+      set larger [lindex $tree_sizes [expr {$index + 1}]]
+      puts [format "late leaf: %s %s to %s (%+.1f ps)" $driver $master $larger [expr {$mean - $target}]]
+      replace_cell [get_cells $driver] [lindex [get_lib_cells */$larger] 0]
+      incr resized
+    }
+    if {$resized == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
-puts "leaves balanced with $delays buffers"
+
+# sibling drivers
+# A register at the far end of a long leaf or trunk net takes that net's
+# slew: in the tree stage of 31a120e hop1_rst_n's clock pin read 152 ps at SS
+# on a 135 um net of the largest buffer, which no size mends. A leaf buffer
+# ahead of such a pin (the top ECO of 775b9a2) puts the register a level
+# below its neighbours: some 40 ps late at SS, and sign-off read the port
+# skew at 115.6 ps at u_hop0.out_valid. Each such pin gets instead a driver
+# of its own beside it, fed from the same net as its old driver, so that it
+# stays at its neighbours' level; the padding below then pads it if it
+# comes early. In a trial of this stage, registers at 43 to 50 ps of slew on
+# the far end of clkbuf_leaf_11's net (reg_rdata[*], u_hop4.out_valid) sat
+# 30 to 43 ps after the spine's mean at SS and FF, near the 47.15 ps that
+# sign-off allows a register on a port path, so the sibling drivers start at
+# 70% of the slew limit, after the late leaves' repair below, and ahead of
+# the padding.
+set sibling_slew [expr {0.7 * $::env(CLOCK_PIN_SLEW_PS)}]
+set siblings 0
+proc sibling_drivers {} {
+  lassign [clock_pin_slews $::sibling_slew] worst worst_pin driver_names
+  foreach name $driver_names {
+    set driver [sta::sta_to_db_inst [get_cells $name]]
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      error "clock pin slew: $name has no input net"
+    }
+    # Above the padding: in a trial a sibling fed from a leaf's padding
+    # buffer (a BUFx2 beside the leaf) hung an 87 um wire on it, and the
+    # leaf's input slew rose to 117 ps. The padding then pads the sibling.
+    while 1 {
+      set above ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_leaf_delay* [[$iterm getInst] getName]]} {
+          set above [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      if {$above eq ""} {
+        break
+      }
+      set input $above
+    }
+    set net [get_nets -of_objects [get_pins $name/Y]]
+    foreach pin [get_pins -quiet -of_objects $net -filter "is_clock==1"] {
+      if {[get_property $pin slew_max] <= $::sibling_slew} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [[$iterm getInst] getLocation] x y
+      puts [format "clock pin slew: sibling driver for %s (%.1f ps on %s %s)" [get_full_name $pin] \
+        [get_property $pin slew_max] $name [[$driver getMaster] getName]]
+      set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_slew_sibling$::siblings]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $input
+      set output [odb::dbNet_create [ord::get_db_block] clock_slew_sibling_net$::siblings]
+      $output setSigType CLOCK
+      [$inst findITerm Y] connect $output
+      $iterm disconnect
+      $iterm connect $output
+      incr ::siblings
+    }
+  }
+  detailed_placement
+  lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
+  puts [format "clock pin slew after repair: worst %.1f ps at %s, %d drivers over %s ps, %d sibling drivers" $worst $worst_pin \
+    [llength $driver_names] $::env(CLOCK_PIN_SLEW_PS) $::siblings]
+}
+
+# early leaves get buffers ahead of their drivers
+set delays 0
+proc pad_leaves {} {
+  estimate_parasitics -placement
+  lassign [leaf_arrivals] leaves target
+  for {set round 0} {$round <= 12} {incr round} {
+    set added 0
+    dict for {driver mean} $leaves {
+      if {$mean >= $target - 6.0 || ![string match BUF* [get_property [get_cells $driver] ref_name]]} {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $driver/A] \
+        -location [delay_location [[ord::get_db_block] findInst $driver] [expr {$round + 1}]] \
+        -buffer_name clock_leaf_delay$::delays -net_name clock_leaf_delay$::delays
+      incr ::delays
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    lassign [leaf_arrivals] leaves
+  }
+  puts "leaves balanced with $::delays buffers in all"
+}
+
+# The tree's leaves are balanced once here, and again once the register
+# tree's delay and the tile line are built: in a trial of this stage the
+# second pass found pins over the sibling limit (u_hop0.out_valid at 71.8 ps)
+# that the first pass had left under it.
+late_leaves
+sibling_drivers
+pad_leaves
 
 set clock_net [[$block findBTerm clk] getNet]
 if {[llength [$clock_net getITerms]] != 1} {
@@ -279,6 +395,12 @@ foreach pass {1 2} {
   detailed_placement
   estimate_parasitics -placement
 }
+late_leaves
+sibling_drivers
+pad_leaves
+lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
+puts [format "clock pin slew after the tree: worst %.1f ps at %s, %d drivers over %s ps" $worst $worst_pin \
+  [llength $driver_names] $::env(CLOCK_PIN_SLEW_PS)]
 report_clock_offsets $reports/4_cts_tree_offsets.txt
 
 # timing repair against the built tree

@@ -55,6 +55,10 @@ proc vt_twins {master} {
 # unbalanced and untimed (hold -23.0 ps at FF behind it at sign-off).
 set slew_drivers {}
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  # the tiles' clk pins are the tiles' own (their views' clock pins)
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
   if {[get_property $pin slew_max] > $::env(CLOCK_PIN_SLEW_PS)} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
@@ -244,7 +248,11 @@ proc offset_score {offsets} {
 }
 # the column taps, each shared by the columns east of it, and each tile's
 # driver and delay buffers
-set knobs [lsort -dictionary [get_full_name [get_cells -quiet clock_tile_tap*]]]
+set knobs {}
+foreach cell [get_cells -quiet clock_tile_tap*] {
+  lappend knobs [get_full_name $cell]
+}
+set knobs [lsort -dictionary $knobs]
 dict for {stage pin} $tile_pins {
   lappend knobs {*}[tile_cells $stage]
 }
