@@ -11,6 +11,8 @@ module mau_top_tb;
   localparam int MAX_CANDIDATES = 8;
   localparam int HEADER_POOL = 0;
   localparam int HEADER_TOGGLE = 1;
+  localparam int HEADER_HALF = 2;
+  localparam int SUSTAINED_CYCLES = 20000;
   localparam int TRAFFIC_FULL = 0;
   localparam int TRAFFIC_SPARSE = 1;
 
@@ -248,6 +250,9 @@ module mau_top_tb;
   header_t header_state = '0;
   header_t force_mask = '0;
   header_t force_value = '0;
+  header_t last_sent = '0;
+  int last_sent_cycle = -2;
+  int half_pairs = 0;
 
   logic [31:0] program_words [STAGES][W];
 
@@ -679,6 +684,10 @@ module mau_top_tb;
     end
     if (workload_mode && commit != '1)
       fail($sformatf("workload: stage %0d committed %b, not every table", k, commit));
+    if (workload_mode)
+      for (int s = 0; s < 2*T; s++)
+        if (!r.instr[k][24*s] || r.instr[k][24*s+5 +: 5] >= 24)
+          fail($sformatf("workload: stage %0d slot %0d of the vector sent in cycle %0d writes no container", k, s, n));
     r.variants = matched;
   endfunction
 
@@ -783,6 +792,25 @@ module mau_top_tb;
     return h;
   endfunction
 
+  // a partial shuffle of the bit positions, so that exactly half of them flip
+  function automatic header_t half_flips();
+    int position [16*CONTAINERS];
+    int pick;
+    int kept;
+    header_t flips;
+    for (int i = 0; i < 16*CONTAINERS; i++)
+      position[i] = i;
+    flips = '0;
+    for (int i = 0; i < 8*CONTAINERS; i++) begin
+      pick = $urandom_range(16*CONTAINERS - 1, i);
+      kept = position[i];
+      position[i] = position[pick];
+      position[pick] = kept;
+      flips[position[i]] = 1'b1;
+    end
+    return flips;
+  endfunction
+
   function automatic logic [48*T-1:0] random_match();
     logic [48*T-1:0] value;
     for (int i = 0; i < 48*T; i += 16)
@@ -795,6 +823,9 @@ module mau_top_tb;
     logic [15:0] value;
     if (header_mode == HEADER_TOGGLE) begin
       header_state = header_state ^ random_bits();
+      h = header_state;
+    end else if (header_mode == HEADER_HALF) begin
+      header_state = header_state ^ half_flips();
       h = header_state;
     end else begin
       for (int c = 0; c < CONTAINERS; c++) begin
@@ -833,6 +864,14 @@ module mau_top_tb;
     header_t h0;
     if (traffic_slot()) begin
       h0 = next_header();
+      if (header_mode == HEADER_HALF && last_sent_cycle == c - 1) begin
+        if ($countones(h0 ^ last_sent) != 8*CONTAINERS)
+          fail($sformatf("virus: %0d header bits flipped from the last vector, not %0d",
+                         $countones(h0 ^ last_sent), 8*CONTAINERS));
+        half_pairs++;
+      end
+      last_sent = h0;
+      last_sent_cycle = c;
       r = new;
       r.cycle = c;
       r.present = c;
@@ -1540,15 +1579,12 @@ module mau_top_tb;
 
   // runs
 
-  task automatic run_workload();
+  // every table hit and applied, every slot writing a container
+  task automatic program_sustained();
     logic [31:0] g;
     logic [31:0] m;
     logic [1:0] code;
-    real start_ns;
-    real end_ns;
-    real throughput;
 
-    startup(48.0);
     set_profile(100, 100, 100);
     for (int k = 0; k < STAGES; k++) begin
       for (int t = 0; t < T; t++) begin
@@ -1578,8 +1614,17 @@ module mau_top_tb;
     end
     for (int k = 0; k < STAGES; k++)
       program_tile(k);
+  endtask
 
-    header_mode = HEADER_TOGGLE;
+  // back-to-back vectors with register reads alongside; a dump, when asked for, covers the last cycles of traffic
+  task automatic sustained_traffic(int mode, string dump_file, int dump_cycles);
+    real start_ns;
+    real end_ns;
+    real throughput;
+    longint dump_start_ps;
+    int dump_start_cycle;
+
+    header_mode = mode;
     header_state = random_bits();
     traffic_mode = TRAFFIC_FULL;
     workload_mode = 1'b1;
@@ -1589,7 +1634,20 @@ module mau_top_tb;
     start_ns = $realtime;
     fork
       begin
-        idle_cycles(20000);
+        if (dump_file != "") begin
+          idle_cycles(SUSTAINED_CYCLES - dump_cycles - 1);
+          $dumpfile(dump_file);
+          $dumpvars;
+          dump_start_ps = now_ps();
+          dump_start_cycle = cycle;
+          idle_cycles(dump_cycles);
+          $display("FIGURE dump_start_ps %0d", dump_start_ps);
+          $display("FIGURE dump_end_ps %0d", now_ps());
+          $display("note: dump of cycles %0d to %0d, all of them with traffic", dump_start_cycle, cycle);
+          idle_cycles(1);
+        end else begin
+          idle_cycles(SUSTAINED_CYCLES);
+        end
         traffic_on = 1'b0;
       end
       begin
@@ -1612,6 +1670,33 @@ module mau_top_tb;
       $display("note: %0d output vectors over cycles %0d to %0d, latency %0d to %0d cycles, period %0d ps",
                out_count, out_first, out_last, latency_min, latency_max, period_ps);
     end
+  endtask
+
+  task automatic run_workload();
+    startup(48.0);
+    program_sustained();
+    sustained_traffic(HEADER_TOGGLE, "", 0);
+    final_checks();
+  endtask
+
+  task automatic run_virus();
+    string dump_file;
+    int dump_cycles;
+
+    dump_file = "";
+    dump_cycles = 2000;
+    void'($value$plusargs("vcd=%s", dump_file));
+    void'($value$plusargs("dump_cycles=%d", dump_cycles));
+    if (dump_cycles < 1 || dump_cycles > SUSTAINED_CYCLES - 100) begin
+      fail($sformatf("virus: a dump of %0d cycles does not fit the run", dump_cycles));
+      finish_run();
+    end
+    startup(48.0);
+    program_sustained();
+    sustained_traffic(HEADER_HALF, dump_file, dump_cycles);
+    $display("note: %0d vectors followed the one before them with exactly %0d header bits flipped", half_pairs, 8*CONTAINERS);
+    if (half_pairs < SUSTAINED_CYCLES - 1)
+      fail($sformatf("virus: %0d back-to-back vectors, fewer than %0d", half_pairs + 1, SUSTAINED_CYCLES));
     final_checks();
   endtask
 
@@ -2446,6 +2531,7 @@ module mau_top_tb;
     join_none
     case (test_name)
       "workload": run_workload();
+      "virus": run_virus();
       "random": run_random();
       "key": run_key();
       "cfgwrite": run_cfgwrite();

@@ -13,14 +13,15 @@ SIM_PERIOD := +period_ns=0.943
 SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", "").lstrip("+") \
   for entry in json.load(open("designs/mau_top.json"))["bench"]["plusargs"]))')
 
-SIM_SELECTED := $(if $(TEST),$(filter test=$(TEST) test=$(TEST)+%,$(SIM_RUNS)),$(SIM_RUNS))
+# a test outside the list, such as virus, runs alone at the default seed
+SIM_SELECTED := $(if $(TEST),$(or $(filter test=$(TEST) test=$(TEST)+%,$(SIM_RUNS)),test=$(TEST)),$(SIM_RUNS))
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style $(SIM_OPT) \
   --top-module mau_top_tb -j $(SIM_JOBS) --build-jobs $(SIM_JOBS)
 
 define sim_build
 	@mkdir -p $(1)
-	verilator $(VERILATOR_FLAGS) --Mdir $(1)/obj -o $(abspath $(1))/mau_top_tb $(2) $(SIM_CELLS) $(SIM_TB) \
+	verilator $(VERILATOR_FLAGS) $(3) --Mdir $(1)/obj -o $(abspath $(1))/mau_top_tb $(2) $(SIM_CELLS) $(SIM_TB) \
 	  > $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; false)
 endef
 

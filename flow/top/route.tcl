@@ -45,7 +45,7 @@ unset_case_analysis [get_ports {scan_in[*]}]
 repair_design -max_wire_length $::env(MAX_WIRE_UM)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 # tile pin trim
@@ -59,7 +59,7 @@ for {set round 0} {$round <= 10} {incr round} {
   global_route -start_incremental
   set added [delay_tiles]
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_trim.rpt
   estimate_parasitics -global_routing
   if {$added == 0} {
     break
@@ -72,8 +72,15 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt
 check_placement -verbose
+
+# The incremental routes above route only the nets that changed, with few
+# rounds to clear overflow: with the tree of 51ce3b8 the third round of the
+# tile pin trim stopped on congestion (GRT-0116) where the whole route had
+# none. They may end congested, and the whole route is made again here,
+# which stops on any overflow.
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_final.rpt -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
