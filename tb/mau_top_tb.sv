@@ -1621,7 +1621,6 @@ module mau_top_tb;
     real start_ns;
     real end_ns;
     real throughput;
-    longint dump_start_ps;
     int dump_start_cycle;
 
     header_mode = mode;
@@ -1638,11 +1637,11 @@ module mau_top_tb;
           idle_cycles(SUSTAINED_CYCLES - dump_cycles - 1);
           $dumpfile(dump_file);
           $dumpvars;
-          dump_start_ps = now_ps();
           dump_start_cycle = cycle;
           idle_cycles(dump_cycles);
-          $display("FIGURE dump_start_ps %0d", dump_start_ps);
-          $display("FIGURE dump_end_ps %0d", now_ps());
+          // clk falls at multiples of its period, and $realtime is rounded to ns
+          $display("FIGURE dump_start_ps %0d", longint'(dump_start_cycle) * period_ps);
+          $display("FIGURE dump_end_ps %0d", longint'(cycle) * period_ps);
           $display("note: dump of cycles %0d to %0d, all of them with traffic", dump_start_cycle, cycle);
           idle_cycles(1);
         end else begin
@@ -2488,6 +2487,18 @@ module mau_top_tb;
     final_checks();
   endtask
 
+  // clk runs in an always block: with clk toggled in a forked loop, Verilator 5.046 fails with an internal
+  // error as soon as more than one tile is traced
+  bit clk_on = 1'b0;
+
+  always begin
+    wait (clk_on);
+    #(low_ps / 1000.0);
+    clk = 1'b1;
+    #(high_ps / 1000.0);
+    clk = 1'b0;
+  end
+
   task automatic watchdog();
     forever begin
       #1000.0;
@@ -2513,13 +2524,8 @@ module mau_top_tb;
     init_model();
     $display("note: test %s, seed %0d, clk %0d ps (%0d + %0d), cfg_clk 8000 ps from %0d ps, TABLES %0d",
              test_name, seed, period_ps, low_ps, high_ps, cfg_phase_ps, T);
+    clk_on = 1'b1;
     fork
-      forever begin
-        #(low_ps / 1000.0);
-        clk = 1'b1;
-        #(high_ps / 1000.0);
-        clk = 1'b0;
-      end
       begin
         #(cfg_phase_ps / 1000.0);
         forever begin
