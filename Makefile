@@ -30,6 +30,7 @@ include flow/tile.mk
 -include flow/top_back.mk
 -include flow/top_eco.mk
 -include tb/sim.mk
+-include tb/virus.mk
 
 .PHONY: help
 help:
