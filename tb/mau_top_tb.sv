@@ -130,6 +130,8 @@ module mau_top_tb;
 
   // workload figures
   bit measuring = 1'b0;
+  // the virus build binds its dumper here; the bench itself writes no file
+  bit dump_start = 1'b0;
   bit workload_mode = 1'b0;
   int out_count = 0;
   int out_first = -1;
@@ -1635,8 +1637,7 @@ module mau_top_tb;
       begin
         if (dump_file != "") begin
           idle_cycles(SUSTAINED_CYCLES - dump_cycles - 1);
-          $dumpfile(dump_file);
-          $dumpvars;
+          dump_start = 1'b1;
           dump_start_cycle = cycle;
           idle_cycles(dump_cycles);
           // clk falls at multiples of its period, and $realtime is rounded to ns

@@ -25,8 +25,10 @@ $(VIRUS)/%/trace.vlt:
 	@mkdir -p $(@D)
 	printf '`verilator_config\ntracing_off -scope "*"\ntracing_on -scope "%s"\n' $(virus_scope_$*) > $@
 
-$(VIRUS)/%/mau_top_tb: $(VIRUS)/%/trace.vlt $(SIM_RTL) $(SIM_CELLS) $(SIM_TB)
-	$(call sim_build,$(VIRUS)/$*,$< $(SIM_RTL),--trace --no-trace-params)
+# the dumper is bound into the bench in this build alone, since the bench
+# itself must write no file
+$(VIRUS)/%/mau_top_tb: $(VIRUS)/%/trace.vlt $(SIM_RTL) $(SIM_CELLS) $(SIM_TB) tb/virus_dump.sv
+	$(call sim_build,$(VIRUS)/$*,$< $(SIM_RTL) tb/virus_dump.sv,--trace --no-trace-params)
 
 # Verilator ignores $dumpoff, so the dump runs on to the end of the bench and
 # is cut after the window's last edge
