@@ -3,6 +3,10 @@
 # deliverables, which sign-off and the own checks read.
 TOP_ECO_SETUP_MARGIN_PS := 5
 TOP_ECO_HOLD_MARGIN_PS := 5
+# the tiles' clock offsets from the spine's mean that the trim aims at, and
+# the corners at which it takes the worst
+TOP_ECO_TILE_OFFSET_TARGET := slow 9 fast 0
+TOP_ECO_TILE_TRIM_CORNERS := slow
 TOP_ECO_REPORTS := $(TOP)/eco_reports
 
 .PHONY: top-eco
@@ -14,13 +18,16 @@ $(TOP_ECO_REPORTS):
 # trim, repair and reroute
 $(TOP_STAMPS)/eco.sha: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_BACK_INPUTS) flow/top/eco.tcl \
   flow/common/eco_common.tcl FORCE
-	$(call stamp,$(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) \
+	$(call stamp,$(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_TILE_OFFSET_TARGET) \
+	  $(TOP_ECO_TILE_TRIM_CORNERS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) \
 	  $(TOP_CLOCK_PIN_SLEW_PS) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
 
 $(TOP)/7_1_eco_route.odb: $(TOP_STAMPS)/eco.sha | $(TOP_ECO_REPORTS)
 	$(call logged,env $(TOP_BACK_ENV) REPORTS=$(TOP_ECO_REPORTS) SPEF=$(TOP)/6_final.spef \
 	  SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
-	  CLOCK_PIN_SLEW_PS=$(TOP_CLOCK_PIN_SLEW_PS) IN_DB=$(TOP)/6_final.odb OUT_DB=$@ \
+	  CLOCK_PIN_SLEW_PS=$(TOP_CLOCK_PIN_SLEW_PS) TILE_OFFSET_TARGET="$(TOP_ECO_TILE_OFFSET_TARGET)" \
+	  TILE_TRIM_CORNERS="$(TOP_ECO_TILE_TRIM_CORNERS)" \
+	  IN_DB=$(TOP)/6_final.odb OUT_DB=$@ \
 	  $(TOP_OPENROAD) flow/top/eco.tcl,$(TOP_LOGS)/7_1_eco.log)
 	cat $(TOP_ECO_REPORTS)/7_1_eco_repair.txt $(TOP_ECO_REPORTS)/7_1_eco_repair_offsets.txt
 

@@ -171,16 +171,30 @@ foreach pin [get_pins u_stage*/clk] {
 set shortest [tcl::mathfunc::min {*}[dict values $chain_lengths]]
 set fixed_tiles [dict keys [dict filter $chain_lengths value $shortest]]
 puts "spine set against $fixed_tiles"
+
+# The tiles' offsets are trimmed towards TILE_OFFSET_TARGET, by corner. On
+# the extracted top of 51ce3b8 the match inputs into the tiles missed setup
+# at SS by 6.0 ps with u_stage4 on the spine's mean (mi_s4_instr[96]), while
+# the tiles' outputs to the ports had 85.6 ps and hold into the tiles from
+# the ports 22.4 ps at FF, so the tiles are set a little late at SS, within
+# the plan's 10 ps.
+# The worst offset is taken at TILE_TRIM_CORNERS alone, since the line and
+# the spine scale differently from SS to FF (on 51ce3b8 the near column sat
+# 15 ps late at SS and 15 ps early at FF), and the sum of squares, which
+# breaks ties, at every corner.
+set offset_target $::env(TILE_OFFSET_TARGET)
+puts "tile offset target: $offset_target, worst offset at $::env(TILE_TRIM_CORNERS)"
 proc spine_centre {base reference reference_base tiles} {
   set now [arrival $reference]
   set worst 0.0
-  foreach corner $::env(CORNERS) {
+  foreach corner $::env(TILE_TRIM_CORNERS) {
     set sum 0.0
     foreach stage $tiles {
       set sum [expr {$sum + [dict get $base $corner tiles $stage offset]}]
     }
     set shift [expr {[dict get $now $corner] - [dict get $reference_base $corner]}]
-    set worst [expr {max($worst, abs($sum / [llength $tiles] - $shift))}]
+    set target [dict get $::offset_target $corner]
+    set worst [expr {max($worst, abs($sum / [llength $tiles] - $shift - $target))}]
   }
   return $worst
 }
@@ -220,7 +234,8 @@ proc tile_offsets {tile_pins spine_means latency} {
     set arrivals [arrival $pin]
     foreach corner $::env(CORNERS) {
       dict set offsets $stage $corner [expr {[dict get $arrivals $corner] + \
-        [tile_latency_at $latency $corner $pin latency_mean_ps] - [dict get $spine_means $corner]}]
+        [tile_latency_at $latency $corner $pin latency_mean_ps] - [dict get $spine_means $corner] \
+        - [dict get $::offset_target $corner]}]
     }
   }
   return $offsets
@@ -228,8 +243,8 @@ proc tile_offsets {tile_pins spine_means latency} {
 proc worst_offset {offsets} {
   set worst 0.0
   dict for {stage corners} $offsets {
-    dict for {corner offset} $corners {
-      set worst [expr {max($worst, abs($offset))}]
+    foreach corner $::env(TILE_TRIM_CORNERS) {
+      set worst [expr {max($worst, abs([dict get $corners $corner]))}]
     }
   }
   return $worst
@@ -276,7 +291,7 @@ foreach pass {1 2 3} {
     }
     set_master $name $best
   }
-  puts [format "tile trim pass %d: worst offset %.1f ps" $pass \
+  puts [format "tile trim pass %d: worst offset from the target %.1f ps" $pass \
     [worst_offset [tile_offsets $tile_pins $spine_means $latency]]]
 }
 foreach name $knobs {
