@@ -5,7 +5,7 @@ TOP_ECO_SETUP_MARGIN_PS := 5
 TOP_ECO_HOLD_MARGIN_PS := 5
 # the tiles' clock offsets from the spine's mean that the trim aims at, and
 # the corners at which it takes the worst
-TOP_ECO_TILE_OFFSET_TARGET := slow 9 fast 0
+TOP_ECO_TILE_OFFSET_TARGET := slow 12 fast 0
 TOP_ECO_TILE_TRIM_CORNERS := slow
 TOP_ECO_REPORTS := $(TOP)/eco_reports
 

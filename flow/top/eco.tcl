@@ -176,8 +176,9 @@ puts "spine set against $fixed_tiles"
 # the extracted top of 51ce3b8 the match inputs into the tiles missed setup
 # at SS by 6.0 ps with u_stage4 on the spine's mean (mi_s4_instr[96]), while
 # the tiles' outputs to the ports had 85.6 ps and hold into the tiles from
-# the ports 22.4 ps at FF, so the tiles are set a little late at SS, within
-# the plan's 10 ps.
+# the ports 22.4 ps at FF, so the tiles are set late at SS. Aimed at +9 ps,
+# the trim left them at +5.9 to +12.0 ps and u_stage7's match inputs at
+# -1.9 ps; at +12 ps they stand past the plan's 10 ps at SS.
 # The worst offset is taken at TILE_TRIM_CORNERS alone, since the line and
 # the spine scale differently from SS to FF (on 51ce3b8 the near column sat
 # 15 ps late at SS and 15 ps early at FF), and the sum of squares, which
