@@ -59,4 +59,9 @@ top     31a120e  place    +207.7    0          +13.5                            
 top     ff3fb85  route    +12.0     0          +0.6 (FF)    0          0         49,675        :doc:`top_closure`
 top     775b9a2  eco                           -23.0 (FF)   0          0         49,685        :doc:`top_closure`
 top     775b9a2  signoff  -14.0     -1,833     -23.0 (FF)   0          0                       :doc:`top_closure`
+tile    c00024c  eco      +5.1      0          +2.1 (FF)    0          0         3,502         :doc:`top_closure`
+tile    c00024c  signoff  +2.7      0          +4.1         0          0         3,480         :doc:`top_closure`
+top     51ce3b8  cts      -11.9     -655.6     +9.6 (FF)                         49,724        :doc:`top_closure`
+top     f1926e6  grt      -16.9     -1,559     +8.9 (FF)    0                    49,871        :doc:`top_closure`
+top     f1926e6  route    -6.0      -129.9     +6.5 (FF)    0          0         49,871        :doc:`top_closure`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

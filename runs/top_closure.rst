@@ -208,3 +208,93 @@ For the next run: trim the clock with the line's wires held (the ECO
 routes only the nets whose pins change, not those of resized cells), and
 put the clock pin slew fixes in the tree stage, where the leaf buffers are
 balanced and timed with the rest of the tree.
+
+The top, third whole run, on a new machine
+------------------------------------------
+
+The machine was replaced, so ``build/`` began empty. ``make tile-eco`` (6
+threads, scripts of ``c00024c``) rebuilt the tile; its finish and ECO
+figures equal those of ``9f0f40e`` (setup +5.1 / +146.6 ps, hold +8.0 / +2.1
+ps at SS / FF, no router marker), and ``signoff run signoff/mau_tile.toml -j
+4 --record`` again ended::
+
+   SIGNOFF PASS mau_tile: 27 passed
+
+with setup +2.7 ps, hold +4.1 ps and 17.659 mW. The tile's views now also
+give its registers' latency with a 40 ps slew at ``clk`` (SS: mean 199.4 ps
+ideal, 208.5 ps slewed; FF: 121.4 and 126.2 ps). The top scales the
+difference by the slew it reads at each tile pin (about 50 ps), since flat
+timing in the second run read the tiles 9 to 10 ps later than the top's
+ideal-edge estimate.
+
+Clock tree: sibling drivers in place of leaf buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial of the tree stage on the placed top, with stand-in tile views,
+showed the leaf buffers of ``c00024c`` putting registers 40 to 150 ps after
+the spine's mean: the pins over the slew limit sit at the far end of long
+leaf nets, and a buffer ahead of such a pin adds a level. The stage now
+
+- gives each register pin over 42 ps (70% of the 60 ps limit) a driver of
+  its own beside it, fed from its leaf's input above any padding, so that
+  it stays at its neighbours' level;
+- resizes leaves late by more than 12 ps against the spine's mean, or feeds
+  one already at BUFx16f from its parent's input (``clkbuf_leaf_11``, whose
+  registers include ``u_hop4.out_valid``, sat 30 to 43 ps late);
+- runs late leaves, siblings and padding again once the register tree's
+  delay and the tile line are built, since in the trial padding behind a
+  sibling's feed raised a leaf's input slew to 117 ps.
+
+On the real views: 20 sibling drivers, 8 late leaves, 95 padding buffers,
+the register tree delayed by 5 buffers, clock pin slew at most 51.6 ps at SS
+after the tree (``u_hop3.out_valid``). Spine skew 33.9 ps at SS and 46.2 ps
+at FF (the trial before the change: 131.9 ps at SS).
+
+The route stage's tile pin trim stopped in its third incremental global
+route on congestion (``GRT-0116``), with the whole route before it at no
+overflow (M4 at 37.5%). The incremental routes may now end congested, and
+the whole global route is made again after the repairs; it ended with no
+overflow (M4 at 37.8%). Detailed routing: clean, 65 minutes at 8 threads.
+
+=============================== ============== ============== ==============
+figure                          clock tree     global route   extracted
+=============================== ============== ============== ==============
+setup WNS at SS                 -11.9 ps       -16.9 ps       -6.0 ps
+hold WNS at FF                  +9.6 ps        +8.9 ps        +6.5 ps
+tile clock offsets at SS        -4.7 to +15.4  -4.2 to +14.0  +0.1 to +15.6
+tile clock offsets at FF        -11.3 to +7.1  -22.7 to +14.3 -14.9 to +12.4
+spine skew at SS / FF           33.9 / 46.2    41.4 / 48.5    46.4 / 54.0
+=============================== ============== ============== ==============
+
+Setup misses are all match inputs into the tiles, from the port through one
+buffer to the tile pin (``mi_s4_instr[96]`` to ``u_stage4``, -6.0 ps). A
+session on the extracted top read, by interface (SS setup, FF hold)::
+
+   setup into tiles from ports: -6.0 ps  mi_s4_instr[96] -> u_stage4/mi_instr[96]
+   setup tiles to ports: 85.6 ps  u_stage0/mo_valid -> mo_s0_valid
+   setup top regs to tiles: 48.1 ps  bus_wdata[8]$_DFFE_PP_/QN -> u_stage6/cfg_wdata[8]
+   hold into tiles from ports: 22.4 ps  mi_s7_instr[75] -> u_stage7/mi_instr[75]
+   hold tiles to top regs: 6.5 ps  u_stage5/hv_out_data[350] -> u_hop6.out_data[350]$_DFF_P_/D
+
+ECO: threshold voltage trim and the offset target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO now swaps the clock line's cells among their L, R and SL twins only,
+before its snapshot, so no clock net is routed again (2 nets were rerouted
+in the last round, against every net of a resized cell before). The tiles'
+offsets cannot meet 10 ps at SS and FF at once: the near column runs late at
+SS and early at FF, the far column the other way, and every swap moves both
+corners the same way. Three trims were run:
+
+=========================== ============== ============== ===================
+trim target                 offsets at SS  offsets at FF  setup after sizing
+=========================== ============== ============== ===================
+0 ps at SS and FF           -3.4 to +9.1   -16.0 to +7.9  -11.8 ps, 483 ends
++9 ps at SS                 +5.9 to +12.0  -15.2 to +11.5 -1.9 ps, 88 ends
++12 ps at SS                +10.3 to +15.6 -13.9 to +13.0 +3.2 ps
+=========================== ============== ============== ===================
+
+The match inputs need the tiles late at SS, and the outputs have 85 ps to
+give, so the ECO aims at +12 ps at SS (``TOP_ECO_TILE_OFFSET_TARGET``),
+past the plan's 10 ps there. The plan's 10 ps is thus missed at both corners
+(finding 10); hold into the tiles, which it protects, had 22.4 ps at FF.

@@ -20,63 +20,63 @@ behaviour), `integration.rst` and `design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Figures below come from commit `775b9a2`
-and are recorded in `runs/top_closure.rst`; the tile and the top were
-each run through `signoff run ... --record` on that layout.
+The design is **not signed off**. The tile's figures come from commit
+`c00024c`, the top's from `3cdfa8c` and, where marked, from the last top
+sign-off at `775b9a2`. All are recorded in `runs/top_closure.rst`. The
+build behind them began from an empty `build/` on a new machine: `make
+tile-eco` and `make top-eco` rebuilt every stage from committed files, but
+not as one `make signoff`.
 
-- **mau_tile: SIGNOFF PASS** (27 checks). Its ECO stage now ends with no
-  router marker and fails on any (the clock's double spacing holds from M4
-  up; the ECO reroutes marked nets).
-- **mau_top: SIGNOFF FAIL**, 24 checks passed. Routing, DRC, IR drop (both
-  rails), electrical, constrained and levels pass on their items. The
-  run's verdict lists routing, ir and electrical as failed only because
-  their pending rows from the earlier build matched nothing; the rows are
-  removed. Open: `slack` (setup -14.0 ps at SS into
-  u_stage6's match inputs; hold -23.0 ps at FF on u_hop0.out_valid) and
-  `clocks` (port skew 115.6 ps at u_hop0.out_valid; one clock pin at 82 ps
-  at TT). Both come from the top ECO stage, which added a leaf buffer ahead
-  of each slow register clock pin and trimmed the clock line by sizing. The
-  router then rerouted every net of the resized cells, so the extracted
-  clock moved away from the trim.
-- `make flat-timing`, `make skew` and `make clock-supply` fail (see
-  `signoff/pending`). `make signoff` in one go from a fresh clone has not
-  run to its end: a clone at `037398e` (scripts `775b9a2`), with `build/`
-  linked to an empty folder, rebuilt the tile to a clean route
-  bit-for-bit equal to this checkout's (synthesis to `5_2_route.odb`). It
-  was stopped in the tile's ECO stage, since it could not end within the
-  session.
+- **mau_tile: SIGNOFF PASS** (27 checks), rebuilt from an empty `build/` with
+  the same figures as before.
+- **mau_top: not measured.** The last sign-off (`775b9a2`) failed on
+  `slack` and `clocks`, both caused by the top ECO's leaf buffers and its
+  sizing trim, which made the router reroute the clock line. The rerun top
+  has sibling drivers in the tree in place of leaf buffers. Its ECO trims
+  the clock line by threshold voltage alone, so no clock wire is routed
+  again. Its ECO estimate reads setup +3.2 ps at SS with no hold cell
+  needed. Its sign-off run has not been made.
+- The tiles' clock offsets from the spine miss the plan's 10 ps (finding
+  10) at both corners. The near column is late at SS and early at FF, and
+  the far column the other way. The match inputs into the tiles need the
+  tiles late at SS, so the ECO aims at +12 ps there (+10.3 to +15.6 ps at
+  SS, -13.9 to +13.0 ps at FF, ECO estimate).
+- `make flat-timing`, `make skew` and `make clock-supply` have not run on
+  the rerun top. On `775b9a2` they failed (see `signoff/pending`).
+- `make signoff` in one go from a fresh clone has not run to its end.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 1.06 G vectors/s | 1.0604 | bench workload, both sign-off runs |
+| throughput | at least 1.06 G vectors/s | 1.0604 | bench workload, tile sign-off `c00024c` |
 | pipeline latency | at most 50 cycles | 41 | same |
-| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 um2 | both sign-off runs |
-| tile setup / hold, func | 0 ps or better | +2.7 / +4.1 ps | tile sign-off, `775b9a2` |
-| top setup, func, SS | 0 ps or better | -14.0 ps, 365 endpoints (u_stage6 match inputs) | top sign-off, `775b9a2` |
-| top hold, func and shift, FF | 0 ps or better | -23.0 ps, 5 endpoints (u_hop0.out_valid) | top sign-off, `775b9a2` |
-| top hold in shift, chain heads | 0 ps or better | met (was -51.1 ps) | top sign-off, `775b9a2` |
-| top slew | at most 320 ps | met (was 418 ps on the scan inputs) | top sign-off, `775b9a2` |
-| top clock pin slew at TT | at most 60 ps | 82.0 ps on one pin | top sign-off, `775b9a2` |
-| top port skew | at most 47.15 ps | 115.6 ps at SS on one register | top sign-off, `775b9a2` |
-| routing and DRC, top | no violation | none (was 12 router markers and 48 DRC errors) | top sign-off, `775b9a2` |
-| static IR drop, top | 1.6% | VDD 1.007%, VSS 1.015% (was 1.92% on VSS) | top sign-off, `775b9a2` |
-| static IR drop, tile | 0.8% | 0.355% | tile sign-off, `775b9a2` |
-| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all, top's own 1.6% | 1.015%, 0.355%, 1.370%, 0.850% | `make clock-supply` |
-| flat setup / hold | 0 ps or better | -41.5 ps at SS / -23.0 ps at FF | `make flat-timing` |
-| tile clock offset from the spine | at most 10 ps | -7.9 to +44.1 ps at SS, -2.5 to +17.8 ps at FF | `make flat-timing` |
-| skew across the block | at most 100 ps | 141.6 ps at SS | `make skew` |
-| power, power virus | | tile 17.66 mW | tile sign-off run |
+| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 um2 | tile `c00024c`, top `775b9a2` |
+| tile setup / hold, func | 0 ps or better | +2.7 / +4.1 ps | tile sign-off, `c00024c` |
+| top setup, func, SS | 0 ps or better | +3.2 ps (ECO estimate; sign-off not run) | top ECO, `3cdfa8c` |
+| top hold, FF | 0 ps or better | +6.5 ps before the ECO (flow's extraction) | top finish, `f1926e6` |
+| top clock pin slew at TT | at most 60 ps | 51.6 ps at SS after the tree (estimate) | top tree, `51ce3b8` |
+| top port skew | at most 47.15 ps | not measured on the rerun top | |
+| routing and DRC, top | no violation | none on `775b9a2`; the rerun top's route is clean | top route, `f1926e6` |
+| static IR drop, top | 1.6% | VDD 1.007%, VSS 1.015% | top sign-off, `775b9a2` |
+| static IR drop, tile | 0.8% | 0.355% | tile sign-off, `c00024c` |
+| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all, top's own 1.6% | 1.015%, 0.355%, 1.370%, 0.850% | `make clock-supply` on `775b9a2` |
+| tile clock offset from the spine | at most 10 ps | +10.3 to +15.6 ps at SS, -13.9 to +13.0 ps at FF | top ECO estimate, `3cdfa8c` |
+| skew across the block | at most 100 ps | 141.6 ps at SS | `make skew` on `775b9a2` |
+| power, power virus | | tile 17.66 mW | tile sign-off, `c00024c` |
 
 Known misses and weaknesses, beyond `signoff/pending`:
 
-- The top ECO's clock trim assumes that a resized cell keeps its wires, but
-  the stage reroutes every net of a changed cell. Its leaf buffers were
-  timed without parasitics on their input nets. Both made the clock worse
-  on the extracted layout, as the table shows.
-- The top layout measured here ran its shift stage with the scripts of
-  `ff3fb85` (`test_mode` freed, which did not clock the gated registers);
-  the committed stage (`037398e`) has not run on a routed top. The ECO's
-  shift pass, which times shift the committed way, closed the chain heads.
+- In a trial of the tree stage, its reading of clock pin slew ran below a
+  fresh session's on its result (41.4 against 51.7 ps). Part of the cause was
+  found: a sibling driver fed from a padding buffer's net hung an 87 um wire
+  on a BUFx2, and the leaf's input slew rose to 117 ps. Siblings now feed
+  above the padding, and the stage reads again after its last padding. The
+  rest of the difference was not traced.
+- The bench's power-virus run (`make virus`, `make virus-report`) gives
+  activity from the RTL only. It annotates 1.16% of the tile netlist's pins
+  (its ports), since the netlist's register outputs keep no RTL names.
+  Gate-level activity is not built.
+- Commit `f1926e6` also carries an unfinished first version of the bench's
+  power-virus test, which the next two commits complete.
 - Flat timing gives a tile's port nets only one level's parasitics: 1,818
   drivers inside the tiles read as unannotated.
 - Mutant 19 of the top (`rtl/mau_err_collect.sv:37`, the saturation
@@ -107,7 +107,8 @@ link to a cache folder.
 | `make tile`, `make top` | each level through detailed placement |
 | `make tile-back`, `make top-back` | each level through the clock tree, routing, GDS and views |
 | `make tile-eco` | the tile's timing and electrical ECO on its routed database, with its GDS and the views that the top reads |
-| `make top-eco` | the top's clock trim and hold ECO on its finished database (not yet part of sign-off) |
+| `make top-eco` | the top's clock trim and hold ECO on its finished database, which sign-off reads |
+| `make virus`, `make virus-report` | the bench's power-virus run, its VCDs and a short activity report |
 | `make signoff` | every level to GDS, then `signoff` and the own checks |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy |
