@@ -298,3 +298,56 @@ The match inputs need the tiles late at SS, and the outputs have 85 ps to
 give, so the ECO aims at +12 ps at SS (``TOP_ECO_TILE_OFFSET_TARGET``),
 past the plan's 10 ps there. The plan's 10 ps is thus missed at both corners
 (finding 10); hold into the tiles, which it protects, had 22.4 ps at FF.
+
+Sign-off of the third whole run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's final extraction read the tile offsets exactly as the trim had
+estimated them (+10.3 to +15.6 ps at SS, -13.9 to +13.0 ps at FF), setup
++3.2 ps at SS and hold +8.9 ps at FF; its router rerouted 2 nets and ended
+clean. ``signoff run signoff/mau_top.toml -j 12 --record`` on ``7_eco`` of
+``3cdfa8c`` (27 minutes)::
+
+   FAIL  slack        30 of 31 items passed
+           fail pending/*: nothing fails under the pending row mau_top:slack: remove the row
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row mau_top:clocks: remove the row
+   SIGNOFF FAIL mau_top (not signed off): 27 passed; failed: slack, clocks
+
+Every item under the two checks passed, and the rows were removed.
+
+=============================== ==================== ====================
+figure                          775b9a2              3cdfa8c
+=============================== ==================== ====================
+setup slack, func, SS           -14.0 ps             +3.2 ps
+hold slack, FF                  -23.0 ps             +8.9 ps
+port skew                       115.6 ps             37.2 ps (47.15)
+clock pin slew at TT            82.0 ps              52.2 ps (60)
+static drop, worst rail         1.015%               1.044% (1.6)
+power                                                158.3 mW
+skew across the block, SS       141.6 ps             47.6 ps (100)
+=============================== ==================== ====================
+
+The own checks on the same layout:
+
+- ``make skew``: PASS. Across the block 47.6 ps at SS, 53.2 ps at TT and
+  65.8 ps at FF; inside a tile at most 25.1 ps at FF.
+- ``make clock-supply``: FAIL on bumps to tile pins only, 1.016% at u_stage5
+  (VSS 7.11 mV) and 1.008% at u_stage6 against 1.0%; in the tile 0.355%, in
+  all 1.371%, the top's own clock buffers 1.044%.
+- ``make flat-timing``: FAIL in all six sessions. The tile offsets read
+  +9.0 to +14.0 ps at SS, -4.2 to +10.7 ps at TT and -14.6 to +12.2 ps at FF.
+  Setup at SS reads -24.2 ps from ``mi_s6_instr[96]`` into u_stage6. The
+  flat session's port budgets count from the register nearest the mean of
+  all 26,384 registers, here ``u_stage1/g_header_group[1].group_t1[43]`` at
+  533.4 ps, while the top's sign-off counts from the spine's registers
+  alone. With the tiles set 9 to 14 ps late, the flat reference moves with
+  them, so the lateness that closes these inputs at the top gains nothing
+  flat. Inside u_stage6 the input path carries 170 ps of hold buffers
+  (for the tile's -30 ps minimum input delay). Hold is +3.8 ps at FF, and
+  tile input hold at least +27.9 ps.
+
+The match-input budget between the top and the tile (613 and 640 ps of 943)
+thus closes at the top's sign-off only with the tiles late at SS, and not in
+flat timing. A lasting fix lies in the tile (its input hold padding against
+the -30 ps budget) or in the budget split, and was not attempted.

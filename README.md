@@ -11,7 +11,8 @@ held in flip-flops under a SEC-DED code with a scrubber.
 
 ![routed top: eight tiles in two rows, the spine between them](runs/pictures/top_final.png)
 
-The picture shows the routed top on M3 to M6, the tiles as their abstracts.
+The picture shows the routed top after its ECO (commit `3cdfa8c`) on M3 to M6,
+the tiles as their abstracts.
 The routed tile is in `runs/pictures/tile_final.png` (M4 to M6).
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (structure,
