@@ -64,4 +64,6 @@ tile    c00024c  signoff  +2.7      0          +4.1         0          0        
 top     51ce3b8  cts      -11.9     -655.6     +9.6 (FF)                         49,724        :doc:`top_closure`
 top     f1926e6  grt      -16.9     -1,559     +8.9 (FF)    0                    49,871        :doc:`top_closure`
 top     f1926e6  route    -6.0      -129.9     +6.5 (FF)    0          0         49,871        :doc:`top_closure`
+top     3cdfa8c  eco      +3.2      0          +8.9 (FF)    0          0         49,871        :doc:`top_closure`
+top     3cdfa8c  signoff  +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`top_closure`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

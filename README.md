@@ -22,47 +22,43 @@ behaviour), `integration.rst` and `design_review.rst`.
 ## Status
 
 The design is **not signed off**. The tile's figures come from commit
-`c00024c`, the top's from `3cdfa8c` and, where marked, from the last top
-sign-off at `775b9a2`. All are recorded in `runs/top_closure.rst`. The
-build behind them began from an empty `build/` on a new machine: `make
-tile-eco` and `make top-eco` rebuilt every stage from committed files, but
-not as one `make signoff`.
+`c00024c` and the top's from `3cdfa8c`, both recorded in
+`runs/top_closure.rst`. The build behind them began from an empty `build/`
+on a new machine: `make tile-eco` and `make top-eco` rebuilt every stage
+from committed files, but not as one `make signoff`.
 
 - **mau_tile: SIGNOFF PASS** (27 checks), rebuilt from an empty `build/` with
   the same figures as before.
-- **mau_top: not measured.** The last sign-off (`775b9a2`) failed on
-  `slack` and `clocks`, both caused by the top ECO's leaf buffers and its
-  sizing trim, which made the router reroute the clock line. The rerun top
-  has sibling drivers in the tree in place of leaf buffers. Its ECO trims
-  the clock line by threshold voltage alone, so no clock wire is routed
-  again. Its ECO estimate reads setup +3.2 ps at SS with no hold cell
-  needed. Its sign-off run has not been made.
-- The tiles' clock offsets from the spine miss the plan's 10 ps (finding
-  10) at both corners. The near column is late at SS and early at FF, and
-  the far column the other way. The match inputs into the tiles need the
-  tiles late at SS, so the ECO aims at +12 ps there (+10.3 to +15.6 ps at
-  SS, -13.9 to +13.0 ps at FF, ECO estimate).
-- `make flat-timing`, `make skew` and `make clock-supply` have not run on
-  the rerun top. On `775b9a2` they failed (see `signoff/pending`).
+- **mau_top:** every item of every check passed in `signoff run` on the
+  layout of `3cdfa8c`. The verdict was FAIL only because the pending rows of
+  `slack` and `clocks` matched nothing, and they are removed. A run with the
+  rows removed is recorded in `runs/top_closure.rst` when it has ended.
+- The top closes setup on the match inputs only with the tiles' clocks set
+  9 to 14 ps after the spine's at SS. The plan's 10 ps between each tile's
+  mean clock and the spine's (finding 10) is missed at SS, TT and FF, and
+  flat timing, whose port budgets count from the mean of all registers,
+  reads setup at -24.2 ps on the same inputs.
+- `make skew` passes. `make flat-timing` and `make clock-supply` fail (see
+  `signoff/pending`).
 - `make signoff` in one go from a fresh clone has not run to its end.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 1.06 G vectors/s | 1.0604 | bench workload, tile sign-off `c00024c` |
+| throughput | at least 1.06 G vectors/s | 1.0604 | bench workload, both sign-off runs |
 | pipeline latency | at most 50 cycles | 41 | same |
-| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 um2 | tile `c00024c`, top `775b9a2` |
+| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 um2 | both sign-off runs |
 | tile setup / hold, func | 0 ps or better | +2.7 / +4.1 ps | tile sign-off, `c00024c` |
-| top setup, func, SS | 0 ps or better | +3.2 ps (ECO estimate; sign-off not run) | top ECO, `3cdfa8c` |
-| top hold, FF | 0 ps or better | +6.5 ps before the ECO (flow's extraction) | top finish, `f1926e6` |
-| top clock pin slew at TT | at most 60 ps | 51.6 ps at SS after the tree (estimate) | top tree, `51ce3b8` |
-| top port skew | at most 47.15 ps | not measured on the rerun top | |
-| routing and DRC, top | no violation | none on `775b9a2`; the rerun top's route is clean | top route, `f1926e6` |
-| static IR drop, top | 1.6% | VDD 1.007%, VSS 1.015% | top sign-off, `775b9a2` |
+| top setup / hold, func and shift | 0 ps or better | +3.2 ps at SS / +8.9 ps at FF | top sign-off, `3cdfa8c` |
+| top clock pin slew at TT | at most 60 ps | 52.2 ps | top sign-off, `3cdfa8c` |
+| top port skew | at most 47.15 ps | 37.2 ps | top sign-off, `3cdfa8c` |
+| routing and DRC, top | no violation | none | top sign-off, `3cdfa8c` |
+| static IR drop, top | 1.6% | 1.044% | top sign-off, `3cdfa8c` |
 | static IR drop, tile | 0.8% | 0.355% | tile sign-off, `c00024c` |
-| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all, top's own 1.6% | 1.015%, 0.355%, 1.370%, 0.850% | `make clock-supply` on `775b9a2` |
-| tile clock offset from the spine | at most 10 ps | +10.3 to +15.6 ps at SS, -13.9 to +13.0 ps at FF | top ECO estimate, `3cdfa8c` |
-| skew across the block | at most 100 ps | 141.6 ps at SS | `make skew` on `775b9a2` |
-| power, power virus | | tile 17.66 mW | tile sign-off, `c00024c` |
+| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all, top's own 1.6% | 1.016%, 0.355%, 1.371%, 1.044% | `make clock-supply` on `3cdfa8c` |
+| flat setup / hold | 0 ps or better | -24.2 ps at SS / +3.8 ps at FF | `make flat-timing` on `3cdfa8c` |
+| tile clock offset from the spine | at most 10 ps | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | `make flat-timing` on `3cdfa8c` |
+| skew across the block | at most 100 ps | 47.6 ps at SS, 65.8 ps at FF | `make skew` on `3cdfa8c` |
+| power, power virus | | tile 17.66 mW, top 158.3 mW | both sign-off runs |
 
 Known misses and weaknesses, beyond `signoff/pending`:
 
