@@ -19,16 +19,16 @@ mau_top,bench_latency_cycles,41
 mau_top,bench_throughput_gvps,1.0604
 mau_top,bench_workload_end_ns,22423.4
 mau_top,bench_workload_start_ns,3527.8
-mau_top,cell_area_um2,2407.25
+mau_top,cell_area_um2,2593.04
 mau_top,core_area_um2,69544.5
 mau_top,die_area_um2,69781
 mau_top,excepted_endpoints,337
 mau_top,exceptions,20
-mau_top,hold_slack_ns,-0.023024
+mau_top,hold_slack_ns,0.008944
 mau_top,max_delays_ns,10.943
 mau_top,period_ns,0.943
-mau_top,power_mw,156.967
-mau_top,setup_slack_ns,-0.014017
+mau_top,power_mw,158.306
+mau_top,setup_slack_ns,0.003194
 mau_top,synth_cells,8927
 mau_top,timed_endpoints,27822
-mau_top,wire_length_um,416618
+mau_top,wire_length_um,417638

@@ -351,3 +351,15 @@ The match-input budget between the top and the tile (613 and 640 ps of 943)
 thus closes at the top's sign-off only with the tiles late at SS, and not in
 flat timing. A lasting fix lies in the tile (its input hold padding against
 the -30 ps budget) or in the budget split, and was not attempted.
+
+With the two rows removed, ``signoff run signoff/mau_top.toml -j 12
+--record`` on the same layout (27 minutes) ended::
+
+   SIGNOFF PASS mau_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same figures. The other steps of ``make signoff`` were run one by
+one on the same layouts: ``make scan-sim`` passed at both levels (8 chains,
+418 and 548 shift cycles), ``make scan-sim-block`` passed (72 chains, 548
+cycles, 7 minutes), ``make cell-share`` passed at both levels and ``make
+xcheck`` passed. ``make flat-timing`` and ``make clock-supply`` failed as
+above. ``make signoff`` itself, in one go from a fresh clone, was not run.

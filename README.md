@@ -29,17 +29,16 @@ from committed files, but not as one `make signoff`.
 
 - **mau_tile: SIGNOFF PASS** (27 checks), rebuilt from an empty `build/` with
   the same figures as before.
-- **mau_top:** every item of every check passed in `signoff run` on the
-  layout of `3cdfa8c`. The verdict was FAIL only because the pending rows of
-  `slack` and `clocks` matched nothing, and they are removed. A run with the
-  rows removed is recorded in `runs/top_closure.rst` when it has ended.
+- **mau_top: SIGNOFF PASS** (29 checks) on the layout of `3cdfa8c`.
 - The top closes setup on the match inputs only with the tiles' clocks set
   9 to 14 ps after the spine's at SS. The plan's 10 ps between each tile's
   mean clock and the spine's (finding 10) is missed at SS, TT and FF, and
   flat timing, whose port budgets count from the mean of all registers,
   reads setup at -24.2 ps on the same inputs.
-- `make skew` passes. `make flat-timing` and `make clock-supply` fail (see
-  `signoff/pending`).
+- `make skew`, `make scan-sim` (both levels and the block), `make
+  cell-share` and `make xcheck` pass on these layouts. `make flat-timing`
+  and `make clock-supply` fail (see `signoff/pending`), so the design is not
+  signed off.
 - `make signoff` in one go from a fresh clone has not run to its end.
 
 | target | limit | measured | source |
