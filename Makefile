@@ -63,7 +63,7 @@ ci-early-top: $(BUILD)/top/1_synth.v
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # every step runs, and the target fails at the end if any step failed
 SIGNOFF_STEPS := \
-  "signoff run signoff/mau_tile.toml -j $(THREADS) --record" \
+  "test \"$$(cat $(SIGNOFF_TILE_STATUS))\" = 0" \
   "signoff run signoff/mau_top.toml -j $(THREADS) --record" \
   "$(MAKE) xcheck" \
   "$(MAKE) scan-sim LEVEL=tile NETLIST=$(BUILD)/tile/7_eco.v" \
@@ -75,8 +75,16 @@ SIGNOFF_STEPS := \
   "$(MAKE) cell-share LEVEL=tile" \
   "$(MAKE) cell-share LEVEL=top"
 
-.PHONY: signoff
-signoff: tile-eco top-eco
+# The tile's sign-off needs only the tile, so that under make -j 2 it runs
+# beside the top's back end; its exit status is read with the other steps.
+SIGNOFF_TILE_STATUS := $(BUILD)/signoff/mau_tile.status
+.PHONY: signoff signoff-tile
+signoff-tile: tile-eco
+	@mkdir -p $(dir $(SIGNOFF_TILE_STATUS))
+	@status=0; signoff run signoff/mau_tile.toml -j $(THREADS) --record || status=$$?; \
+	echo $$status > $(SIGNOFF_TILE_STATUS)
+
+signoff: tile-eco top-eco signoff-tile
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if ! eval "$$step"; then echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \

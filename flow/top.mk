@@ -29,7 +29,7 @@ TOP_VIEW_LIBS_tt = $(LIBS_TT)
 TOP_VIEW_LIBS_ff = $(LIBS_FF)
 
 # the top runs beside the tile, so it keeps to its own thread count
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_ODB_PYTHON = PYTHONPATH=$(FLOW_COMMON) openroad -python -no_init -no_splash -threads $(TOP_THREADS) -exit
 
