@@ -2,7 +2,8 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set tiles {u_stage0 u_stage1 u_stage2 u_stage3 u_stage4 u_stage5 u_stage6 u_stage7}
-set offset_limit_ps 10.0
+# each tile's mean clock against the spine's, earliest and latest, by corner
+set offset_window_ps [dict get {ss {0.0 20.0} tt {-20.0 20.0} ff {-20.0 20.0}} $corner]
 set failures {}
 
 proc figure {name value} {
@@ -87,10 +88,44 @@ if {[catch {
     lappend failures "no parasitics for the tile"
   }
 
-  # The SDC counts port budgets from the registers' mean clock arrival. Over the
-  # flat netlist that mean takes in the tiles' registers too.
+  # The top's sign-off reads each tile as a macro, so its port budgets count
+  # from the spine's registers alone. While the SDC is read, the helper that
+  # it sources ranks the spine's registers only, and not the mean over every
+  # register of the flat netlist, which the tiles' registers outnumber.
+  rename ::source ::flat_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[file tail [lindex $args end]] eq "sdc.tcl" && [info procs ::clock_arrival::latencies] ne ""} {
+      if {[info procs ::clock_arrival::all_latencies] ne ""} {
+        rename ::clock_arrival::all_latencies ""
+      }
+      rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+      proc ::clock_arrival::latencies {{skip {}}} {
+        set spine {}
+        dict for {clock pins} [all_latencies $skip] {
+          dict for {pin corners} $pins {
+            if {![regexp {^u_stage[0-7]/} [sta::get_full_name $pin]]} {
+              dict set spine $clock $pin $corners
+            }
+          }
+        }
+        return $spine
+      }
+    }
+    return $result
+  }
   set ::clock_tree_built $::env(FLAT_TREE_BUILT)
-  read_strict sdc {read_sdc $::env(FLAT_SDC)}
+  set sdc_failed [catch {read_strict sdc {read_sdc $::env(FLAT_SDC)}} sdc_message]
+  rename ::source ""
+  rename ::flat_source ::source
+  if {[info procs ::clock_arrival::all_latencies] eq ""} {
+    error "the SDC did not source the clock arrival helper, so the port reference is unknown"
+  }
+  rename ::clock_arrival::latencies ""
+  rename ::clock_arrival::all_latencies ::clock_arrival::latencies
+  if {$sdc_failed} {
+    error $sdc_message
+  }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
@@ -124,6 +159,10 @@ if {[catch {
   }
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup.txt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.txt
+  foreach {side label} {max setup min hold} {
+    report_checks -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end \
+      -digits 1 > $out/${label}_failing.txt
+  }
 
   # hold through every tile input: the worst slack at the pins inside the tile
   # that each input reaches
@@ -194,8 +233,10 @@ if {[catch {
       }
       set offset [expr {[mean [dict get $groups $tile]] - $spine}]
       figure "${tile}_clock_offset_ps" [format "%+.1f over %d registers" $offset [llength [dict get $groups $tile]]]
-      if {abs($offset) > $offset_limit_ps} {
-        lappend failures [format "%s clock mean %+.1f ps from the spine's" $tile $offset]
+      lassign $offset_window_ps earliest latest
+      if {$offset < $earliest || $offset > $latest} {
+        lappend failures [format "%s clock mean %+.1f ps from the spine's, outside %+.1f to %+.1f ps" \
+          $tile $offset $earliest $latest]
       }
     }
     foreach key [array names ::clock_arrival::chosen clk,*] {

@@ -163,8 +163,9 @@ take ``scan_en`` as their test enable.
 The top's clock tree drives the tile ``clk`` pins and the spine flops, and is
 balanced against the insertion delay that the tile's timing view gives. The
 targets are 80 ps of skew inside a tile and 100 ps across the block, and
-each tile's mean clock arrival within 10 ps of the spine flops' mean at SS,
-TT and FF. They are measured by the project's own flat timing.
+each tile's mean clock arrival inside the window that the timing budgets
+below give against the spine flops' mean: 0 to +20 ps at SS, and -20 to
++20 ps at TT and FF. They are measured by the project's own flat timing.
 
 Timing budgets
 --------------
@@ -209,6 +210,22 @@ tile ports                                           input max    input min    o
 The minimum input delay of -30 ps closes the tile's input hold against the
 offset allowed between its clock mean and the spine's, so that a tile that
 closes alone does not miss hold at the top.
+
+The window for each tile's mean clock arrival follows from these budgets.
+A tile that clocks after the spine takes from its input hold. The earliest
+data at a tile pin leaves a top input (minimum delay 0) or a spine flop, both
+counted from the spine's mean, and passes at least one buffer, so the -30 ps
+minimum covers a tile up to 30 ps late. The plan keeps 10 ps of that as
+margin, since hold inside a tile reads a few picoseconds worse in flat
+timing than alone, which sets the late edge at +20 ps. A tile that clocks
+before the spine takes from its input setup. At SS the 640 ps of the match
+inputs is the top's 613 ps plus 27 ps for the port buffer and its wire, with
+nothing left for an early tile, so the early edge at SS is 0. At TT and FF
+the same paths are 30 to 40% faster, and the early edge is set at -20 ps,
+where flat timing still reads every setup path with margin. The window is
+not symmetric about zero. A bound of 10 ps either way would allow a tile
+10 ps early at SS, which the match budget does not cover, and would hold a
+late tile to a third of what its hold budget allows.
 
 Floorplan
 ---------

@@ -363,3 +363,56 @@ one on the same layouts: ``make scan-sim`` passed at both levels (8 chains,
 cycles, 7 minutes), ``make cell-share`` passed at both levels and ``make
 xcheck`` passed. ``make flat-timing`` and ``make clock-supply`` failed as
 above. ``make signoff`` itself, in one go from a fresh clone, was not run.
+
+Flat timing from the spine's reference
+--------------------------------------
+
+The flat session read the top's SDC over both netlists, so the helper that
+the SDC sources ranked all 26,384 registers and chose a tile register as
+the reference of the top's port budgets. The top's sign-off reads each tile
+as a macro and ranks the spine's 3,776 registers alone. The flat check now
+ranks the same registers while it reads the SDC (``checks/flat_timing.tcl``),
+and the reference is ``u_hop1.out_data[146]`` in ``func``, the register that
+the top's sign-off names in its effective SDC. The offset bound was
+restated in the plan from the budgets, as 0 to +20 ps at SS and -20 to
++20 ps at TT and FF (plan, Timing budgets). ``make flat-timing -j 2`` on the
+layouts of ``c00024c`` (tile) and ``3cdfa8c`` (top), 15 minutes::
+
+   mode func, corner ss
+   setup_wns_ps                 -11.0
+   hold_wns_ps                  9.2
+   port_reference               u_hop1.out_data[146]$_DFF_P_/CLK, +0.0 ps from the spine mean
+   fail: setup slack -11.0 ps
+   FLAT-TIMING func ss: FAIL
+   ...
+   FLAT-TIMING FAIL: 1 of 6 sessions
+
+Five of the six sessions pass, with every tile offset inside the window
+(+9.0 to +14.0 ps at SS, -4.2 to +10.7 ps at TT, -14.6 to +12.2 ps at FF),
+setup at least +82.7 ps at TT, hold at least +3.8 ps at FF. Setup at SS
+fails on 207 match-input endpoints in every tile, at -6.1 to -7.5 ps in
+u_stage0 to u_stage3 and -10.1 to -11.0 ps in u_stage4 to u_stage7.
+
+The top's sign-off reads +3.2 ps on the same input (``u_stage6/mi_instr[96]``)
+and the flat check -11.0 ps. Both take the same launch reference and the
+same top clock path to the tile's ``clk`` pin. The difference lies in the
+tile's Liberty view. Its setup arc for ``mi_instr[96]`` is 23.4 ps, while
+the tile's netlist gives 202.8 ps of data, 182.6 ps of clock and 17.6 ps of
+setup, 37.8 ps in all. A session on the tile alone with the view's SDC gives
+199.7 ps and 175.2 ps with the 5% derates, and 190.2 ps and 184.4 ps without
+them, so 23.4 ps is the arc without derates. ``write_timing_model`` leaves
+the SDC's ``set_timing_derate`` out, so every check and delay arc of the
+tile's views lacks on-chip variation, about 5% of the tile's own clock and
+data paths (14 ps on this arc at SS). The top's sign-off and its ECO read
+these views, and so see setup at the match inputs some 14 ps better than
+the layout has it. Hold arcs are optimistic in the same way. Flat hold at
+FF still reads +3.8 ps, and tile input hold at least +27.9 ps.
+
+The remaining miss is structural at the budget split. At SS the top's
+613 ps and the port buffer's 27 ps fill the tile's 640 ps, and the 5%
+derate on the top's 265 ps of clock path to each tile pin and on its
+520 ps to the reference register is not covered by either budget. The
+tiles would have to clock 20 to 22 ps after the spine at SS, at or beyond
+the window's late edge. A fix needs the tile views written with derates
+and either a tile whose match inputs need less hold padding or a new split
+of the match budget, and was not attempted in this build.
