@@ -31,7 +31,7 @@ are recorded under ``runs/``.
      - high
      - The drop shares allow 3% at a clock buffer against 2%.
      - The locked static shares stay. Clock buffers get 1.0% from the bumps to any tile pin and 0.6% inside the tile, at the measured power.
-     - Own script ``checks/clock_supply.py`` (``make clock-supply``) on the routed levels with the drop maps of the whole sign-off runs; recorded in ``runs/full_pass.rst``. No hot-spot ECO has been run yet.
+     - Own script ``checks/clock_supply.py`` (``make clock-supply``), per rail, on the routed levels with the drop maps of the whole sign-off runs. On the tile of ``c00024c`` and the top of ``3cdfa8c`` (``runs/top_closure.rst``) the tile's clock cells read 0.355% (0.6%), the top's own 1.044% (1.6%) and the sum 1.371% (1.6%), while bumps to tile pins read 1.016% at u_stage5 and 1.008% at u_stage6 against 1.0%, which is open for the hot-spot repair ECO.
    * - 4
      - high
      - No port gives the cluster the header that it looks up. A stage 1 table keyed on a container that stage 0 writes cannot be looked up in time.
@@ -65,8 +65,8 @@ are recorded under ``runs/``.
    * - 10
      - medium
      - Tile input hold has no margin for the offset between the tile's and the spine's clock means.
-     - Tile input hold is closed against -30 ps. The top keeps each tile's mean clock within 10 ps of the spine's. Views are written one corner per session.
-     - Own flat timing script (``make flat-timing``) at SS, TT and FF on both routed netlists and their parasitics, reporting hold on every tile input and each tile's clock offset; recorded in ``runs/full_pass.rst``.
+     - Tile input hold is closed against -30 ps. The top keeps each tile's mean clock from 0 to +20 ps of the spine's at SS and within 20 ps either way at TT and FF, a window derived in the plan (section *Timing budgets*) in place of the first 10 ps. Views are written one corner per session.
+     - Own flat timing script (``make flat-timing``) at SS, TT and FF in both modes on both routed netlists and their parasitics, reporting hold on every tile input and each tile's clock offset. On the tile of ``c00024c`` and the top of ``3cdfa8c`` (``runs/top_closure.rst``, *Flat timing from the spine's reference*) every offset lies in the window, hold is at least +3.8 ps and tile input hold at least +9.0 ps (u_stage7 at FF), so the finding's case is met. Setup at SS on the match inputs fails at -11.0 ps, which is open.
    * - R2-1
      - high
      - A short core reset in the handshake repeats an access and falsely acknowledges the next one. A reset under 8 ns can clear the configuration unseen by ``cfg_clk``.

@@ -345,7 +345,8 @@ The own checks on the same layout:
   them, so the lateness that closes these inputs at the top gains nothing
   flat. Inside u_stage6 the input path carries 170 ps of hold buffers
   (for the tile's -30 ps minimum input delay). Hold is +3.8 ps at FF, and
-  tile input hold at least +27.9 ps.
+  tile input hold at least +5.1 ps (u_stage7 at FF; this line first read
+  +27.9 ps, which the session's log does not show).
 
 The match-input budget between the top and the tile (613 and 640 ps of 943)
 thus closes at the top's sign-off only with the tiles late at SS, and not in
@@ -406,7 +407,7 @@ tile's views lacks on-chip variation, about 5% of the tile's own clock and
 data paths (14 ps on this arc at SS). The top's sign-off and its ECO read
 these views, and so see setup at the match inputs some 14 ps better than
 the layout has it. Hold arcs are optimistic in the same way. Flat hold at
-FF still reads +3.8 ps, and tile input hold at least +27.9 ps.
+FF still reads +3.8 ps, and tile input hold at least +9.0 ps (u_stage7).
 
 The remaining miss is structural at the budget split. At SS the top's
 613 ps and the port buffer's 27 ps fill the tile's 640 ps, and the 5%
@@ -416,3 +417,30 @@ tiles would have to clock 20 to 22 ps after the spine at SS, at or beyond
 the window's late edge. A fix needs the tile views written with derates
 and either a tile whose match inputs need less hold padding or a new split
 of the match budget, and was not attempted in this build.
+
+Two more attempts on the match inputs were judged in the timer and not
+taken to layout. Trimming the tile's hold padding (each HB3 cell in the
+fanout of a match input stepped down to HB2 or HB1 while hold at FF keeps
+5 ps), tried in an OpenROAD session on the tile's ``6_final``, changed 6 of
+267 cells. It raised the tile's own setup on 2 of the 34 failing endpoints
+of u_stage6 (by 27 ps each) and left the other 32, whose hold at FF has no
+more than the margin to give. A shared clock trunk, with the spine's
+register tree fed from the tile line rather than from the port, would let
+the timer remove the derate on the common part of the two clock paths. The
+common part cannot reach past a column's own tap, so the gain would be
+about 3 ps for the west column, which misses by 6 ps, and about 12 ps for
+the east columns. Neither closes every tile. Setup at SS on the match
+inputs therefore stays at -11.0 ps until the tile's match-input registers
+need less hold padding (an earlier clock at those registers) or the match
+budget is split anew with the tile closed against it.
+
+The tile's views for the hand-off are written with the derates added
+(``flow/tile/view_derate.tcl``), which reads each arc with and without the
+derates and shifts the view by the difference. On the SS view of the tile
+of ``c00024c`` it matched all 2,860 setup and hold arcs of
+``write_timing_model`` to 0.00 ps before the shift, and it stops when an
+arc differs by more than 0.5 ps (seen on a copy with one hold value
+changed). The flow's own tile views, which the top's tree, ECO and
+sign-off read, were left as they are in this build, since a change there
+reruns the top from its clock tree; the top's sign-off figures above are
+therefore read through views without derates.
