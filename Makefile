@@ -31,6 +31,9 @@ include flow/tile.mk
 -include flow/top_eco.mk
 -include tb/sim.mk
 -include tb/virus.mk
+-include eco/tile.mk
+-include eco/top.mk
+-include flow/handoff.mk
 
 .PHONY: help
 help:
