@@ -10,7 +10,7 @@ mau_tile,excepted_endpoints,0
 mau_tile,exceptions,4
 mau_tile,hold_slack_ns,0.00414
 mau_tile,period_ns,0.943
-mau_tile,power_mw,17.6585
+mau_tile,power_mw,21.1993
 mau_tile,setup_slack_ns,0.002716
 mau_tile,synth_cells,25546
 mau_tile,timed_endpoints,12240
@@ -27,7 +27,7 @@ mau_top,exceptions,20
 mau_top,hold_slack_ns,0.008944
 mau_top,max_delays_ns,10.943
 mau_top,period_ns,0.943
-mau_top,power_mw,158.306
+mau_top,power_mw,189.439
 mau_top,setup_slack_ns,0.003194
 mau_top,synth_cells,8927
 mau_top,timed_endpoints,27822

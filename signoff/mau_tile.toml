@@ -108,3 +108,8 @@ names = [
   "mi_instr[118]", "mi_instr[119]", "mi_instr[140]", "mi_instr[141]", "mi_instr[142]", "mi_instr[143]",
 ]
 reason = "bits 23:20 of each slot instruction are unused, and no logic reads them"
+
+# the power virus proper: the workload's traffic, without reset and programming
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
