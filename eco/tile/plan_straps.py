@@ -1,0 +1,190 @@
+"""Plan of the added M5 strap pairs: the hot windows of the drop maps, each
+halved by a VDD and VSS pair copied from the pair on its left, and the signal
+nets whose wires the new shapes would touch."""
+import argparse
+import collections
+import csv
+import sys
+
+import odb
+
+NETS = ("VDD", "VSS")
+# the wide wires' spacing on M3 to M5, with room for the end-of-line rules
+CLEARANCE_UM = 0.08
+CHECKED_LAYERS = ("M3", "M4", "M5")
+
+
+class PlanError(Exception):
+    pass
+
+
+def grid_of(block, net_name):
+    net = block.findNet(net_name)
+    straps = {}
+    rows = set()
+    shapes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            shapes.append(box)
+            if box.isVia():
+                continue
+            layer = box.getTechLayer().getName()
+            if layer == "M5" and box.getDY() > box.getDX():
+                straps[(box.xMin() + box.xMax()) // 2] = box
+            elif layer == "M6":
+                rows.add((box.yMin() + box.yMax()) // 2)
+    if not straps or not rows:
+        raise PlanError(f"{net_name} has no M5 or M6 straps")
+    return net, straps, sorted(rows), shapes
+
+
+def layers_of(box):
+    if not box.isVia():
+        return [box.getTechLayer().getName()]
+    via = box.getTechVia() or box.getBlockVia()
+    return [layer.getName() for layer in (via.getBottomLayer(), via.getTopLayer())]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("odb")
+    parser.add_argument("windows", help="windows.csv of the maps before repair")
+    parser.add_argument("plan")
+    parser.add_argument("--hot-mv", type=float, required=True, help="a window at or above this drop is repaired")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    # hot windows, by strap column and M6 row, on either rail
+    hot = {}
+    with open(args.windows) as stream:
+        for row in csv.DictReader(stream):
+            width = float(row["x_high"]) - float(row["x_low"])
+            if int(row["column"]) >= 0 and width >= 5.0 and float(row["worst_mv"]) >= args.hot_mv:
+                key = (int(row["column"]), int(row["row"]))
+                hot[key] = max(hot.get(key, 0.0), float(row["worst_mv"]))
+    if not hot:
+        raise PlanError(f"no window of {args.windows} reaches {args.hot_mv} mV")
+
+    columns = collections.defaultdict(list)
+    for column, row in sorted(hot):
+        columns[column].append(row)
+    runs = []
+    for column, rows in sorted(columns.items()):
+        first = rows[0]
+        for previous, row in zip(rows, rows[1:] + [None]):
+            if row != previous + 1:
+                runs.append((column, first, previous))
+                first = row
+
+    plan = []
+    new_shapes = []
+    counts = collections.Counter()
+    for net_name in NETS:
+        net, straps, rows, shapes = grid_of(block, net_name)
+        xs = sorted(straps)
+        half_row = 144
+        for column, first, last in runs:
+            x_ref = xs[column]
+            offset = (xs[column + 1] - x_ref) // 2
+            strap = straps[x_ref]
+            low = strap.yMin() if first < 0 else rows[first] - half_row
+            high = strap.yMax() if last + 1 >= len(rows) else rows[last + 1] + half_row
+            box = (strap.xMin() + offset, low, strap.xMax() + offset, high)
+            plan.append(f"wire {net_name} M5 {box[0]} {box[1]} {box[2]} {box[3]}")
+            new_shapes.append(("M5", box))
+            counts[f"{net_name} straps"] += 1
+            counts[f"{net_name} strap_um"] += (high - low) / dbu
+            # the via stacks and M3 patches of the reference strap in that span
+            for shape in shapes:
+                if shape.getDX() > dbu or abs((shape.xMin() + shape.xMax()) // 2 - x_ref) > 100:
+                    continue
+                if shape is strap or not low <= (shape.yMin() + shape.yMax()) // 2 <= high:
+                    continue
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getBlockVia()
+                    x, y = shape.getViaXY()
+                    plan.append(f"via {net_name} {via.getName()} {x + offset} {y}")
+                    counts[f"{net_name} {via.getName()}"] += 1
+                    for layer in layers_of(shape):
+                        new_shapes.append((layer, (shape.xMin() + offset, shape.yMin(), shape.xMax() + offset, shape.yMax())))
+                else:
+                    layer = shape.getTechLayer().getName()
+                    if layer == "M5":
+                        continue
+                    plan.append(f"wire {net_name} {layer} {shape.xMin() + offset} {shape.yMin()} "
+                                f"{shape.xMax() + offset} {shape.yMax()}")
+                    new_shapes.append((layer, (shape.xMin() + offset, shape.yMin(), shape.xMax() + offset, shape.yMax())))
+                    counts[f"{net_name} {layer} patches"] += 1
+
+    # keep-out of the new shapes, by layer and in 2 um columns
+    clearance = int(CLEARANCE_UM * dbu)
+    bucket = 2 * dbu
+    zones = collections.defaultdict(list)
+    for layer, box in new_shapes:
+        if layer not in CHECKED_LAYERS:
+            continue
+        grown = (box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance)
+        for index in range(grown[0] // bucket, grown[2] // bucket + 1):
+            zones[(layer, index)].append(grown)
+
+    def touches(layer, box):
+        for index in range(box[0] // bucket, box[2] // bucket + 1):
+            for zone in zones.get((layer, index), ()):
+                if overlaps(zone, box):
+                    return True
+        return False
+
+    # pins cannot move: a strap near one stops the plan
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if touches(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())):
+                    raise PlanError(f"a new strap comes within {CLEARANCE_UM} um of pin {bterm.getName()}")
+
+    cleared = []
+    path = odb.dbWirePath()
+    point = odb.dbWirePathShape()
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None:
+            continue
+        found = False
+        walker = odb.dbWirePathItr()
+        walker.begin(wire)
+        while not found and walker.getNextPath(path):
+            while walker.getNextShape(point):
+                shape = point.shape
+                box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                if any(touches(layer, box) for layer in layers_of(shape)):
+                    found = True
+                    break
+        if found:
+            cleared.append(net.getName())
+    for name in cleared:
+        plan.append(f"clear {name}")
+
+    with open(args.plan, "w") as stream:
+        stream.write("\n".join(plan) + "\n")
+    lines = [f"hot windows {len(hot)} (at or above {args.hot_mv} mV), strap runs {len(runs)} a net"]
+    lines += [f"{key} {value:.1f}" if isinstance(value, float) else f"{key} {value}" for key, value in sorted(counts.items())]
+    lines.append(f"signal nets cleared {len(cleared)}")
+    lines += [f"run column {column} rows {first} to {last}" for column, first, last in runs]
+    with open(args.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except PlanError as error:
+        sys.exit(f"STRAP-PLAN FAIL: {error}")

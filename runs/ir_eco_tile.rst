@@ -1,0 +1,183 @@
+Tile power grid: hot-spot repair
+================================
+
+The closed tile (``build/tile/7_eco.odb``, SIGNOFF PASS in
+``build/signoff/mau_tile``) drops 0.355% on VSS and 0.345% on VDD at 17.66
+mW against its 0.8% share. The drop is well inside the share, but the top
+misses its 1.0% split from the bumps to the tile pins at ``u_stage5`` and
+``u_stage6``, and the tile's own drop at its clock buffers adds to that
+split in the 1.6% sum. The repair lowers the tile's hot spots, with the
+ports, pins, outline and logic kept. It runs on a copy of the closed tile
+(``make tile-ir-eco``, ``eco/tile.mk``), so that the frozen flow still
+rebuilds ``build/tile/7_eco.odb``.
+
+Diagnosis
+---------
+
+``make tile-ir-maps`` (``eco/tile/ir_maps.py``) reads the sign-off maps and
+sorts every terminal into the window between two M5 straps and two M6
+straps of its rail, 5.4 um by 5.4 um; the straps are found as the crossings
+of M5 and M6 in ``NET.current.csv``. Of the 221 full-width windows, the
+worst are these (``build/eco/tile/before/hotspots.txt``)::
+
+   net   drop mV       x       y  window (um)            via uA stack uA  unit, instance
+   VSS     2.486   48.87   41.04  44.8-50.2 x 39.4-44.8   233.5     46.0  g_header_group[0] + g_header_group[1], clkbuf_3_1__f_g_header_bank[1].g_group[2].u_gate.gated_clk
+   VDD     2.413   85.81   59.13  82.8-88.2 x 58.9-inf    153.0     66.2  port buffers + hv_out_data registers, clkbuf_3_2__f_g_header_bank[3].g_group[3].u_gate.gated_clk
+   VDD     2.302   42.01   56.97  39.6-45.0 x 55.9-58.9   196.2     39.5  g_header_group[3] + clock tree, clkbuf_3_6__f_g_header_bank[0].g_group[3].u_gate.gated_clk
+   VDD     2.267   47.30   42.39  45.0-50.4 x 39.7-45.1   238.5     42.9  g_header_group[0] + g_header_group[1], clkbuf_3_1__f_g_header_bank[2].g_group[0].u_gate.gated_clk
+   VDD     2.241   64.31   33.75  61.2-66.6 x 28.9-34.3   166.8     38.9  clock tree + u_commit, clkbuf_1_1__f_clk
+
+Two areas stand out (``pictures/ir/tile_vss_before.png`` and
+``tile_vdd_before.png``). The first is the tile's centre, where the header
+groups, the header banks' clock gates and buffers, the clock root
+(``clkbuf_1_1__f_clk``) and the commit logic lie (x of 40 to 66 um, y of 33
+to 45 um). The second is the north edge band above the last M6 pair, the
+header-vector output (``hv_out_data`` registers and their 352 port buffers
+in the top row, y = 59.13 um). The match interface (``mi_*``, ``mo_*``)
+enters on the south edge, and its band reads up to 1.87 mV, below both.
+
+The via currents in ``NET.current.csv`` show where the drop is taken. Each
+M5 and M6 crossing has two V5 bar cuts, and the one at (50.196, 39.393) um
+under the worst VSS point carries 234 uA, the most of the 228 VSS crossings
+(25 mA over 228 gives 110 uA on average). Each M2 rail reaches M5 through a
+stack of V2, V3 and V4 cuts at every crossing of its strap, which carries up
+to 67 uA in the north band. The M1 and M2 rails (0.018 um wide) carry the
+current up to 2.7 um to the nearest stack. A wider V5 array is not
+possible on the 0.12 um M5 straps: the deck wants every V5 as wide as the
+M6 it lands on (``V5.M6.AUX.2``), so the crossing already holds the two bar
+cuts that fit. More crossings and more stacks are the remedy.
+
+Repair
+------
+
+``eco/tile/plan_straps.py`` picks every window whose worst terminal, on
+either rail, reads at least 1.6 mV (``TILE_IR_HOT_MV``) and places a VDD and
+VSS M5 pair in its middle, 2.7 um from the pairs on each side, running from
+the M6 strap below the window to the one above it (to the core's edge for
+the edge rows). Each new strap is a copy of the strap of its rail 2.7 um to
+the left, shifted: the same 0.12 um M5 wire, the same V5 bars at each M6
+crossing and the same V2, V3 and V4 stack with its M3 patch at each rail, so
+that nothing new reaches the deck. Windows of one column that touch are
+joined into one strap. The plan then lists every signal net whose wires or
+vias come within 0.08 um of a new M3, M4 or M5 shape, and ``eco/tile/
+straps.tcl`` adds the shapes on a wire of their own, removes those nets'
+wires and routes them again from their guides with the stage's marker rule
+(``eco_route_clean`` of ``flow/common/eco_common.tcl``). No cell is added or
+moved for the grid: the pairs come to the clock buffers, so the buffers stay
+where the tree put them.
+
+=================================== ============ ============
+plan                                VDD          VSS
+=================================== ============ ============
+hot windows (of 221)                63           63
+strap runs                          43           43
+strap length                        275.2 um     281.1 um
+V5 vias (two bars each)             97           97
+V2, V3 and V4 stacks with M3 patch  530          539
+signal nets rerouted                2,917
+cells added or moved                0
+=================================== ============ ============
+
+The plan is written to ``build/eco/tile/reports/8_1_plan.txt``.
+
+Routing
+-------
+
+The new shapes touched 2,917 of the 28,636 signal nets, nearly all of them
+M3 wires that cross a rail where a new stack lands, and M5 wires in the new
+pairs' tracks. Their wires were removed and the detailed router took them
+from their global-route guides, with 3 threads on a shared machine
+(``build/eco/tile/logs/8_1_straps.log``). It took 2 h 51 min, with these
+markers after each iteration::
+
+   0th 13,229   1st 1,647   2nd 959   3rd 63   4th 11   5th 8   6th 7   7th 7   8th (stubborn tiles) 0
+   router markers after pass 1: 0
+
+``check_power_grid`` then found both nets connected.
+
+Timing
+------
+
+The stage reads the slack of the closed tile and of the rerouted tile with
+the same script (``eco/tile/timing.tcl``, the flow's own extraction, func
+and shift at the slow and fast corners), and starts the flow's timing ECO
+(``flow/tile/eco.tcl``, unchanged, with its margins) when a slack falls by
+more than 1 ps or below zero.
+
+====== ====== ====== ================ =================
+mode   corner check  closed tile (ps) after reroute (ps)
+====== ====== ====== ================ =================
+func   slow   setup  +5.1             +4.9
+func   slow   hold   +8.0             +8.0
+func   fast   setup  +146.6           +146.9
+func   fast   hold   +2.1             +0.3
+shift  slow   setup  +5441.4          +5440.0
+shift  slow   hold   +25.3            +24.7
+shift  fast   setup  +5692.2          +5691.2
+shift  fast   hold   +5.1             +4.7
+====== ====== ====== ================ =================
+
+Hold at the fast corner fell by 1.8 ps, at ``g_table[2].data_t0[20]`` and
+its neighbours, whose inputs were among the rerouted nets, so the timing ECO
+ran. It placed 44 HB1 delay cells, all before scan inputs that had 2 to 5 ps
+of hold before the repair too, and changed the threshold voltage of one
+cell for setup. It left the endpoints at 0.3 to 0.8 ps: their setup slack
+at the slow corner (37 to 39 ps) is below the 50 ps that an HB1 needs there.
+It rerouted 92 nets; the router stopped once on DRT-1231 (no access point on
+the SE pin of ``g_table[1].data_t0[20]``), and the stage removed that net's
+wires and routed again, as it does by design.
+
+The plan bounded the cells that the repair adds and moves at 20 each (the
+``[[goal]]`` entries of ``signoff/mau_tile_ir_eco.toml``), with none for the
+grid itself. The timing ECO's 44 delay cells exceed that bound, so sign-off
+will fail the ``cells_added`` goal as the configuration stands. The cells
+correct older low-margin endpoints, not a loss of the repair, and the worst
+endpoint is left where it was, so the timing ECO buys little here.
+
+Sign-off
+--------
+
+Not run yet. When this record was written the timing ECO's detailed route
+(``build/eco/tile/logs/8_3_timing.log``) was in its first iteration with 160
+markers after the 0th, and ``build/eco/tile/8_ir.*``, the GDS, the views and
+the after-repair maps did not exist. ``signoff/mau_tile_ir_eco.toml`` passes
+``signoff validate``. Whether sign-off accepts the virus run as ``[power]
+workload``, which is not among the bench's plusargs in
+``designs/mau_tile.json``, is not known. The remaining steps are::
+
+   make tile-ir-eco
+   signoff run signoff/mau_tile_ir_eco.toml --only power,ir -j 3 --out build/eco/tile/signoff_ir
+   make tile-ir-eco-signoff
+   make tile-ir-maps-after
+
+======================= ================================= ==============================================
+figure                  closed tile                       after repair
+======================= ================================= ==============================================
+VDD worst drop          2.41 mV (0.345%) at 85.8, 59.1 um not measured
+VSS worst drop          2.49 mV (0.355%) at 48.9, 41.0 um not measured
+worst clock cell, VDD   2.41 mV (0.345%)                  not measured
+worst clock cell, VSS   2.49 mV (0.355%)                  not measured
+setup func SS, sign-off +2.7 ps                           not measured
+hold func FF, sign-off  +4.1 ps                           not measured
+setup func SS, flow     +5.1 ps                           +4.9 ps after the strap route
+hold func FF, flow      +2.1 ps                           +0.3 ps after the strap route
+router markers          0                                 0 after the strap route
+cells added             0                                 44 by the timing ECO, not measured by sign-off
+======================= ================================= ==============================================
+
+The closed tile's figures are those of ``build/signoff/mau_tile`` (power run
+``test=workload``) and of the flow's own extraction of ``build/tile/7_eco``.
+
+Weaknesses
+----------
+
+- The before maps come from the power run ``test=workload``; the repair's
+  configuration asks for the virus run, so the two drops would not compare
+  exactly until the closed tile is run with the same workload.
+- The strap route took almost three hours on 3 threads for 2,917 nets. A
+  smaller plan (``TILE_IR_HOT_MV`` of 1.8 mV, 1,863 nets) would route sooner
+  for a smaller gain.
+- The stage's own estimate of the new drop was not made: OpenROAD's
+  ``analyze_power_grid`` on this machine read 122 mV on the closed tile with
+  the sign-off power of each instance, against sign-off's 2.49 mV, and was
+  not used.
