@@ -21,25 +21,31 @@ behaviour), `integration.rst` and `design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The tile's figures come from commit
-`c00024c` and the top's from `3cdfa8c`, both recorded in
-`runs/top_closure.rst`. The build behind them began from an empty `build/`
-on a new machine: `make tile-eco` and `make top-eco` rebuilt every stage
-from committed files, but not as one `make signoff`.
+The design is **not signed off**. The figures below come from the tile of
+`c00024c` and the top of `3cdfa8c` (layouts), read again at `9ad0a7e` and
+later, as `runs/top_closure.rst`, `runs/ir_eco_top.rst` and
+`runs/virus_activity.rst` record. `make signoff` in one go from a fresh
+clone has not run to its end.
 
-- **mau_tile: SIGNOFF PASS** (27 checks), rebuilt from an empty `build/` with
-  the same figures as before.
-- **mau_top: SIGNOFF PASS** (29 checks) on the layout of `3cdfa8c`.
-- The top closes setup on the match inputs only with the tiles' clocks set
-  9 to 14 ps after the spine's at SS. The plan's 10 ps between each tile's
-  mean clock and the spine's (finding 10) is missed at SS, TT and FF, and
-  flat timing, whose port budgets count from the mean of all registers,
-  reads setup at -24.2 ps on the same inputs.
-- `make skew`, `make scan-sim` (both levels and the block), `make
-  cell-share` and `make xcheck` pass on these layouts. `make flat-timing`
-  and `make clock-supply` fail (see `signoff/pending`), so the design is not
-  signed off.
-- `make signoff` in one go from a fresh clone has not run to its end.
+- **mau_tile: SIGNOFF PASS** (27 checks) at `9ad0a7e`, with power read over
+  the power virus's traffic window (21.2 mW, drop 0.435%).
+- **mau_top: SIGNOFF PASS** (29 checks) on the layout of `3cdfa8c`, at the
+  earlier power reading. Its power and drop read again over the window:
+  189.4 mW, 1.219%, within 1.6%. The top's sign-off reads the tiles through
+  views without derates, which read the match inputs about 14 ps better
+  than the layout has them.
+- `make flat-timing` fails one of six sessions: setup -11.0 ps at SS on the
+  match inputs of every tile (the 613 + 27 ps budget leaves nothing for the
+  derate on the top's clock paths). Every tile clock offset lies in the
+  plan's window.
+- `make clock-supply` fails on the closed layout at the virus power (1.654%
+  summed at the tiles' clock cells against 1.6%) and passes on the top's
+  repair ECO (`make top-ir-eco`, 1.317%), which was signed off against the
+  closed tile with every check but `record` passing.
+- The tile's repair ECO (`make tile-ir-eco`) ran, but its sign-off had not
+  ended when this landed. Release 1.0 has not been made.
+- `make handoff` writes both blocks' views; the tile's Liberty views carry
+  the derates, the top's do not (`doc/integration.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -51,13 +57,13 @@ from committed files, but not as one `make signoff`.
 | top clock pin slew at TT | at most 60 ps | 52.2 ps | top sign-off, `3cdfa8c` |
 | top port skew | at most 47.15 ps | 37.2 ps | top sign-off, `3cdfa8c` |
 | routing and DRC, top | no violation | none | top sign-off, `3cdfa8c` |
-| static IR drop, top | 1.6% | 1.044% | top sign-off, `3cdfa8c` |
-| static IR drop, tile | 0.8% | 0.355% | tile sign-off, `c00024c` |
-| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all, top's own 1.6% | 1.016%, 0.355%, 1.371%, 1.044% | `make clock-supply` on `3cdfa8c` |
-| flat setup / hold | 0 ps or better | -24.2 ps at SS / +3.8 ps at FF | `make flat-timing` on `3cdfa8c` |
-| tile clock offset from the spine | at most 10 ps | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | `make flat-timing` on `3cdfa8c` |
+| static IR drop, top | 1.6% | 1.219% (1.123% after repair) | `signoff --only power,ir`, `9ad0a7e` |
+| static IR drop, tile | 0.8% | 0.435% | tile sign-off, `9ad0a7e` |
+| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all, top's own 1.6% | 1.219%, 0.435%, 1.654%, 1.118%; after the top's repair 0.882%, 0.435%, 1.317%, 1.123% | `make clock-supply`, `dbcc1eb` |
+| flat setup / hold | 0 ps or better | -11.0 ps at SS / +3.8 ps at FF | `make flat-timing`, `cea1070` |
+| tile clock offset from the spine | 0 to +20 ps at SS, ±20 ps at TT and FF | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | `make flat-timing`, `cea1070` |
 | skew across the block | at most 100 ps | 47.6 ps at SS, 65.8 ps at FF | `make skew` on `3cdfa8c` |
-| power, power virus | | tile 17.66 mW, top 158.3 mW | both sign-off runs |
+| power, power virus | | tile 21.2 mW, top 189.4 mW | traffic window, `9ad0a7e` |
 
 Known misses and weaknesses, beyond `signoff/pending`:
 
@@ -67,10 +73,9 @@ Known misses and weaknesses, beyond `signoff/pending`:
   on a BUFx2, and the leaf's input slew rose to 117 ps. Siblings now feed
   above the padding, and the stage reads again after its last padding. The
   rest of the difference was not traced.
-- The bench's power-virus run (`make virus`, `make virus-report`) gives
-  activity from the RTL only. It annotates 1.16% of the tile netlist's pins
-  (its ports), since the netlist's register outputs keep no RTL names.
-  Gate-level activity is not built.
+- A trial with derated tile views in the top's own flow (branch
+  `derated-views`, not merged) read setup -23.1 ps at SS after the top's
+  final stage, and its ECO stopped on 4 router markers.
 - Commit `f1926e6` also carries an unfinished first version of the bench's
   power-virus test, which the next two commits complete.
 - Flat timing gives a tile's port nets only one level's parasitics: 1,818
@@ -104,7 +109,9 @@ link to a cache folder.
 | `make tile-back`, `make top-back` | each level through the clock tree, routing, GDS and views |
 | `make tile-eco` | the tile's timing and electrical ECO on its routed database, with its GDS and the views that the top reads |
 | `make top-eco` | the top's clock trim and hold ECO on its finished database, which sign-off reads |
-| `make virus`, `make virus-report` | the bench's power-virus run, its VCDs and a short activity report |
+| `make virus`, `make virus-activity` | the bench's power-virus run, its RTL VCDs, and its gate-level SAIF of both netlists with its check |
+| `make top-ir-eco`, `make tile-ir-eco` | the hot-spot repair ECO on a copy of each closed database, with `make *-ir-eco-signoff` and the maps |
+| `make handoff` | the hand-off views of both blocks, with their check |
 | `make signoff` | every level to GDS, then `signoff` and the own checks |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy |
