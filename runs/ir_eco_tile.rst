@@ -2,8 +2,10 @@ Tile power grid: hot-spot repair
 ================================
 
 The closed tile (``build/tile/7_eco.odb``, SIGNOFF PASS in
-``build/signoff/mau_tile``) drops 0.355% on VSS and 0.345% on VDD at 17.66
-mW against its 0.8% share. The drop is well inside the share, but the top
+``build/signoff/mau_tile``) dropped 0.355% on VSS and 0.345% on VDD at 17.66
+mW in its whole sign-off run, and 0.435% at 21.2 mW since power is read
+over the traffic window, against its 0.8% share. The drop is inside the
+share, but the top
 misses its 1.0% split from the bumps to the tile pins at ``u_stage5`` and
 ``u_stage6``, and the tile's own drop at its clock buffers adds to that
 split in the 1.6% sum. The repair lowers the tile's hot spots, with the
@@ -14,7 +16,8 @@ rebuilds ``build/tile/7_eco.odb``.
 Diagnosis
 ---------
 
-``make tile-ir-maps`` (``eco/tile/ir_maps.py``) reads the sign-off maps and
+``make tile-ir-maps`` (``eco/tile/ir_maps.py``) reads the sign-off maps of
+the whole run (17.66 mW, ``build/signoff/mau_tile/ir`` as it was then) and
 sorts every terminal into the window between two M5 straps and two M6
 straps of its rail, 5.4 um by 5.4 um; the straps are found as the crossings
 of M5 and M6 in ``NET.current.csv``. Of the 221 full-width windows, the
@@ -125,55 +128,86 @@ cell for setup. It left the endpoints at 0.3 to 0.8 ps: their setup slack
 at the slow corner (37 to 39 ps) is below the 50 ps that an HB1 needs there.
 It rerouted 92 nets; the router stopped once on DRT-1231 (no access point on
 the SE pin of ``g_table[1].data_t0[20]``), and the stage removed that net's
-wires and routed again, as it does by design.
+wires and routed again, as it does by design. The route ended without a
+marker after 1 h 10 min.
 
 The plan bounded the cells that the repair adds and moves at 20 each (the
 ``[[goal]]`` entries of ``signoff/mau_tile_ir_eco.toml``), with none for the
-grid itself. The timing ECO's 44 delay cells exceed that bound, so sign-off
-will fail the ``cells_added`` goal as the configuration stands. The cells
-correct older low-margin endpoints, not a loss of the repair, and the worst
-endpoint is left where it was, so the timing ECO buys little here.
+grid itself. The timing ECO's 44 delay cells exceed that bound, so a whole
+sign-off run will fail the ``cells_added`` goal as the configuration stands.
+The cells mend older low-margin endpoints rather than a loss of the repair,
+and the worst endpoint is left where it was, so the timing ECO buys little
+here. The final slack check of the stage (``8_ir_timing.txt``) passes: no
+slack is negative, and none is more than 3 ps below the closed tile's.
 
 Sign-off
 --------
 
-Not run yet. When this record was written the timing ECO's detailed route
-(``build/eco/tile/logs/8_3_timing.log``) was in its first iteration with 160
-markers after the 0th, and ``build/eco/tile/8_ir.*``, the GDS, the views and
-the after-repair maps did not exist. ``signoff/mau_tile_ir_eco.toml`` passes
-``signoff validate``. Whether sign-off accepts the virus run as ``[power]
-workload``, which is not among the bench's plusargs in
-``designs/mau_tile.json``, is not known. The remaining steps are::
+Between the hot-spot analysis and the after-repair runs, the tile's
+configuration came to read power over the workload's traffic window
+(``from_ns`` and ``to_ns``), which raised the closed tile's power from 17.66
+to 21.2 mW and its drop from 0.355% to 0.435%. The repair's configuration
+carries that window and names the virus run as its workload. Sign-off
+refused ``workload = "test=virus +seed=1"`` (``power.workload is plusargs,
+or one of the bench's runs: test=workload, ...``) and accepted the same run
+written as plusargs, ``+test=virus +seed=1``. To compare like with like, the
+closed tile was run again with the same ``[power]`` table, from a copy of
+the configuration that names ``build/tile/7_eco.*`` (not committed)::
 
-   make tile-ir-eco
-   signoff run signoff/mau_tile_ir_eco.toml --only power,ir -j 3 --out build/eco/tile/signoff_ir
-   make tile-ir-eco-signoff
-   make tile-ir-maps-after
+   signoff run signoff/mau_tile_ir_eco.toml --only power,ir -j 3 --out build/eco/tile/signoff_ir            10.4 min
+   signoff run build/eco/tile/mau_tile_virus_before.toml --only power,ir -j 3 --out build/eco/tile/signoff_ir_before  9.8 min
+   signoff run signoff/mau_tile_ir_eco.toml --only routing,timing,frozen -j 3 --out build/eco/tile/signoff_route_timing  12.2 min
 
-======================= ================================= ==============================================
-figure                  closed tile                       after repair
-======================= ================================= ==============================================
-VDD worst drop          2.41 mV (0.345%) at 85.8, 59.1 um not measured
-VSS worst drop          2.49 mV (0.355%) at 48.9, 41.0 um not measured
-worst clock cell, VDD   2.41 mV (0.345%)                  not measured
-worst clock cell, VSS   2.49 mV (0.355%)                  not measured
-setup func SS, sign-off +2.7 ps                           not measured
-hold func FF, sign-off  +4.1 ps                           not measured
-setup func SS, flow     +5.1 ps                           +4.9 ps after the strap route
-hold func FF, flow      +2.1 ps                           +0.3 ps after the strap route
-router markers          0                                 0 after the strap route
-cells added             0                                 44 by the timing ECO, not measured by sign-off
-======================= ================================= ==============================================
+   drop/VDD 0.271 % (at most 0.8), 1.9 mV at clkbuf_0_g_table[0].g_slot[1].clk_operand (52.11, 18.09)
+   drop/VSS 0.28143 % (at most 0.8), 1.97 mV at clkbuf_3_1__f_g_header_bank[1].g_group[2].u_gate.gated_clk (48.87, 41.04)
 
-The closed tile's figures are those of ``build/signoff/mau_tile`` (power run
-``test=workload``) and of the flow's own extraction of ``build/tile/7_eco``.
+=========================== =============================== ===============================
+figure                      closed tile                     after repair
+=========================== =============================== ===============================
+power, virus run, window    21.23 mW                        21.26 mW
+VDD worst drop              2.96 mV (0.423%) at 85.8, 59.1  1.90 mV (0.271%) at 52.1, 18.1
+VSS worst drop              3.05 mV (0.435%) at 48.9, 41.0  1.97 mV (0.281%) at 48.9, 41.0
+VDD worst clock cell        2.96 mV (0.423%)                1.90 mV (0.271%)
+VSS worst clock cell        3.05 mV (0.435%)                1.97 mV (0.281%)
+mean drop, VDD and VSS      0.797 and 0.789 mV              0.607 and 0.601 mV
+setup func SS               +2.7 ps                         +6.6 ps
+hold func FF                +4.1 ps                         +2.7 ps
+hold func SS and TT         +8.0 and +5.8 ps                +8.0 and +5.8 ps
+setup shift SS              +5,443.6 ps                     +5,445.2 ps
+hold shift FF               +4.1 ps                         +2.7 ps
+router markers              0                               0
+cells added, moved          (start)                         44, 0 (1 resized)
+nets rerouted               (start)                         3,374
+signal wire                 180,831 um                      181,048 um
+=========================== =============================== ===============================
+
+The slack and wire figures of the closed tile are those of its whole run
+(``build/signoff/mau_tile``, ``test=workload`` power); slack does not depend
+on the workload. ``frozen`` passes: ports, logic, pins, pin order and
+outline are unchanged. The worst clock cells are the worst terminals in both
+runs. Inside the tile the repair takes 0.15% from the drop at its clock
+buffers, which is what the summed 1.6% at the top gains from it. The
+tighter aim is ``ir_drop_pct`` at most 0.30%, a goal of the configuration.
+
+The before and after maps are in ``pictures/ir/tile_vdd_before_same.png``,
+``tile_vss_before_same.png``, ``tile_vdd_after.png`` and
+``tile_vss_after.png`` (``make tile-ir-maps-after``, ``eco/ir_picture.py``,
+one scale of 2.5 mV, so the closed tile's worst windows saturate). The
+remaining hot spots lie at 1.7 to 1.97 mV: the window of the old worst
+point, now halved (47.5 to 50.2 um), the clock buffers of the ALU slots
+(``clkbuf_0_g_table[0].g_slot[1].clk_operand``) at y = 18 um, whose windows
+read below 1.6 mV in the first maps and got no pair, and the header groups'
+clock gates near (79, 52) um.
+
+The whole sign-off run (``make tile-ir-eco-signoff``) was not made, and
+``make clock-supply`` was not run on the repaired tile.
 
 Weaknesses
 ----------
 
-- The before maps come from the power run ``test=workload``; the repair's
-  configuration asks for the virus run, so the two drops would not compare
-  exactly until the closed tile is run with the same workload.
+- The windows were chosen on the maps of the run ``test=workload`` without
+  the traffic window (17.66 mW). The ALU slots' clock buffers at y = 18 um
+  read just under 1.6 mV there and are now among the worst.
 - The strap route took almost three hours on 3 threads for 2,917 nets. A
   smaller plan (``TILE_IR_HOT_MV`` of 1.8 mV, 1,863 nets) would route sooner
   for a smaller gain.

@@ -132,6 +132,12 @@ reason = "bits 23:20 of each slot instruction are unused, and no logic reads the
 figure = "ir_drop_pct"
 max = 0.8
 
+# the aim after repair: 0.281% measured on the virus run (signoff --only
+# power,ir), with 0.02% for a later rerun
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.30
+
 [[goal]]
 figure = "cells_added"
 max = 20

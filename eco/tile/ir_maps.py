@@ -151,7 +151,11 @@ def main():
 
     # the worst windows of each rail, for the pictures
     for net in NETS:
-        own = [item for item in table if item["net"] == net][:args.marks]
+        own = []
+        for item in table:
+            if item["net"] == net and all(abs(item["x"] - mark["x"]) + abs(item["y"] - mark["y"]) > 8 for mark in own):
+                own.append(item)
+        own = own[:args.marks]
         marks = [f"{item['x']:.2f},{item['y']:.2f},{'worst, ' if rank == 0 else ''}{item['unit'].split(' + ')[0]} "
                  f"{item['worst_mv']:.2f} mV" for rank, item in enumerate(own)]
         (out / f"marks_{net}.txt").write_text("\n".join(marks) + "\n")
