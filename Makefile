@@ -34,6 +34,7 @@ include flow/tile.mk
 -include eco/tile.mk
 -include eco/top.mk
 -include flow/handoff.mk
+-include flow/pictures.mk
 
 .PHONY: help
 help:
@@ -63,31 +64,48 @@ ci-early-top: $(BUILD)/top/1_synth.v
 	signoff validate signoff/mau_top.toml
 	signoff run signoff/mau_top.toml -j $(THREADS) --early $(BUILD)/top/1_synth.v --out $(CI_OUT)/mau_top_early
 
-# every level from a clean checkout to GDS, then sign-off and the own checks;
-# every step runs, and the target fails at the end if any step failed
+# Every level from a clean checkout to GDS, the hot-spot repair of both, the
+# sign-off of the closed and the repaired databases, the own checks on the
+# repaired ones and the hand-off views. Every step runs, and the target fails
+# at the end if any step failed. Each sign-off run keeps its exit status, so
+# that under make -j 2 the tile's runs go on beside the top's back end.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+signoff_status = mkdir -p $(SIGNOFF_STATUS); status=0; $(2) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1)
+
 SIGNOFF_STEPS := \
-  "test \"$$(cat $(SIGNOFF_TILE_STATUS))\" = 0" \
-  "signoff run signoff/mau_top.toml -j $(THREADS) --record" \
+  "test \"$$(cat $(SIGNOFF_STATUS)/mau_tile)\" = 0" \
+  "test \"$$(cat $(SIGNOFF_STATUS)/mau_top)\" = 0" \
+  "test \"$$(cat $(SIGNOFF_STATUS)/mau_tile_ir_eco)\" = 0" \
+  "test \"$$(cat $(SIGNOFF_STATUS)/mau_top_ir_eco)\" = 0" \
   "$(MAKE) xcheck" \
-  "$(MAKE) scan-sim LEVEL=tile NETLIST=$(BUILD)/tile/7_eco.v" \
-  "$(MAKE) scan-sim LEVEL=top NETLIST=$(BUILD)/top/7_eco.v" \
-  "$(MAKE) scan-sim-block TILE_NETLIST=$(BUILD)/tile/7_eco.v NETLIST=$(BUILD)/top/7_eco.v" \
-  "$(MAKE) flat-timing" \
-  "$(MAKE) skew" \
-  "$(MAKE) clock-supply" \
-  "$(MAKE) cell-share LEVEL=tile" \
-  "$(MAKE) cell-share LEVEL=top"
+  "$(MAKE) scan-sim LEVEL=tile NETLIST=$(BUILD)/eco/tile/8_ir.v" \
+  "$(MAKE) scan-sim LEVEL=top NETLIST=$(BUILD)/eco/top/8_ir.v" \
+  "$(MAKE) scan-sim-block TILE_NETLIST=$(BUILD)/eco/tile/8_ir.v NETLIST=$(BUILD)/eco/top/8_ir.v" \
+  "$(MAKE) flat-timing CHECKS_DESIGN=repaired" \
+  "$(MAKE) skew CHECKS_DESIGN=repaired" \
+  "$(MAKE) clock-supply CHECKS_DESIGN=repaired" \
+  "$(MAKE) cell-share LEVEL=tile CHECKS_DESIGN=repaired" \
+  "$(MAKE) cell-share LEVEL=top CHECKS_DESIGN=repaired" \
+  "$(MAKE) handoff HANDOFF_TILE_COMMIT=$$(git rev-parse HEAD) HANDOFF_TOP_COMMIT=$$(git rev-parse HEAD)"
 
-# The tile's sign-off needs only the tile, so that under make -j 2 it runs
-# beside the top's back end; its exit status is read with the other steps.
-SIGNOFF_TILE_STATUS := $(BUILD)/signoff/mau_tile.status
-.PHONY: signoff signoff-tile
+.PHONY: signoff signoff-tile signoff-top signoff-tile-ir signoff-top-ir
 signoff-tile: tile-eco
-	@mkdir -p $(dir $(SIGNOFF_TILE_STATUS))
-	@status=0; signoff run signoff/mau_tile.toml -j $(THREADS) --record || status=$$?; \
-	echo $$status > $(SIGNOFF_TILE_STATUS)
+	@$(call signoff_status,mau_tile,signoff run signoff/mau_tile.toml -j $(THREADS) --record)
 
-signoff: tile-eco top-eco signoff-tile
+signoff-top: top-eco
+	@$(call signoff_status,mau_top,signoff run signoff/mau_top.toml -j $(THREADS) --record)
+
+# The repairs read the closed levels' sign-off maps, which exist only after
+# those runs, so make is called again for them.
+signoff-tile-ir: signoff-tile
+	@$(call signoff_status,mau_tile_ir_eco,$(MAKE) tile-ir-eco && \
+	  signoff run signoff/mau_tile_ir_eco.toml -j $(THREADS) --release --record)
+
+signoff-top-ir: signoff-top signoff-tile-ir
+	@$(call signoff_status,mau_top_ir_eco,$(MAKE) top-ir-eco && \
+	  signoff run signoff/mau_top_ir_eco.toml -j $(THREADS) --release --record)
+
+signoff: signoff-tile-ir signoff-top-ir
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if ! eval "$$step"; then echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \

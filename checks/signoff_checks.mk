@@ -1,4 +1,13 @@
+# CHECKS_DESIGN=repaired reads the hot-spot repair's databases and sign-off
+# maps instead of the closed ones, with its own results folder
+CHECKS_DESIGN ?= closed
+ifeq ($(CHECKS_DESIGN),repaired)
+CHECKS2 := $(BUILD)/checks_repaired
+else ifeq ($(CHECKS_DESIGN),closed)
 CHECKS2 := $(BUILD)/checks2
+else
+$(error CHECKS_DESIGN is closed or repaired, not $(CHECKS_DESIGN))
+endif
 CHECKS_CPUS ?= 12-14
 CHECKS_THREADS := 3
 CHECKS_PIN = taskset -c $(CHECKS_CPUS)
@@ -22,12 +31,23 @@ FLAT := $(CHECKS2)/flat
 FLAT_DEV_STAGE ?= 3_place
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff
-# each level's final layout is its ECO stage's
+# each level's final layout is its ECO stage's, or the repair's
+ifeq ($(CHECKS_DESIGN),repaired)
+final_dir_tile := $(CHECKS_BUILD)/eco/tile
+final_dir_top := $(CHECKS_BUILD)/eco/top
+final_stage_tile := 8_ir
+final_stage_top := 8_ir
+flat_final = $(final_dir_$(1))/$(final_stage_$(1)).v
+else
+final_dir_tile := $(CHECKS_BUILD)/tile
+final_dir_top := $(CHECKS_BUILD)/top
 final_stage_tile := 7_eco
 final_stage_top := 7_eco
-flat_final = $(wildcard $(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).v)
-flat_netlist = $(if $(call flat_final,$(1)),$(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).v,$(FLAT)/dev/$(1).v)
-flat_spef = $(if $(call flat_final,$(1)),$(wildcard $(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).spef),$(FLAT)/dev/$(1).spef)
+flat_final = $(wildcard $(final_dir_$(1))/$(final_stage_$(1)).v)
+endif
+final_path = $(final_dir_$(1))/$(final_stage_$(1))
+flat_netlist = $(if $(call flat_final,$(1)),$(call final_path,$(1)).v,$(FLAT)/dev/$(1).v)
+flat_spef = $(if $(call flat_final,$(1)),$(call final_path,$(1)).spef,$(FLAT)/dev/$(1).spef)
 FLAT_TOP_NETLIST := $(call flat_netlist,top)
 FLAT_TILE_NETLIST := $(call flat_netlist,tile)
 FLAT_TOP_SPEF := $(call flat_spef,top)
@@ -72,9 +92,13 @@ skew: $(addsuffix /session.log,$(SKEW_SESSIONS))
 	@$(PYTHON) checks/skew.py $(SKEW_SESSIONS)
 
 # slvt share and utilization of a level's latest database
-CELL_SHARE_STAGES = $(final_stage_$(LEVEL)) 6_final 5_2_route 5_1_grt 4_cts 3_place
+CELL_SHARE_STAGES = 7_eco 6_final 5_2_route 5_1_grt 4_cts 3_place
+ifeq ($(CHECKS_DESIGN),repaired)
+CELL_SHARE_DB ?= $(call final_path,$(LEVEL)).odb
+else
 CELL_SHARE_DB ?= $(firstword $(wildcard $(foreach stage,$(CELL_SHARE_STAGES),$(CHECKS_BUILD)/$(LEVEL)/$(stage).odb)) \
   $(CHECKS_BUILD)/$(LEVEL)/3_place.odb)
+endif
 CELL_SHARE_TARGET := $(if $(filter tile,$(LEVEL)),--target 52)
 
 cell-share:
@@ -82,11 +106,18 @@ cell-share:
 
 # supply at the clock cells over both levels, from signoff's ir maps, else
 # from own maps under $(CHECKS2)/ir
-CLOCK_SUPPLY_STAGE = $(firstword $(wildcard $(CHECKS_BUILD)/$(1)/$(final_stage_$(1)).odb) $(CHECKS_BUILD)/$(1)/3_place.odb)
+ifeq ($(CHECKS_DESIGN),repaired)
+CLOCK_SUPPLY_TILE_DB ?= $(call final_path,tile).odb
+CLOCK_SUPPLY_TOP_DB ?= $(call final_path,top).odb
+CLOCK_SUPPLY_TILE_MAPS ?= $(BUILD)/signoff/mau_tile_ir_eco/ir
+CLOCK_SUPPLY_TOP_MAPS ?= $(BUILD)/signoff/mau_top_ir_eco/ir
+else
+CLOCK_SUPPLY_STAGE = $(firstword $(wildcard $(call final_path,$(1)).odb) $(CHECKS_BUILD)/$(1)/3_place.odb)
 CLOCK_SUPPLY_TILE_DB ?= $(call CLOCK_SUPPLY_STAGE,tile)
 CLOCK_SUPPLY_TOP_DB ?= $(call CLOCK_SUPPLY_STAGE,top)
 CLOCK_SUPPLY_TILE_MAPS ?= $(BUILD)/signoff/mau_tile/ir $(CHECKS2)/ir/tile
 CLOCK_SUPPLY_TOP_MAPS ?= $(BUILD)/signoff/mau_top/ir $(CHECKS2)/ir/top
+endif
 CLOCK_SUPPLY = $(CHECKS_ODB_PYTHON) checks/clock_supply.py --supply 0.7 \
   --top-to-tile 1.0 --in-tile 0.6 --total 1.6 --top-own 1.6
 

@@ -8,18 +8,24 @@ TILE_IR_PICTURES := runs/pictures/ir
 TILE_IR_BEFORE_MAPS := $(BUILD)/signoff/mau_tile/ir
 TILE_IR_SIGNOFF := $(BUILD)/signoff/mau_tile_ir_eco
 TILE_IR_SUPPLY_V := 0.7
-TILE_IR_THREADS := 3
+TILE_IR_THREADS := 8
 TILE_IR_OPENROAD = openroad -no_init -no_splash -threads $(TILE_IR_THREADS) -exit
 TILE_IR_ENV = $(TILE_ENV) THREADS=$(TILE_IR_THREADS) REPORTS=$(TILE_IR_REPORTS) FLOW_DIR=flow/tile
 
 # A window between two straps of each rail gets a pair in its middle at
-# this drop. At 1.6 mV the plan covered 63 of the 221 windows; 1.5 mV took
-# 78 windows and 3,448 signal nets to reroute, 1.8 mV 38 windows and 1,863.
-TILE_IR_HOT_MV := 1.6
+# this share of the worst window's drop. The first plan set 1.6 mV on maps
+# whose worst window read 2.486 mV (0.64 of it) and covered 63 of the 221
+# windows; 1.5 mV took 78 windows and 3,448 signal nets to reroute, 1.8 mV
+# 38 windows and 1,863. A share follows the map's shape: when the power
+# read by sign-off changed, a bar in mV chose another plan.
+TILE_IR_HOT_SHARE := 0.64
 # both maps share one scale, so that their colours compare
 TILE_IR_SCALE_MV := 2.5
-# a slack that falls further than this below the closed tile's starts the
-# flow's own timing ECO
+# A negative slack after the reroute starts the flow's own timing ECO. A
+# loss short of that does not: the flow's ECO pads every endpoint to its
+# margins, and in the first run, started by a 1.8 ps loss of hold that stayed
+# positive, it put its 44 delay cells on endpoints that the repair had not
+# touched. The final check still fails a loss over the final tolerance.
 TILE_IR_TIMING_TOLERANCE_PS := 1.0
 TILE_IR_FINAL_TOLERANCE_PS := 3.0
 
@@ -88,11 +94,11 @@ $(TILE_IR)/before/timing.txt: $(TILE_IR_STAMPS)/timing_before.sha | $(TILE_IR_LO
 
 # strap plan from the maps
 $(TILE_IR_STAMPS)/plan.sha: $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv eco/tile/plan_straps.py FORCE
-	$(call stamp,$(TILE_IR_HOT_MV))
+	$(call stamp,$(TILE_IR_HOT_SHARE))
 
 $(TILE_IR)/8_1_plan.txt: $(TILE_IR_STAMPS)/plan.sha | $(TILE_IR_LOGS) $(TILE_IR_REPORTS)
 	$(call logged,$(ODB_PYTHON) eco/tile/plan_straps.py $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv $@.tmp \
-	  --hot-mv $(TILE_IR_HOT_MV) --report $(TILE_IR_REPORTS)/8_1_plan.txt,$(TILE_IR_LOGS)/8_1_plan.log)
+	  --hot-share $(TILE_IR_HOT_SHARE) --report $(TILE_IR_REPORTS)/8_1_plan.txt,$(TILE_IR_LOGS)/8_1_plan.log)
 	mv $@.tmp $@
 	cat $(TILE_IR_REPORTS)/8_1_plan.txt
 
@@ -124,10 +130,10 @@ $(TILE_IR_STAMPS)/timing_straps.sha: $(TILE_IR)/8_2_extract.odb $(TILE_IR)/8_2_e
 $(TILE_IR_REPORTS)/8_2_timing.txt: $(TILE_IR_STAMPS)/timing_straps.sha $(TILE_IR)/before/timing.txt eco/tile/timing_gate.py
 	$(call tile_ir_timing,$(TILE_IR)/8_2_extract.odb,$(TILE_IR)/8_2_extract.spef,$@,timing_straps)
 	$(PYTHON) eco/tile/timing_gate.py $(TILE_IR)/before/timing.txt $@ --tolerance-ps $(TILE_IR_TIMING_TOLERANCE_PS) \
-	  --decision $(TILE_IR_REPORTS)/8_2_decision.txt
+	  --repair-on negative --decision $(TILE_IR_REPORTS)/8_2_decision.txt
 
 # The flow's own timing ECO, with its margins, runs on the rerouted tile
-# only if a slack fell; otherwise the extracted tile is the result.
+# only if a slack is negative; otherwise the extracted tile is the result.
 TILE_IR_ECO_SETTINGS = SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(TILE_ECO_HOLD_MARGIN_PS) \
   PORT_BUFFER_CELL=$(TILE_ECO_PORT_BUFFER) SLEW_SPLIT_PS=$(TILE_ECO_SLEW_SPLIT_PS) SLVT_LIMIT_PCT=$(TILE_SLVT_LIMIT_PCT)
 
@@ -234,4 +240,4 @@ tile-ir-cases: $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv
 	@$(call tile_ir_expect_failure,timing_gate,$(PYTHON) eco/tile/timing_gate.py $(TILE_IR_CASES)/before_timing.txt \
 	  $(TILE_IR_CASES)/after_timing.txt --tolerance-ps $(TILE_IR_FINAL_TOLERANCE_PS) --fail,TIMING FAIL)
 	@$(call tile_ir_expect_failure,strap_plan,$(ODB_PYTHON) eco/tile/plan_straps.py $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv \
-	  $(TILE_IR_CASES)/plan.txt --hot-mv 1000 --report $(TILE_IR_CASES)/plan_report.txt,STRAP-PLAN FAIL)
+	  $(TILE_IR_CASES)/plan.txt --hot-share 1.5 --report $(TILE_IR_CASES)/plan_report.txt,STRAP-PLAN FAIL)

@@ -54,7 +54,8 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("windows", help="windows.csv of the maps before repair")
     parser.add_argument("plan")
-    parser.add_argument("--hot-mv", type=float, required=True, help="a window at or above this drop is repaired")
+    parser.add_argument("--hot-share", type=float, required=True,
+                        help="a window at or above this share of the worst window's drop is repaired")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -63,16 +64,25 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    # hot windows, by strap column and M6 row, on either rail
-    hot = {}
+    # hot windows, by strap column and M6 row, on either rail. The bar is a
+    # share of the worst full-width window, so that the plan follows the
+    # map's shape and not the power level that the maps were read at.
+    if not 0.0 < args.hot_share <= 1.0:
+        raise PlanError(f"--hot-share {args.hot_share} is not in (0, 1]")
+    windows = []
     with open(args.windows) as stream:
         for row in csv.DictReader(stream):
             width = float(row["x_high"]) - float(row["x_low"])
-            if int(row["column"]) >= 0 and width >= 5.0 and float(row["worst_mv"]) >= args.hot_mv:
-                key = (int(row["column"]), int(row["row"]))
-                hot[key] = max(hot.get(key, 0.0), float(row["worst_mv"]))
-    if not hot:
-        raise PlanError(f"no window of {args.windows} reaches {args.hot_mv} mV")
+            if int(row["column"]) >= 0 and width >= 5.0:
+                windows.append(((int(row["column"]), int(row["row"])), float(row["worst_mv"])))
+    if not windows:
+        raise PlanError(f"no full-width window in {args.windows}")
+    worst_mv = max(drop for _, drop in windows)
+    hot_mv = args.hot_share * worst_mv
+    hot = {}
+    for key, drop in windows:
+        if drop >= hot_mv:
+            hot[key] = max(hot.get(key, 0.0), drop)
 
     columns = collections.defaultdict(list)
     for column, row in sorted(hot):
@@ -174,7 +184,8 @@ def main():
 
     with open(args.plan, "w") as stream:
         stream.write("\n".join(plan) + "\n")
-    lines = [f"hot windows {len(hot)} (at or above {args.hot_mv} mV), strap runs {len(runs)} a net"]
+    lines = [f"hot windows {len(hot)} of {len({key for key, _ in windows})} (at or above {hot_mv:.3f} mV, {args.hot_share} of the worst "
+             f"window's {worst_mv:.3f} mV), strap runs {len(runs)} a net"]
     lines += [f"{key} {value:.1f}" if isinstance(value, float) else f"{key} {value}" for key, value in sorted(counts.items())]
     lines.append(f"signal nets cleared {len(cleared)}")
     lines += [f"run column {column} rows {first} to {last}" for column, first, last in runs]

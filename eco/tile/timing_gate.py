@@ -23,12 +23,15 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--tolerance-ps", type=float, required=True, help="loss that needs no repair")
     parser.add_argument("--decision", help="file for 'repair' or 'keep'")
+    parser.add_argument("--repair-on", choices=("negative", "loss"), default="loss",
+                        help="decide 'repair' on a negative slack only, or also on a loss over the tolerance")
     parser.add_argument("--fail", action="store_true", help="fail on a negative slack or a loss over the tolerance")
     args = parser.parse_args()
 
     before = read(args.before)
     after = read(args.after)
     losses = []
+    negative = []
     print(f"{'mode':6} {'corner':6} {'check':6} {'before ps':>10} {'after ps':>10}")
     for mode in args.modes:
         for corner in args.corners:
@@ -37,11 +40,14 @@ def main():
                 if key not in before or key not in after:
                     sys.exit(f"TIMING FAIL: no {check} slack of {mode} at {corner}")
                 print(f"{mode:6} {corner:6} {check:6} {before[key]:10.1f} {after[key]:10.1f}")
+                if after[key] < 0:
+                    negative.append(key)
                 if after[key] < 0 or after[key] < before[key] - args.tolerance_ps:
                     losses.append(f"{mode} {corner} {check} {before[key]:.1f} to {after[key]:.1f} ps")
     if args.decision:
         with open(args.decision, "w") as stream:
-            stream.write("repair\n" if losses else "keep\n")
+            repair = negative if args.repair_on == "negative" else losses
+            stream.write("repair\n" if repair else "keep\n")
     for loss in losses:
         print(f"loss: {loss}")
     if args.fail and losses:
