@@ -96,14 +96,18 @@ signoff-top: top-eco
 	@$(call signoff_status,mau_top,signoff run signoff/mau_top.toml -j $(THREADS) --record)
 
 # The repairs read the closed levels' sign-off maps, which exist only after
-# those runs, so make is called again for them.
+# those runs, so make is called again for them. A release run compares its
+# figures with the record and may not write it, so each repaired level has
+# a recording run and then a release run.
 signoff-tile-ir: signoff-tile
 	@$(call signoff_status,mau_tile_ir_eco,$(MAKE) tile-ir-eco && \
-	  signoff run signoff/mau_tile_ir_eco.toml -j $(THREADS) --release --record)
+	  signoff run signoff/mau_tile_ir_eco.toml -j $(THREADS) --record && \
+	  signoff run signoff/mau_tile_ir_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/mau_tile_ir_eco_release)
 
 signoff-top-ir: signoff-top signoff-tile-ir
 	@$(call signoff_status,mau_top_ir_eco,$(MAKE) top-ir-eco && \
-	  signoff run signoff/mau_top_ir_eco.toml -j $(THREADS) --release --record)
+	  signoff run signoff/mau_top_ir_eco.toml -j $(THREADS) --record && \
+	  signoff run signoff/mau_top_ir_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/mau_top_ir_eco_release)
 
 signoff: signoff-tile-ir signoff-top-ir
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

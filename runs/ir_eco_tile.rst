@@ -215,3 +215,56 @@ Weaknesses
   ``analyze_power_grid`` on this machine read 122 mV on the closed tile with
   the sign-off power of each instance, against sign-off's 2.49 mV, and was
   not used.
+
+Second run: plan by share of the worst window
+---------------------------------------------
+
+The first plan took its windows at 1.6 mV on maps read over the whole bench
+run. Once power was read over the traffic window, the same bar would have
+chosen another plan, and the ALU slots' clock buffers at y = 18 um had got
+no pair. The bar became a share of the worst window (``TILE_IR_HOT_SHARE`` of
+0.64, the first plan's 1.6 of 2.486 mV), and the timing ECO after the strap
+route now starts on a negative slack only, since in the first run a hold
+loss of 1.8 ps that stayed positive set it padding 44 endpoints that the
+repair had not touched. ``make tile-ir-eco`` ran from ``05d9935`` on the maps
+of the tile's sign-off at the traffic window, with 8 threads::
+
+   hot windows 60 (at or above 1.948 mV, 0.64 of the worst window's 3.044 mV), strap runs 38 a net
+   VDD straps 38, 255.1 um, 490 V2 to V4 stacks with M3 patch, 89 V5 vias
+   VSS straps 38, 261.0 um, 499 V2 to V4 stacks with M3 patch, 89 V5 vias
+   signal nets cleared 2688
+
+The plan now covers the ALU slots' clock buffer windows in the south half.
+The detailed route stopped in its second iteration on DRT-1231 (no access
+point on the SI pin of ``u_cfg_store.g_word[0].check[2]``), and the stage
+removed that net's wires and routed again from the start. That route and
+the pass after it, which rerouted the 618 nets that the markers named, both
+stuck at the same markers from the fifth iteration on::
+
+   pass 1: 0th 13,254   1st 2,488   2nd 1,796   3rd 1,072   4th 991   5th to 64th 988
+   pass 2: 0th 7,203    1st 1,732   2nd 1,445   ...         5th to 17th 989
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0     22      0      8      0
+   EOL                 50     13      0      8      0      1
+   Metal Spacing       25    187      0     23      0      2
+   Short               95     75      1     34      0      4
+   eolKeepOut         336     50      0     37      0      6
+
+The run was stopped in the second pass after 2 h 40 min, since a third pass
+reroutes the same nets. Markers that survive a reroute of every net that
+they name are tied to fixed shapes. The stage deletes its marker report at
+the start of each pass, so the markers' places were not read. A one-off
+query on the closed tile found no new shape of the plan that overlaps, or
+comes within the layer's spacing of, a cell pin, a cell obstruction, a
+block pin or a shape of the other rail on M1 to M5. The likely cause, not
+confirmed, is the M2 end of the new V2 stacks at the rails: a cell pin next
+to a rail is reached by a V1 onto the M2 track beside it, which the new
+stack's enclosure closes, as the DRT-1231 stop shows for one pin. The first
+plan put its stacks at other rails and its route converged.
+
+The repaired tile of the first run (``f43a881``) remains in ``build/eco/tile``
+(its ``8_ir`` stage), but the committed scripts no longer make it, and the
+top's repair was signed off against the closed tile instead. The tile's
+repair is open: the plan must keep its V2 stacks clear of the pins' access
+tracks, and the stage must keep each pass's marker report.

@@ -66,6 +66,6 @@ top     f1926e6  grt      -16.9     -1,559     +8.9 (FF)    0                   
 top     f1926e6  route    -6.0      -129.9     +6.5 (FF)    0          0         49,871        :doc:`top_closure`
 top     3cdfa8c  eco      +3.2      0          +8.9 (FF)    0          0         49,871        :doc:`top_closure`
 top     3cdfa8c  signoff  +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`top_closure`
-======= =top     dbcc1eb  ir eco   +3.2      0          +8.9 (FF)    0          0         49,871        :doc:`ir_eco_top`
+top     dbcc1eb  ir eco   +3.2      0          +8.9 (FF)    0          0         49,871        :doc:`ir_eco_top`
 tile    c00024c  signoff  +2.7      0          +4.1         0          0         3,480         :doc:`ir_eco_top`
-======= ======== ========= ========== ============ ========== ========= ============= =============================
+======= ======== ======== ========= ========== ============ ========== ========= ============= =============================
