@@ -81,8 +81,15 @@ variable                    default                  meaning
 ``HANDOFF_TOP_COMMIT``      none, must be given      commit whose flow wrote the top's database
 =========================== ======================== ==================================================
 
-The defaults name the power-grid repair ECO's databases. Until that stage
-exists, the closed databases serve::
+The defaults name the power-grid repair ECO's databases. The tile's repair
+has not converged (``runs/ir_eco_tile.rst``), so the delivered views pair
+the top's repair with the closed tile, whose abstract the top was routed
+with::
+
+   make handoff HANDOFF_TILE_DIR=build/tile HANDOFF_TILE_SOURCE=build/tile/7_eco \
+     HANDOFF_TILE_COMMIT=c00024c HANDOFF_TOP_COMMIT=dbcc1eb
+
+Both blocks' closed databases serve with::
 
    make handoff HANDOFF_TILE_DIR=build/tile HANDOFF_TOP_DIR=build/top HANDOFF_STAGE=7_eco \
      HANDOFF_TILE_COMMIT=c00024c HANDOFF_TOP_COMMIT=3cdfa8c
@@ -332,8 +339,10 @@ package, is outside the block's budget.
 The static drop limit is 3% at 1.25 times the power-virus power, which is
 2.4% at the measured power, shared as 0.8% inside the tile and 1.6% from the
 bumps to the tile pins (:doc:`plan`, section *Power*). Sign-off of
-``7_eco`` of ``3cdfa8c`` read 1.044% (7.31 mV) at the power-virus power of
-158.3 mW, and the tile's sign-off of ``c00024c`` read 0.355%. The block uses
+``7_eco`` of ``3cdfa8c`` read 1.219% (8.53 mV at ``u_stage5``'s pins) at the
+power-virus power of 189.4 mW over the traffic window, and the top's supply
+repair (``8_ir`` of ``dbcc1eb``, 14 M7 straps over the tiles' pins) read
+1.123%. The tile's sign-off of ``c00024c`` read 0.435% at 21.2 mW. The block uses
 M8 and M9 over its whole area, so the chip must not route signals on them
 over the block.
 
@@ -393,12 +402,14 @@ The following were not done or not checked:
   ``mi_s6_instr[96]`` into ``u_stage6``. Every tile clock offset lies in the
   plan's window (``runs/top_closure.rst``, *Flat timing from the spine's
   reference*). The views were not compared against flat timing otherwise.
-* ``make clock-supply`` failed on the closed databases: the drop from the
-  bumps to the tile pins at the clock buffers read 1.016% at ``u_stage5``
-  against 1.0% (``runs/top_closure.rst``).
-* The views of the default source, the power-grid repair ECO's ``8_ir``
-  stage, have not been written or checked. Only those of the closed
-  databases have.
+* ``make clock-supply`` fails on the closed databases at the traffic
+  window's power: the drop from the bumps to the tile pins at the clock
+  buffers reads 1.219% at ``u_stage5`` against 1.0%, and 1.654% summed
+  against 1.6%. On the top's repair with the closed tile it passes
+  (0.882%, 1.317%), as ``runs/ir_eco_top.rst`` records.
+* The views of the top's repair with the closed tile passed the hand-off
+  check (pins, arcs and MANIFEST of both blocks). The tile's own repair
+  has no views.
 * No signal-integrity (crosstalk) or electromigration analysis was run at
   either level, and no dynamic drop analysis. The drop figures are static.
 * There is one extraction corner, since ASAP7 has one set of rules. No

@@ -373,3 +373,52 @@ aim of 1.1%, set at the lower power, would fail at 1.123%. Every tile was
 counted with the closed tile's own run, since the repaired tile was not
 built in this session, and the repaired top was not routed again against
 a repaired tile.
+
+Whole sign-off at the traffic window
+------------------------------------
+
+Both tops then had their whole sign-off runs with power over the traffic
+window, on the tree of ``05d9935`` (the repair's scripts as in ``dbcc1eb``,
+its database unchanged since that commit), each with ``-j 4`` and
+``--record``::
+
+   signoff run signoff/mau_top.toml -j 4 --record                                            SIGNOFF PASS mau_top: 29 passed        58 min
+   signoff run signoff/mau_top_ir_eco.toml -D tile=build/eco/top/closed_tile -j 4 --record   SIGNOFF PASS mau_top_ir_eco: 30 passed 64 min
+
+   drop/VDD 1.123 % (at most 1.6), 7.86 mV at clkbuf_1_1_1_clk_regs (287.442, 82.62)
+   drop/VSS 1.1137 % (at most 1.6), 7.8 mV at output4864 (437.805, 71.55)
+   goals: 1.123 (at most 1.6), cells_added 0 (at most 0), cells_moved 0 (at most 0)
+   frozen: 0 changes in ports, logic, pins, pin order and outline
+
+``make top-ir-maps-after TOP_IR_TILE_VIEWS=build/tile/eco_views`` then drew
+the maps after repair (``pictures/ir/top_vdd_after.png`` and
+``top_vss_after.png``) and read the supply at the clock cells from both
+runs' maps:
+
+===================================== ================================ ================================
+figure                                closed top                       repaired top
+===================================== ================================ ================================
+worst drop VDD                        8.47 mV (1.210%) at u_stage6     7.86 mV (1.123%), spine clock
+worst drop VSS                        8.53 mV (1.219%) at u_stage5     7.80 mV (1.114%), east port strip
+bumps to tile pins (1.0%)             1.219% at u_stage5               0.882% at u_stage3
+inside the tile (0.6%)                0.435%                           0.435%
+tile clock cells, both levels (1.6%)  1.654%                           1.317%
+top clock cells (1.6%)                1.118%                           1.123%
+make clock-supply                     FAIL                             PASS
+setup func SS, hold func FF           +3.2 ps, +8.9 ps                 +3.2 ps, +8.9 ps
+router violations, DRC                0, 0                             0, 0
+cells added, moved                                                     0, 0
+===================================== ================================ ================================
+
+The own checks on the repaired top with the closed tile gave the same
+figures as on the closed top: ``make flat-timing CHECKS_DESIGN=repaired``
+with the closed tile's netlist and parasitics fails one of six sessions
+(setup -11.0 ps at SS on the match inputs, the row ``flat_timing`` of
+``signoff/pending``), ``make skew`` passes (65.8 ps at FF against 100 ps),
+``make cell-share`` passes at both levels, and ``make scan-sim-block`` with
+``build/eco/top/8_ir.v`` flushed all 72 chains in 548 shift cycles.
+
+The repaired tile's second run did not converge (``ir_eco_tile.rst``), so
+the top was not routed again against a repaired tile, and each tile is
+counted with the closed tile's 21.2 mW.
+
