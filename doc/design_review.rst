@@ -31,7 +31,7 @@ are recorded under ``runs/``.
      - high
      - The drop shares allow 3% at a clock buffer against 2%.
      - The locked static shares stay. Clock buffers get 1.0% from the bumps to any tile pin and 0.6% inside the tile, at the measured power.
-     - Own script ``checks/clock_supply.py`` (``make clock-supply``), per rail, on the routed levels with the drop maps of the whole sign-off runs. On the tile of ``c00024c`` and the top of ``3cdfa8c`` (``runs/top_closure.rst``) the tile's clock cells read 0.355% (0.6%), the top's own 1.044% (1.6%) and the sum 1.371% (1.6%), while bumps to tile pins read 1.016% at u_stage5 and 1.008% at u_stage6 against 1.0%, which is open for the hot-spot repair ECO.
+     - Own script ``checks/clock_supply.py`` (``make clock-supply``), per rail, on the routed levels with the drop maps of the whole sign-off runs, at the power virus's traffic window (tile 21.2 mW, block 189.4 mW). On the closed tile of ``c00024c`` and top of ``3cdfa8c`` it fails: the drop from the bumps to the tile pins reads 1.219% at u_stage5 against 1.0%, and 1.654% summed at the tiles' clock cells against 1.6%. On the top's supply repair (``make top-ir-eco``, 14 M7 straps over the tiles' supply pins, ``runs/ir_eco_top.rst``) with the closed tile it passes at ``05d9935``: 0.882% to the tile pins, 0.435% in the tile, 1.317% summed and 1.123% at the top's own clock cells, so the finding's case is met on the repaired top.
    * - 4
      - high
      - No port gives the cluster the header that it looks up. A stage 1 table keyed on a container that stage 0 writes cannot be looked up in time.

@@ -390,6 +390,13 @@ its database unchanged since that commit), each with ``-j 4`` and
    goals: 1.123 (at most 1.6), cells_added 0 (at most 0), cells_moved 0 (at most 0)
    frozen: 0 changes in ports, logic, pins, pin order and outline
 
+A release run then compared its figures with that record (sign-off refuses
+``--release`` together with ``--record``)::
+
+   signoff run signoff/mau_top_ir_eco.toml -D tile=build/eco/top/closed_tile -j 8 --release --out build/signoff/mau_top_ir_eco_release
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mau_top_ir_eco: 31 passed; not applicable: antenna, rebuilt, faults      49 min
+
 ``make top-ir-maps-after TOP_IR_TILE_VIEWS=build/tile/eco_views`` then drew
 the maps after repair (``pictures/ir/top_vdd_after.png`` and
 ``top_vss_after.png``) and read the supply at the clock cells from both
@@ -421,4 +428,3 @@ with the closed tile's netlist and parasitics fails one of six sessions
 The repaired tile's second run did not converge (``ir_eco_tile.rst``), so
 the top was not routed again against a repaired tile, and each tile is
 counted with the closed tile's 21.2 mW.
-

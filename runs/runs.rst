@@ -68,4 +68,7 @@ top     3cdfa8c  eco      +3.2      0          +8.9 (FF)    0          0        
 top     3cdfa8c  signoff  +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`top_closure`
 top     dbcc1eb  ir eco   +3.2      0          +8.9 (FF)    0          0         49,871        :doc:`ir_eco_top`
 tile    c00024c  signoff  +2.7      0          +4.1         0          0         3,480         :doc:`ir_eco_top`
+top     05d9935  signoff  +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`ir_eco_top`
+top     05d9935  ir eco   +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`ir_eco_top`
+tile    05d9935  ir eco                                                988                     :doc:`ir_eco_tile`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

@@ -9,87 +9,153 @@ eight times in the top level, `mau_top`, which retimes the header between
 stages, holds the configuration port and collects errors. Configuration is
 held in flip-flops under a SEC-DED code with a scrubber.
 
-![routed top: eight tiles in two rows, the spine between them](runs/pictures/top_final.png)
+![mau_top after the supply repair: eight tiles in two rows, the spine between them](runs/pictures/top_repaired.png)
 
-The picture shows the routed top after its ECO (commit `3cdfa8c`) on M3 to M6,
-the tiles as their abstracts.
-The routed tile is in `runs/pictures/tile_final.png` (M4 to M6).
+The top (438.0 x 159.3 um) places the tiles in two rows of four, the even
+stages mirrored in the north row, with the spine's pipeline registers,
+clock tree and configuration logic between the rows. Headers enter on the
+west edge and leave on the east edge, and each tile's match interface
+(`mi_sN_*`, `mo_sN_*`) leaves by the nearest north or south edge. The
+picture marks the 14 M7 straps that the supply repair added over the tiles'
+supply pins.
+
+![mau_tile units](runs/pictures/tile_units.png)
+
+In the tile (97.6 x 60.5 um) the three tables' ALU slots fill the south and
+east, the header banks and the configuration store the north-west, and the
+commit network lies under the header outputs in the north-east. Each
+table's gateway logic lies partly among the header banks that it reads and
+partly at the south edge beside the match interface. About 70% of the
+cells have no hierarchical name after synthesis, and the picture gives each
+of them the unit of the registers that it feeds.
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (structure,
 clocking, floorplan, budgets, power), `interface.rst` (ports, registers and
-behaviour), `integration.rst` and `design_review.rst`.
+behaviour), `integration.rst` (the hand-off views and how to use them) and
+`design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the tile of
-`c00024c` and the top of `3cdfa8c` (layouts), read again at `9ad0a7e` and
-later, as `runs/top_closure.rst`, `runs/ir_eco_top.rst` and
-`runs/virus_activity.rst` record. `make signoff` in one go from a fresh
-clone has not run to its end.
+The design is **not signed off**, and release 1.0 has not been made. The
+figures below come from the layouts of the tile at `c00024c`, the top at
+`3cdfa8c` and the top's supply repair at `dbcc1eb`, read at the commits
+that the table names. `make signoff` has not yet run in one go from a fresh
+clone; the runs below were made stage by stage with the same commands.
+Runs named at `05d9935` were made on that commit's tree or on later trees
+whose flow, constraint and sign-off files are the same.
 
-- **mau_tile: SIGNOFF PASS** (27 checks) at `9ad0a7e`, with power read over
-  the power virus's traffic window (21.2 mW, drop 0.435%).
-- **mau_top: SIGNOFF PASS** (29 checks) on the layout of `3cdfa8c`, at the
-  earlier power reading. Its power and drop read again over the window:
-  189.4 mW, 1.219%, within 1.6%. The top's sign-off reads the tiles through
-  views without derates, which read the match inputs about 14 ps better
-  than the layout has them.
-- `make flat-timing` fails one of six sessions: setup -11.0 ps at SS on the
-  match inputs of every tile (the 613 + 27 ps budget leaves nothing for the
-  derate on the top's clock paths). Every tile clock offset lies in the
-  plan's window.
-- `make clock-supply` fails on the closed layout at the virus power (1.654%
-  summed at the tiles' clock cells against 1.6%) and passes on the top's
-  repair ECO (`make top-ir-eco`, 1.317%), which was signed off against the
-  closed tile with every check but `record` passing.
-- The tile's repair ECO (`make tile-ir-eco`) ran, but its sign-off had not
-  ended when this landed. Release 1.0 has not been made.
-- `make handoff` writes both blocks' views; the tile's Liberty views carry
-  the derates, the top's do not (`doc/integration.rst`).
-
-| target | limit | measured | source |
+| configuration | database | verdict | run |
 |---|---|---|---|
-| throughput | at least 1.06 G vectors/s | 1.0604 | bench workload, both sign-off runs |
-| pipeline latency | at most 50 cycles | 41 | same |
-| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 um2 | both sign-off runs |
-| tile setup / hold, func | 0 ps or better | +2.7 / +4.1 ps | tile sign-off, `c00024c` |
-| top setup / hold, func and shift | 0 ps or better | +3.2 ps at SS / +8.9 ps at FF | top sign-off, `3cdfa8c` |
-| top clock pin slew at TT | at most 60 ps | 52.2 ps | top sign-off, `3cdfa8c` |
-| top port skew | at most 47.15 ps | 37.2 ps | top sign-off, `3cdfa8c` |
-| routing and DRC, top | no violation | none | top sign-off, `3cdfa8c` |
-| static IR drop, top | 1.6% | 1.219% (1.123% after repair) | `signoff --only power,ir`, `9ad0a7e` |
-| static IR drop, tile | 0.8% | 0.435% | tile sign-off, `9ad0a7e` |
-| clock buffer supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% in all, top's own 1.6% | 1.219%, 0.435%, 1.654%, 1.118%; after the top's repair 0.882%, 0.435%, 1.317%, 1.123% | `make clock-supply`, `dbcc1eb` |
-| flat setup / hold | 0 ps or better | -11.0 ps at SS / +3.8 ps at FF | `make flat-timing`, `cea1070` |
-| tile clock offset from the spine | 0 to +20 ps at SS, ±20 ps at TT and FF | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | `make flat-timing`, `cea1070` |
-| skew across the block | at most 100 ps | 47.6 ps at SS, 65.8 ps at FF | `make skew` on `3cdfa8c` |
-| power, power virus | | tile 21.2 mW, top 189.4 mW | traffic window, `9ad0a7e` |
+| `signoff/mau_tile.toml` | closed tile, `build/tile/7_eco` | **SIGNOFF PASS**, 27 checks | `signoff run --record` at `9ad0a7e` |
+| `signoff/mau_top.toml` | closed top, `build/top/7_eco` | **SIGNOFF PASS**, 29 checks | `signoff run --record` at `05d9935` |
+| `signoff/mau_top_ir_eco.toml` | top after the supply repair, `build/eco/top/8_ir`, with the closed tile | **SIGNOFF PASS**, 30 checks; with `--release`, 31 checks (`record` compared) | `signoff run -D tile=build/eco/top/closed_tile --record`, then `--release`, at `05d9935` |
+| `signoff/mau_tile_ir_eco.toml` | tile after its supply repair | not run | the repair's route does not converge (`runs/ir_eco_tile.rst`) |
 
-Known misses and weaknesses, beyond `signoff/pending`:
+The own checks on the repaired top with the closed tile:
 
-- In a trial of the tree stage, its reading of clock pin slew ran below a
-  fresh session's on its result (41.4 against 51.7 ps). Part of the cause was
-  found: a sibling driver fed from a padding buffer's net hung an 87 um wire
-  on a BUFx2, and the leaf's input slew rose to 117 ps. Siblings now feed
-  above the padding, and the stage reads again after its last padding. The
-  rest of the difference was not traced.
-- A trial with derated tile views in the top's own flow (branch
-  `derated-views`, not merged) read setup -23.1 ps at SS after the top's
-  final stage, and its ECO stopped on 4 router markers.
-- Commit `f1926e6` also carries an unfinished first version of the bench's
-  power-virus test, which the next two commits complete.
+| check | result |
+|---|---|
+| `make clock-supply` | PASS: 0.882% bumps to tile pins, 0.435% in the tile, 1.317% in all, 1.123% at the top's own clock cells |
+| `make flat-timing` | FAIL in 1 of 6 sessions: setup -11.0 ps at SS on 207 match-input endpoints in every tile |
+| `make skew` | PASS: 47.6 ps at SS, 53.2 ps at TT, 65.8 ps at FF, against 100 ps |
+| `make cell-share` | PASS at both levels |
+| `make scan-sim-block` | PASS: 72 chains, 548 shift cycles, with `build/eco/top/8_ir.v` and the closed tile |
+| `make handoff` | HANDOFF-CHECK PASS at both blocks, from the top's repair (`dbcc1eb`) and the closed tile (`c00024c`) |
+
+## Targets
+
+Each figure names the run that made it: a sign-off run of a configuration,
+or an own check, at the commit given.
+
+| target | limit | closed layout | after the top's supply repair | run |
+|---|---|---|---|---|
+| throughput | at least 1.06 G vectors/s | 1.0604 | 1.0604 | bench workload in each sign-off run |
+| pipeline latency | at most 50 cycles | 41 | 41 | same |
+| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 | 69,781 | sign-off runs, `9ad0a7e` and `05d9935` |
+| tile setup / hold, both modes | 0 ps or better | +2.7 ps at SS / +4.1 ps at FF | unchanged | `mau_tile`, `9ad0a7e` |
+| top setup / hold, both modes | 0 ps or better | +3.2 ps at SS / +8.9 ps at FF | +3.2 / +8.9 ps | `mau_top` and `mau_top_ir_eco`, `05d9935` |
+| clock pin slew at TT | at most 60 ps | tile 30.1 ps, top 52.2 ps | 52.2 ps | same |
+| port skew | at most 47.15 ps | tile 18.0 ps, top 37.2 ps | 37.2 ps | same |
+| routing, DRC, LVS | no violation | none at either level | none | same |
+| static drop, tile | 0.8% | 0.435% at 21.2 mW | not repaired | `mau_tile`, `9ad0a7e` |
+| static drop, top | 1.6% | 1.219% at 189.4 mW | 1.123% | `mau_top` and `mau_top_ir_eco`, `05d9935` |
+| clock cell supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% summed, 1.6% at the top's own | 1.219%, 0.435%, **1.654%**, 1.118% | 0.882%, 0.435%, 1.317%, 1.123% | `make clock-supply`, `05d9935` |
+| repair's added and moved cells | 0 and 0 (the repair's plan) | | 0 and 0 | `mau_top_ir_eco`, `05d9935` |
+| flat setup / hold | 0 ps or better | **-11.0 ps** at SS / +3.8 ps at FF | the same | `make flat-timing`, `cea1070` and `05d9935` |
+| tile clock offset from the spine | 0 to +20 ps at SS, ±20 ps at TT and FF | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | the same | same |
+| skew across the block | at most 100 ps | 47.6 ps at SS, 65.8 ps at FF | the same | `make skew`, `05d9935` |
+| scan shift, 72 chains | every chain flushes | pass, 548 cycles | pass | `make scan-sim-block`, `05d9935` |
+| power, power virus | | tile 21.2 mW, top 189.4 mW | 189.5 mW | traffic window of `+test=virus` |
+
+Figures in bold miss their limit. The requirement for the supply is 3%
+drop per rail at 1.25 times the power-virus power with both levels summed,
+and 2% at every clock buffer, which at the measured power are the 2.4% and
+1.6% that the shares above divide.
+
+## Supply drop before and after the repair
+
+The maps show the static drop of each level on VSS at the power virus's
+traffic window, from sign-off's own maps. The top's repair puts an M7 strap
+of each rail over the midpoint of the tiles' supply pins, where sign-off
+takes each tile's current, and lowers the drop at the tile pins from 1.219%
+to 0.882%. The tile's maps before its own repair mark the hot spots: the
+centre, where the header banks' clock gates, the clock root and the commit
+logic lie, and the north band of header-output registers and their port
+buffers. The tile's repair is open.
+
+| | before | after |
+|---|---|---|
+| top, VSS | ![top VSS before](runs/pictures/ir/top_vss_before.png) | ![top VSS after](runs/pictures/ir/top_vss_after.png) |
+| tile, VSS | ![tile VSS before](runs/pictures/ir/tile_vss_before.png) | not repaired |
+
+The VDD maps are beside them in `runs/pictures/ir/`, with the records in
+`runs/ir_eco_top.rst` and `runs/ir_eco_tile.rst`.
+
+## What is open
+
+The rows of `signoff/pending` hold the misses with their figures:
+
+- **Flat timing at SS.** Setup misses by 11.0 ps on 207 match-input
+  endpoints in every tile. The tile views that the top's flow reads come
+  from `write_timing_model`, which leaves the derates out, so the top's own
+  sign-off reads these arcs about 14 ps better than the layout has them, and
+  the 613 + 27 ps split of the match budget leaves nothing for the derate on
+  the top's clock paths. Three attempts did not close it (tiles set later
+  by the top's ECO, smaller delay cells on the match inputs, a shared clock
+  trunk). The fix needs less hold padding at the tile's match-input
+  registers, or a new budget split with the tile closed against it, and a
+  rebuild of both levels.
+- **The tile's supply repair.** `make tile-ir-eco` plans M5 pairs in the
+  windows that read at least 0.64 of the worst drop, but its route sticks
+  at 988 router markers, so `signoff/mau_tile_ir_eco.toml` has not run.
+  The tile's drop (0.435%) is within its share without the repair.
+- **`make signoff` in one go** from a fresh clone has not run to its end.
+  The stages take about 2 h 20 min for the tile and 3 h 10 min for the top
+  at the pinned thread counts, before the repairs and the sign-off runs.
+- **Release 1.0** has not been made, since the design is not signed off.
+
+Known weaknesses beyond `signoff/pending`:
+
+- The top's views for hand-off carry no derates; the tile's do
+  (`doc/integration.rst`).
+- The top's sign-off counts each tile with the closed tile's own power run.
+- The top's repair partly works on sign-off's model, which draws each
+  tile's current at the midpoint of its supply pins.
 - Flat timing gives a tile's port nets only one level's parasitics: 1,818
   drivers inside the tiles read as unannotated.
 - Mutant 19 of the top (`rtl/mau_err_collect.sv:37`, the saturation
-  compare of `single_count[1]` reading counter 3) survives. Killing it
-  needs 65,535 single errors on one stage, which no short bench reaches.
-  The mutants check passes with it as a survivor.
-- The top ECO's slew procedure duplicates part of the tile's, which was left
-  alone so as not to change the tile's ECO stage.
+  compare of `single_count[1]`) survives. Killing it needs 65,535 single
+  errors on one stage, which no short bench reaches.
+- The first `make handoff` on the closed databases wrote top Liberty views
+  with other contents than every later run, and the cause was not found.
+- Commit `f1926e6` also carries an unfinished first version of the bench's
+  power-virus test, which the next two commits complete.
+- The top ECO's slew procedure duplicates part of the tile's.
 
-Checks that the project writes (`checks/`) stand beside sign-off; each is
-seen to fail on its case under `tests/cases/` (`make checks-cases
-signoff-checks-cases check-cases top-check-cases`).
+Checks that the project writes (`checks/`, `eco/`, `flow/`) stand beside
+sign-off, and each is seen to fail on its case (`make checks-cases
+signoff-checks-cases check-cases top-check-cases tile-ir-cases
+top-ir-maps-case top-ir-timing-case handoff-case pictures-case`).
 
 ## Building
 
@@ -107,17 +173,16 @@ link to a cache folder.
 | `make sim-tables` | the bench at 3, 4 and 5 tables |
 | `make tile`, `make top` | each level through detailed placement |
 | `make tile-back`, `make top-back` | each level through the clock tree, routing, GDS and views |
-| `make tile-eco` | the tile's timing and electrical ECO on its routed database, with its GDS and the views that the top reads |
-| `make top-eco` | the top's clock trim and hold ECO on its finished database, which sign-off reads |
-| `make virus`, `make virus-activity` | the bench's power-virus run, its RTL VCDs, and its gate-level SAIF of both netlists with its check |
-| `make top-ir-eco`, `make tile-ir-eco` | the hot-spot repair ECO on a copy of each closed database, with `make *-ir-eco-signoff` and the maps |
+| `make tile-eco`, `make top-eco` | each level's timing and electrical ECO on its routed database; these are the closed databases |
+| `make tile-ir-eco`, `make top-ir-eco` | the supply hot-spot repair on a copy of each closed database, with `make *-ir-eco-signoff` and the drop maps |
+| `make virus`, `make virus-activity` | the bench's power-virus run, and its gate-level SAIF of both netlists |
 | `make handoff` | the hand-off views of both blocks, with their check |
-| `make signoff` | every level to GDS, then `signoff` and the own checks |
+| `make signoff` | every level to GDS with both repairs, `signoff` on the closed and repaired databases, the own checks and the hand-off |
 | `make xcheck` | four-state reset simulation in Icarus |
-| `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy |
-| `make scan-sim LEVEL=tile NETLIST=build/tile/3_place.odb` | a pattern through every scan chain |
-| `make scan-sim-block TILE_NETLIST=build/tile/3_place.odb NETLIST=build/top/3_place.odb` | a pattern through all 72 chains of the block, tiles included |
-| `make check-cases`, `make top-check-cases`, `make checks-cases` | each own check on an input that must fail |
+| `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy (`CHECKS_DESIGN=repaired` reads the repaired databases) |
+| `make scan-sim LEVEL=tile NETLIST=...`, `make scan-sim-block TILE_NETLIST=... NETLIST=...` | a pattern through every scan chain of a level, or all 72 chains of the block |
+| `make tile-units-picture`, `make top-repaired-picture` | the two pictures above |
+| `make check-cases`, `make top-check-cases`, `make checks-cases`, `make signoff-checks-cases` | each own check on an input that must fail |
 
 `.ci/run` installs what these use and runs `make ci`.
 
@@ -129,7 +194,8 @@ link to a cache folder.
 | `tb/` | the self-checking testbench and the clock gate's simulation model |
 | `model/` | the Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, grid, pins, scan, placement and later stages, by level |
+| `flow/` | synthesis, floorplan, grid, pins, scan, placement and later stages, by level, and the hand-off |
+| `eco/` | the supply hot-spot repair of each level |
 | `checks/` | the project's own checks that sign-off does not make |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `designs/` | the sources and bench of each level, for sign-off |
