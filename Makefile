@@ -72,21 +72,27 @@ ci-early-top: $(BUILD)/top/1_synth.v
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 signoff_status = mkdir -p $(SIGNOFF_STATUS); status=0; $(2) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1)
 
+# When the tile's repair does not build, the top's repair and the own
+# checks go on with the closed tile, whose abstract the top was routed with.
+signoff_tile_repaired = test "$$(cat $(SIGNOFF_STATUS)/tile_ir_build 2>/dev/null)" = 0
+SIGNOFF_CHECKS_TILE = FLAT_TILE_NETLIST=$$tile_stage.v FLAT_TILE_SPEF=$$tile_stage.spef
+
 SIGNOFF_STEPS := \
   "test \"$$(cat $(SIGNOFF_STATUS)/mau_tile)\" = 0" \
   "test \"$$(cat $(SIGNOFF_STATUS)/mau_top)\" = 0" \
+  "test \"$$(cat $(SIGNOFF_STATUS)/tile_ir_build)\" = 0" \
   "test \"$$(cat $(SIGNOFF_STATUS)/mau_tile_ir_eco)\" = 0" \
   "test \"$$(cat $(SIGNOFF_STATUS)/mau_top_ir_eco)\" = 0" \
   "$(MAKE) xcheck" \
-  "$(MAKE) scan-sim LEVEL=tile NETLIST=$(BUILD)/eco/tile/8_ir.v" \
+  "$(MAKE) scan-sim LEVEL=tile NETLIST=$$tile_stage.v" \
   "$(MAKE) scan-sim LEVEL=top NETLIST=$(BUILD)/eco/top/8_ir.v" \
-  "$(MAKE) scan-sim-block TILE_NETLIST=$(BUILD)/eco/tile/8_ir.v NETLIST=$(BUILD)/eco/top/8_ir.v" \
-  "$(MAKE) flat-timing CHECKS_DESIGN=repaired" \
-  "$(MAKE) skew CHECKS_DESIGN=repaired" \
-  "$(MAKE) clock-supply CHECKS_DESIGN=repaired" \
-  "$(MAKE) cell-share LEVEL=tile CHECKS_DESIGN=repaired" \
+  "$(MAKE) scan-sim-block TILE_NETLIST=$$tile_stage.v NETLIST=$(BUILD)/eco/top/8_ir.v" \
+  "$(MAKE) flat-timing CHECKS_DESIGN=repaired $(SIGNOFF_CHECKS_TILE)" \
+  "$(MAKE) skew CHECKS_DESIGN=repaired $(SIGNOFF_CHECKS_TILE)" \
+  "$(MAKE) clock-supply CHECKS_DESIGN=repaired CLOCK_SUPPLY_TILE_DB=$$tile_stage.odb CLOCK_SUPPLY_TILE_MAPS=$$tile_maps" \
+  "$(MAKE) cell-share LEVEL=tile CHECKS_DESIGN=repaired CELL_SHARE_DB=$$tile_stage.odb" \
   "$(MAKE) cell-share LEVEL=top CHECKS_DESIGN=repaired" \
-  "$(MAKE) handoff HANDOFF_TILE_COMMIT=$$(git rev-parse HEAD) HANDOFF_TOP_COMMIT=$$(git rev-parse HEAD)"
+  "$(MAKE) handoff HANDOFF_TILE_SOURCE=$$tile_stage HANDOFF_TILE_COMMIT=$$(git rev-parse HEAD) HANDOFF_TOP_COMMIT=$$(git rev-parse HEAD)"
 
 .PHONY: signoff signoff-tile signoff-top signoff-tile-ir signoff-top-ir
 signoff-tile: tile-eco
@@ -100,17 +106,23 @@ signoff-top: top-eco
 # figures with the record and may not write it, so each repaired level has
 # a recording run and then a release run.
 signoff-tile-ir: signoff-tile
-	@$(call signoff_status,mau_tile_ir_eco,$(MAKE) tile-ir-eco && \
+	@$(call signoff_status,tile_ir_build,$(MAKE) tile-ir-eco)
+	@$(call signoff_status,mau_tile_ir_eco,$(signoff_tile_repaired) && \
 	  signoff run signoff/mau_tile_ir_eco.toml -j $(THREADS) --record && \
 	  signoff run signoff/mau_tile_ir_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/mau_tile_ir_eco_release)
 
 signoff-top-ir: signoff-top signoff-tile-ir
-	@$(call signoff_status,mau_top_ir_eco,$(MAKE) top-ir-eco && \
-	  signoff run signoff/mau_top_ir_eco.toml -j $(THREADS) --record && \
-	  signoff run signoff/mau_top_ir_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/mau_top_ir_eco_release)
+	@if $(signoff_tile_repaired); then views=; define=; else \
+	  $(MAKE) top-ir-closed-tile; views="TOP_IR_TILE_VIEWS=$(TILE_ECO_VIEWS)"; define="-D tile=$(BUILD)/eco/top/closed_tile"; fi; \
+	$(call signoff_status,mau_top_ir_eco,$(MAKE) top-ir-eco $$views && \
+	  signoff run signoff/mau_top_ir_eco.toml $$define -j $(THREADS) --record && \
+	  signoff run signoff/mau_top_ir_eco.toml $$define -j $(THREADS) --release --out $(BUILD)/signoff/mau_top_ir_eco_release)
 
 signoff: signoff-tile-ir signoff-top-ir
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	@if $(signoff_tile_repaired); then tile_stage=$(CHECKS_BUILD)/eco/tile/8_ir; tile_maps=$(BUILD)/signoff/mau_tile_ir_eco/ir; \
+	else tile_stage=$(CHECKS_BUILD)/tile/7_eco; tile_maps=$(BUILD)/signoff/mau_tile/ir; \
+	  echo "the tile's repair did not build: the top's repair and the own checks read the closed tile"; fi; \
+	failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  if ! eval "$$step"; then echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
 	done; \
