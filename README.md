@@ -177,7 +177,7 @@ link to a cache folder.
 | `make tile-ir-eco`, `make top-ir-eco` | the supply hot-spot repair on a copy of each closed database, with `make *-ir-eco-signoff` and the drop maps |
 | `make virus`, `make virus-activity` | the bench's power-virus run, and its gate-level SAIF of both netlists |
 | `make handoff` | the hand-off views of both blocks, with their check |
-| `make signoff` | every level to GDS with both repairs, `signoff` on the closed and repaired databases, the own checks and the hand-off |
+| `make signoff` | every level to GDS with both repairs, `signoff` on the closed and repaired databases (the repaired ones with `--record` and then `--release`), the own checks on the repaired databases and the hand-off; when the tile's repair does not build, the top's repair and the checks read the closed tile, and the target fails |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy (`CHECKS_DESIGN=repaired` reads the repaired databases) |
 | `make scan-sim LEVEL=tile NETLIST=...`, `make scan-sim-block TILE_NETLIST=... NETLIST=...` | a pattern through every scan chain of a level, or all 72 chains of the block |
