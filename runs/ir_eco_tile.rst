@@ -268,3 +268,9 @@ The repaired tile of the first run (``f43a881``) remains in ``build/eco/tile``
 top's repair was signed off against the closed tile instead. The tile's
 repair is open: the plan must keep its V2 stacks clear of the pins' access
 tracks, and the stage must keep each pass's marker report.
+
+The closed tile, which the top's repair reads, passed a release run of its
+own configuration at ``9eee38b`` (``signoff run signoff/mau_tile.toml -j 10
+--release``, 30 min): SIGNOFF PASS, 28 checks, ``record`` within the
+recorded figures.
+

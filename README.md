@@ -46,7 +46,7 @@ whose flow, constraint and sign-off files are the same.
 
 | configuration | database | verdict | run |
 |---|---|---|---|
-| `signoff/mau_tile.toml` | closed tile, `build/tile/7_eco` | **SIGNOFF PASS**, 27 checks | `signoff run --record` at `9ad0a7e` |
+| `signoff/mau_tile.toml` | closed tile, `build/tile/7_eco` | **SIGNOFF PASS**, 27 checks; with `--release`, 28 checks (`record` compared) | `signoff run --record` at `9ad0a7e`; `--release` at `9eee38b` |
 | `signoff/mau_top.toml` | closed top, `build/top/7_eco` | **SIGNOFF PASS**, 29 checks | `signoff run --record` at `05d9935` |
 | `signoff/mau_top_ir_eco.toml` | top after the supply repair, `build/eco/top/8_ir`, with the closed tile | **SIGNOFF PASS**, 30 checks; with `--release`, 31 checks (`record` compared) | `signoff run -D tile=build/eco/top/closed_tile --record`, then `--release`, at `05d9935` |
 | `signoff/mau_tile_ir_eco.toml` | tile after its supply repair | not run | the repair's route does not converge (`runs/ir_eco_tile.rst`) |
