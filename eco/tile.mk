@@ -102,14 +102,32 @@ $(TILE_IR)/8_1_plan.txt: $(TILE_IR_STAMPS)/plan.sha | $(TILE_IR_LOGS) $(TILE_IR_
 	mv $@.tmp $@
 	cat $(TILE_IR_REPORTS)/8_1_plan.txt
 
-# straps, vias and the reroute of the nets that they touch
+# straps, vias and the nets that they touch unrouted, with their guides
 $(TILE_IR_STAMPS)/straps.sha: $(TILE_IR)/7_eco.odb $(TILE_IR)/8_1_plan.txt eco/tile/straps.tcl flow/common/eco_common.tcl FORCE
 	$(call stamp,$(TILE_MIN_CLOCK_LAYER) $(TILE_MIN_LAYER) $(TILE_MAX_LAYER))
 
-$(TILE_IR)/8_1_straps.odb: $(TILE_IR_STAMPS)/straps.sha
-	$(call logged,env $(TILE_IR_ENV) IN_DB=$(TILE_IR)/7_eco.odb PLAN=$(TILE_IR)/8_1_plan.txt OUT_DB=$@ \
-	  $(TILE_IR_OPENROAD) eco/tile/straps.tcl,$(TILE_IR_LOGS)/8_1_straps.log)
-	grep -e '^straps added' -e '^router markers' $(TILE_IR_LOGS)/8_1_straps.log
+$(TILE_IR)/8_1_applied.odb: $(TILE_IR_STAMPS)/straps.sha
+	$(call logged,env $(TILE_IR_ENV) IN_DB=$(TILE_IR)/7_eco.odb PLAN=$(TILE_IR)/8_1_plan.txt OUT_DB=$@.tmp \
+	  $(TILE_IR_OPENROAD) eco/tile/straps.tcl,$(TILE_IR_LOGS)/8_1_applied.log)
+	mv $@.tmp $@
+	grep -e '^straps added' $(TILE_IR_LOGS)/8_1_applied.log
+
+# The detailed route, in passes of a process each (route_passes.py): up to
+# TILE_IR_ROUTE_ROUNDS more passes for the nets that markers name, and up to
+# TILE_IR_ROUTE_RESTARTS new processes after stops on pins without access.
+TILE_IR_ROUTE_ROUNDS := 2
+TILE_IR_ROUTE_RESTARTS := 3
+$(TILE_IR_STAMPS)/route.sha: $(TILE_IR)/8_1_applied.odb eco/tile/route_pass.tcl eco/tile/route_passes.py \
+  flow/common/eco_common.tcl FORCE
+	$(call stamp,$(TILE_MIN_CLOCK_LAYER) $(TILE_IR_THREADS) $(TILE_IR_ROUTE_ROUNDS) $(TILE_IR_ROUTE_RESTARTS))
+
+$(TILE_IR)/8_1_straps.odb: $(TILE_IR_STAMPS)/route.sha
+	rm -rf $(TILE_IR)/route
+	$(call logged,env $(TILE_IR_ENV) $(PYTHON) eco/tile/route_passes.py $(TILE_IR)/8_1_applied.odb $@.tmp \
+	  --script eco/tile/route_pass.tcl --work $(TILE_IR)/route --logs $(TILE_IR_LOGS) --reports $(TILE_IR_REPORTS) \
+	  --threads $(TILE_IR_THREADS) --rounds $(TILE_IR_ROUTE_ROUNDS) --restarts $(TILE_IR_ROUTE_RESTARTS),$(TILE_IR_LOGS)/8_1_route.log)
+	mv $@.tmp $@
+	cat $(TILE_IR_LOGS)/8_1_route.log
 
 # fill and extraction of the rerouted tile, then its slack
 $(TILE_IR_STAMPS)/extract.sha: $(TILE_IR)/8_1_straps.odb $(TILE_FUNC_SDC) flow/tile/finish.tcl flow/tile/corners.tcl FORCE
@@ -241,3 +259,16 @@ tile-ir-cases: $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv
 	  $(TILE_IR_CASES)/after_timing.txt --tolerance-ps $(TILE_IR_FINAL_TOLERANCE_PS) --fail,TIMING FAIL)
 	@$(call tile_ir_expect_failure,strap_plan,$(ODB_PYTHON) eco/tile/plan_straps.py $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv \
 	  $(TILE_IR_CASES)/plan.txt --hot-share 1.5 --report $(TILE_IR_CASES)/plan_report.txt,STRAP-PLAN FAIL)
+	@# the route passes' driver, with a stand-in pass script: markers left
+	@# after the last pass, a stop on a pin without access past the restarts,
+	@# and a result line that it does not read
+	printf 'close [open $$::env(OUT_DB) w]\nputs "route result: markers 5 nets 2"\n' > $(TILE_IR_CASES)/route_markers.tcl
+	printf 'close [open $$::env(OUT_DB) w]\nputs "route result: no access u_a/SI net n_1"\n' > $(TILE_IR_CASES)/route_access.tcl
+	printf 'close [open $$::env(OUT_DB) w]\nputs "route result: clean, 5 markers waived"\n' > $(TILE_IR_CASES)/route_line.tcl
+	@$(foreach case,markers access line,$(call tile_ir_expect_failure,route_$(case),$(PYTHON) eco/tile/route_passes.py \
+	  $(TILE_IR)/7_eco.odb $(TILE_IR_CASES)/route_$(case).odb --script $(TILE_IR_CASES)/route_$(case).tcl \
+	  --work $(TILE_IR_CASES)/route_$(case) --logs $(TILE_IR_CASES)/route_$(case) --reports $(TILE_IR_CASES)/route_$(case) \
+	  --threads 1 --rounds 1 --restarts 1,$(route_case_$(case)));)
+route_case_markers := 5 router markers left after 2 passes
+route_case_access := 2 stops on pins without access
+route_case_line := unread result line

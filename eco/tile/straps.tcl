@@ -53,10 +53,13 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "straps added on [dict size $added] nets, $cleared signal nets to reroute"
 
+# the guides of the cleared nets are kept in the database, which the
+# detailed route passes (route_pass.tcl) read in processes of their own
 global_route -end_incremental -congestion_report_file $reports/8_1_straps_congestion.rpt
-eco_route_clean $reports/8_1_straps_drc.rpt 2
 
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $reports/8_1_straps_grid_$net.rpt
+  if {![check_power_grid -net $net -error_file $reports/8_1_straps_grid_$net.rpt]} {
+    error "supply $net has unconnected nodes, see $reports/8_1_straps_grid_$net.rpt"
+  }
 }
 write_db $::env(OUT_DB)
