@@ -52,7 +52,13 @@ def main():
         print(f"loss: {loss}")
     if args.fail and losses:
         sys.exit(f"TIMING FAIL: {len(losses)} slacks negative or more than {args.tolerance_ps} ps below the closed tile's")
-    print("timing: " + ("repair needed" if losses else f"within {args.tolerance_ps} ps of the closed tile, none negative"))
+    if not losses:
+        print(f"timing: within {args.tolerance_ps} ps of the closed tile, none negative")
+    elif negative or args.repair_on == "loss":
+        print("timing: repair needed")
+    else:
+        print(f"timing: {len(losses)} slacks more than {args.tolerance_ps} ps below the closed tile's, none negative: "
+              "no repair (--repair-on negative)")
 
 
 if __name__ == "__main__":
