@@ -274,3 +274,83 @@ own configuration at ``9eee38b`` (``signoff run signoff/mau_tile.toml -j 10
 --release``, 30 min): SIGNOFF PASS, 28 checks, ``record`` within the
 recorded figures.
 
+
+Third run: each route pass in a process of its own
+--------------------------------------------------
+
+The second plan was compared with the first run's added shapes (read from
+its routed database against the closed tile): 961 of the second plan's 989
+V2 stacks stand where the first plan put one, and the 28 others lie in the
+north band (x of 30 to 60 um, y above 50 um). The first plan routed to no
+marker, so the stacks' places do not explain 988 fixed markers, and the
+likely cause named above was wrong. The pin of the DRT-1231 stop lies 4 um
+from the nearest new shape, on a net that the plan did not clear.
+
+A copy of the stage with the same inputs and 8 threads (not committed)
+reproduced the second run to the figure (0th iteration 12,277 markers, 1st
+1,510) and was stopped, since the committed stage's first pass repeats it.
+In the second run the stop on DRT-1231 came in the 2nd iteration with the
+count at 988, and the restart in the same process began its 0th iteration
+at 988 markers and ended every later iteration, and the pass after it, at
+988 or 989: the markers of the stopped iteration were carried and never
+checked again. The router writes nothing back on that stop: the database
+written after it holds the input's 25,924 routed nets less the stopped
+pin's net.
+
+The stage now has two steps (``eco/tile.mk``). ``eco/tile/straps.tcl`` adds
+the plan's shapes, unroutes the nets that they touch, runs the incremental
+global route, fails if either rail has an unconnected node
+(``check_power_grid``) and writes ``8_1_applied.odb``, whose nets keep their
+guides. ``eco/tile/route_passes.py`` then runs ``eco/tile/route_pass.tcl``
+in a new OpenROAD process for each pass, with its own database, log and
+marker report (``build/eco/tile/route``, ``logs/8_1_route_*.log``,
+``reports/8_1_route_*_drc.rpt``). A DRT-1231 stop unroutes the named pin's
+net and starts a new process, at most 3 times; markers unroute the nets that
+they name for a next pass, at most 2 more; anything else fails.
+``make tile-ir-cases`` shows the driver failing on markers left after the
+last pass, on a fourth stop and on a result line that it does not read.
+
+``make tile-ir-eco`` at ``eb48a00``, 8 threads, the same plan (60 windows,
+38 strap runs a net, 2,688 signal nets cleared)::
+
+   pass1            DRT-1231 in the 2nd iteration (SI of u_cfg_store.g_word[0].check[2]), 53 min
+   pass1_restart1   0th 12,261   1st 1,507   2nd 812   3rd 93   4th 8   5th 7   6th 7   7th 0   1 h 03 min, 13.8 GB
+   router markers after pass 1: 0
+
+The signal wire is 180,978 um (180,831 um in the closed tile). The stopped
+first pass costs 53 min of the stage and repeats at this thread count.
+
+The slack after the reroute, by the stage's own script::
+
+   mode   corner check   before ps   after ps
+   func   slow   setup         5.1        4.9
+   func   slow   hold          8.0        8.0
+   func   fast   setup       146.6      146.5
+   func   fast   hold          2.1        0.9
+   shift  slow   setup      5441.4     5441.6
+   shift  slow   hold         25.3       24.6
+   shift  fast   setup      5692.2     5690.5
+   shift  fast   hold          5.1        4.6
+
+No slack is negative, so the flow's timing ECO did not run and the
+extracted tile is the result (``8_ir``): no cell is added, moved or resized.
+Fast hold fell by 1.2 ps. Since the second run a loss starts the timing
+ECO only when a slack is negative, and the final check allows 3 ps.
+
+Sign-off of the repaired tile, at ``eb48a00`` (``signoff run
+signoff/mau_tile_ir_eco.toml -j 8 --record``, 16 min)::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+     drop/VDD 0.27329 % (at most 0.8), 1.91 mV at clkbuf_0_clk_regs (32.778, 33.21)
+     drop/VSS 0.28129 % (at most 0.8), 1.97 mV at clkbuf_3_1__f_g_header_bank[1].g_group[2].u_gate.gated_clk (48.87, 41.04)
+   PASS  goals        5 of 5 items passed   (ir_drop_pct 0.28129 at most 0.3; cells_added 0, cells_moved 0, at most 20)
+   SIGNOFF PASS mau_tile_ir_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Power 21.249 mW over the virus's traffic window, setup +6.2 ps, hold
++2.1 ps, wire 180,978 um. Against the closed tile at the same window
+(2.96 mV VDD, 3.05 mV VSS) the worst drop falls by a third on both rails.
+The worst VSS point is the first run's, in the window that the first plan
+already halved; the VDD worst point moved from the ALU slots' clock buffer
+at y = 18 um, which this plan covers, to the clock root's buffer
+``clkbuf_0_clk_regs`` in the tile's centre.

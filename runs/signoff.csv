@@ -15,6 +15,22 @@ mau_tile,setup_slack_ns,0.002716
 mau_tile,synth_cells,25546
 mau_tile,timed_endpoints,12240
 mau_tile,wire_length_um,180831
+mau_tile_ir_eco,bench_latency_cycles,41
+mau_tile_ir_eco,bench_throughput_gvps,1.0604
+mau_tile_ir_eco,bench_workload_end_ns,22423.4
+mau_tile_ir_eco,bench_workload_start_ns,3527.8
+mau_tile_ir_eco,cell_area_um2,3479.71
+mau_tile_ir_eco,core_area_um2,5542.73
+mau_tile_ir_eco,die_area_um2,5904.78
+mau_tile_ir_eco,excepted_endpoints,0
+mau_tile_ir_eco,exceptions,4
+mau_tile_ir_eco,hold_slack_ns,0.002142
+mau_tile_ir_eco,period_ns,0.943
+mau_tile_ir_eco,power_mw,21.2485
+mau_tile_ir_eco,setup_slack_ns,0.006207
+mau_tile_ir_eco,synth_cells,25546
+mau_tile_ir_eco,timed_endpoints,12240
+mau_tile_ir_eco,wire_length_um,180978
 mau_top,bench_latency_cycles,41
 mau_top,bench_throughput_gvps,1.0604
 mau_top,bench_workload_end_ns,22423.4
