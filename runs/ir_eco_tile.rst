@@ -354,3 +354,26 @@ The worst VSS point is the first run's, in the window that the first plan
 already halved; the VDD worst point moved from the ALU slots' clock buffer
 at y = 18 um, which this plan covers, to the clock root's buffer
 ``clkbuf_0_clk_regs`` in the tile's centre.
+
+Then ``signoff run signoff/mau_tile_ir_eco.toml -j 8 --release --out
+build/signoff/mau_tile_ir_eco_release`` at ``a5b94d2`` (16 min)::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS mau_tile_ir_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The own checks on the repaired tile's netlist and database:
+``make scan-sim LEVEL=tile NETLIST=build/eco/tile/8_ir.v`` passes (8 chains,
+418 shift cycles), and ``make cell-share LEVEL=tile CHECKS_DESIGN=repaired
+CELL_SHARE_DB=build/eco/tile/8_ir.odb`` passes. The maps after repair and the
+table against the closed tile at the same window (``make tile-ir-maps-after
+TILE_IR_BEFORE_SIGNOFF=build/eco/tile/signoff_ir_before``) replace those of
+the first run in ``pictures/ir/tile_vdd_after.png`` and
+``tile_vss_after.png``::
+
+   figure                before                            after
+   VDD worst drop        2.96 mV (0.423%) at 85.8, 59.1    1.91 mV (0.273%) at 32.8, 33.2
+   VSS worst drop        3.05 mV (0.435%) at 48.9, 41.0    1.97 mV (0.281%) at 48.9, 41.0
+   VDD and VSS mean      0.797 and 0.789 mV                0.619 and 0.613 mV
+   cells added, moved    (start)                           0, 0
+   nets rerouted         (start)                           3,023
+   power                 21.23 mW                          21.25 mW

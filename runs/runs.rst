@@ -71,4 +71,6 @@ tile    c00024c  signoff  +2.7      0          +4.1         0          0        
 top     05d9935  signoff  +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`ir_eco_top`
 top     05d9935  ir eco   +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`ir_eco_top`
 tile    05d9935  ir eco                                                988                     :doc:`ir_eco_tile`
+tile    eb48a00  ir eco   +4.9      0          +0.9 (FF)    0          0         3,502         :doc:`ir_eco_tile`
+tile    eb48a00  signoff  +6.2      0          +2.1 (FF)    0          0         3,480         :doc:`ir_eco_tile`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================
