@@ -11,11 +11,15 @@ its structure and budgets in :doc:`plan`. This chapter gives what the chip
 needs in order to place, route, time and supply the block, and what the
 delivered views are and are not.
 
-Figures below name the run or file that they come from. The layout figures
-are those of the closed databases: the top's ``7_eco`` stage of commit
-``3cdfa8c`` and the tile's ``7_eco`` stage of commit ``c00024c``, both signed
-off with ``signoff run ... --record`` (reports in
-``build/signoff/mau_top/report.json`` and ``build/signoff/mau_tile/report.json``).
+Figures below name the run or file that they come from. The delivered
+views are those of the supply repairs of both levels: the tile's ``8_ir``
+stage, made by ``make tile-ir-eco`` at commit ``eb48a00`` from the closed tile
+(``7_eco`` of ``c00024c``), and the top's ``8_ir`` stage, made by ``make
+top-ir-eco`` at ``eb48a00`` from the closed top (``7_eco`` of ``3cdfa8c``)
+with the repaired tile's views. Both are signed off with ``signoff run ...
+--record`` and then ``--release`` (``signoff/mau_tile_ir_eco.toml`` and
+``signoff/mau_top_ir_eco.toml``, reports in ``build/signoff/*_ir_eco/report.json``).
+Figures of the closed databases say so.
 
 Views
 -----
@@ -81,10 +85,15 @@ variable                    default                  meaning
 ``HANDOFF_TOP_COMMIT``      none, must be given      commit whose flow wrote the top's database
 =========================== ======================== ==================================================
 
-The defaults name the power-grid repair ECO's databases. The tile's repair
-has not converged (``runs/ir_eco_tile.rst``), so the delivered views pair
-the top's repair with the closed tile, whose abstract the top was routed
-with::
+The defaults name the power-grid repair ECO's databases, and the delivered
+views were written with::
+
+   make handoff HANDOFF_TILE_COMMIT=eb48a00 HANDOFF_TOP_COMMIT=eb48a00
+
+The repaired tile keeps the closed tile's abstract (pins, outline and
+obstructions), which the top was routed with; the top's repair checks that
+(``eco/top/check_tile_lef.py``). The top's repair with the closed tile
+serves with::
 
    make handoff HANDOFF_TILE_DIR=build/tile HANDOFF_TILE_SOURCE=build/tile/7_eco \
      HANDOFF_TILE_COMMIT=c00024c HANDOFF_TOP_COMMIT=dbcc1eb
@@ -341,8 +350,9 @@ The static drop limit is 3% at 1.25 times the power-virus power, which is
 bumps to the tile pins (:doc:`plan`, section *Power*). Sign-off of
 ``7_eco`` of ``3cdfa8c`` read 1.219% (8.53 mV at ``u_stage5``'s pins) at the
 power-virus power of 189.4 mW over the traffic window, and the top's supply
-repair (``8_ir`` of ``dbcc1eb``, 14 M7 straps over the tiles' pins) read
-1.123%. The tile's sign-off of ``c00024c`` read 0.435% at 21.2 mW. The block uses
+repair (14 M7 straps over the tiles' pins) read 1.123% at 189.9 mW with the
+repaired tile. The tile's sign-off of ``c00024c`` read 0.435% at 21.2 mW, and
+its repair (38 M5 pairs a rail in its hot windows) 0.281% at 21.25 mW. The block uses
 M8 and M9 over its whole area, so the chip must not route signals on them
 over the block.
 
@@ -372,7 +382,8 @@ For shift, the tester drives ``scan_en`` and ``test_mode`` at 1 and both
 clocks at 10 ns with one phase. The shift constraints budget 4.0 ns of the
 cycle at every port. ``make scan-sim-block`` shifted a pattern through all 72
 chains of the top's and the tile's ``7_eco`` netlists in 548 cycles and
-passed, as did ``make scan-sim`` at each level (``runs/top_closure.rst``).
+passed, as did ``make scan-sim`` at each level (``runs/top_closure.rst``), and
+again on both ``8_ir`` netlists (``runs/ir_eco_tile.rst``).
 Capture is not a separate sign-off mode.
 
 Limits of the views
@@ -399,17 +410,20 @@ The following were not done or not checked:
   inputs some 14 ps better than the layout has them at SS. The project's flat
   timing (``make flat-timing``), which reads the tile netlists, fails there:
   setup -11.0 ps at SS on 207 match-input endpoints, worst from
-  ``mi_s6_instr[96]`` into ``u_stage6``. Every tile clock offset lies in the
+  ``mi_s6_instr[96]`` into ``u_stage6``, and -10.1 ps on 175 endpoints on
+  both repaired databases. Every tile clock offset lies in the
   plan's window (``runs/top_closure.rst``, *Flat timing from the spine's
   reference*). The views were not compared against flat timing otherwise.
 * ``make clock-supply`` fails on the closed databases at the traffic
   window's power: the drop from the bumps to the tile pins at the clock
   buffers reads 1.219% at ``u_stage5`` against 1.0%, and 1.654% summed
   against 1.6%. On the top's repair with the closed tile it passes
-  (0.882%, 1.317%), as ``runs/ir_eco_top.rst`` records.
-* The views of the top's repair with the closed tile passed the hand-off
-  check (pins, arcs and MANIFEST of both blocks). The tile's own repair
-  has no views.
+  (0.882%, 1.317%), as ``runs/ir_eco_top.rst`` records, and on both repaired
+  databases it passes with 0.884% to the tile pins, 0.281% in the tile and
+  1.166% summed.
+* The delivered views of both repaired databases passed the hand-off check
+  (pins, arcs and MANIFEST of both blocks), as did those of the top's repair
+  with the closed tile.
 * No signal-integrity (crosstalk) or electromigration analysis was run at
   either level, and no dynamic drop analysis. The drop figures are static.
 * There is one extraction corner, since ASAP7 has one set of rules. No

@@ -428,3 +428,70 @@ with the closed tile's netlist and parasitics fails one of six sessions
 The repaired tile's second run did not converge (``ir_eco_tile.rst``), so
 the top was not routed again against a repaired tile, and each tile is
 counted with the closed tile's 21.2 mW.
+
+With the repaired tile
+----------------------
+
+Once the tile's repair built (``ir_eco_tile.rst``, *Third run*), ``make
+top-ir-eco`` ran again at ``eb48a00`` with its default, the repaired tile's
+views (``build/eco/tile/views``). The tile abstract check passed (the
+repaired tile keeps the closed tile's LEF), and the stage was redone from
+the straps on, since the tile views are among its inputs. The plan and the
+route are the same as before: 14 M7 straps, no signal net cleared, no
+router marker, 52 min at 4 threads. The stage's own timing of ``8_ir``::
+
+   func  slow setup +4.3 ps   hold +25.8 ps     fast setup +135.4 ps   hold +8.9 ps
+   shift slow setup +4891.2   hold +32.8 ps     fast setup +4928.1 ps  hold +12.8 ps
+
+Sign-off, without ``-D tile``, so that the repaired tile's views, layout and
+own power run are read::
+
+   signoff run signoff/mau_top_ir_eco.toml -j 8 --record                                         (64eaae6, 32 min)
+     drop/VDD 1.1234 % (at most 1.6), 7.86 mV at clkbuf_1_1_1_clk_regs (287.442, 82.62)
+     drop/VSS 1.114 % (at most 1.6), 7.8 mV at output4864 (437.805, 71.55)
+     goals 6 of 6: ir_drop_pct 1.1234 (at most 1.6), cells_added 0, cells_moved 0 (at most 0)
+     note: each mau_tile counts with the 21.25 mW of its own run
+   SIGNOFF PASS mau_top_ir_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff run signoff/mau_top_ir_eco.toml -j 8 --release --out build/signoff/mau_top_ir_eco_release
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS mau_top_ir_eco: 31 passed; not applicable: antenna, rebuilt, faults   (64eaae6, 37 min)
+
+Power is 189.87 mW over the traffic window, setup +4.3 ps at SS (from
+``mi_s4_instr[139]`` into ``u_stage4``), hold +8.9 ps at FF. ``make
+top-ir-maps-after`` then drew the maps again (``pictures/ir/top_vdd_after.png``
+and ``top_vss_after.png``) and read the clock cells on both repaired levels:
+
+===================================== ================================ ================================
+figure                                closed top and tile              both repaired
+===================================== ================================ ================================
+worst drop VDD                        8.47 mV (1.210%) at u_stage6     7.86 mV (1.123%), spine clock
+worst drop VSS                        8.53 mV (1.219%) at u_stage5     7.80 mV (1.114%), east port strip
+bumps to tile pins (1.0%)             1.219% at u_stage5               0.884% at u_stage3
+inside the tile (0.6%)                0.435%                           0.281%
+tile clock cells, both levels (1.6%)  1.654%                           1.166%
+top clock cells (1.6%)                1.118%                           1.123%
+make clock-supply                     FAIL                             PASS
+setup func SS, hold func FF           +3.2 ps, +8.9 ps                 +4.3 ps, +8.9 ps
+router violations, DRC                0, 0                             0, 0
+cells added, moved                                                     0, 0 at each level
+===================================== ================================ ================================
+
+The own checks on both repaired databases (``make signoff``'s steps, run one
+by one at ``64eaae6``):
+
+- ``make flat-timing CHECKS_DESIGN=repaired`` with the repaired tile's
+  netlist and parasitics fails one of six sessions: func at SS, setup
+  -10.1 ps on 175 endpoints, the ``data_t0`` and ``instruction`` registers
+  behind ``mi_data`` and ``mi_instr`` (11 to 36 a tile, worst in
+  ``u_stage6`` and ``u_stage7``). Hold is at least +2.1 ps, tile input hold
+  at least +7.2 ps (``u_stage7`` at FF), and the tile clock offsets lie at
+  +9.8 to +14.9 ps at SS and -14.0 to +12.8 ps at FF. The miss stays the row
+  ``flat_timing`` of ``signoff/pending``.
+- ``make skew``: 47.7 ps at SS, 51.9 ps at TT, 64.8 ps at FF (100 ps), PASS.
+- ``make clock-supply``: PASS, as in the table.
+- ``make cell-share``, both levels: PASS.
+- ``make scan-sim`` at the tile and the top, and ``make scan-sim-block``
+  (72 chains, 548 shift cycles, 6 min): PASS.
+- ``make xcheck``: PASS.
+- ``make handoff HANDOFF_TILE_COMMIT=eb48a00 HANDOFF_TOP_COMMIT=eb48a00``:
+  HANDOFF-CHECK PASS at both blocks (1,172 tile pins, 3,360 top pins).

@@ -73,4 +73,6 @@ top     05d9935  ir eco   +3.2      0          +8.9 (FF)    0          0        
 tile    05d9935  ir eco                                                988                     :doc:`ir_eco_tile`
 tile    eb48a00  ir eco   +4.9      0          +0.9 (FF)    0          0         3,502         :doc:`ir_eco_tile`
 tile    eb48a00  signoff  +6.2      0          +2.1 (FF)    0          0         3,480         :doc:`ir_eco_tile`
+top     eb48a00  ir eco   +4.3      0          +8.9 (FF)    0          0         49,871        :doc:`ir_eco_top`
+top     64eaae6  signoff  +4.3      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`ir_eco_top`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

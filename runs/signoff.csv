@@ -60,8 +60,8 @@ mau_top_ir_eco,exceptions,20
 mau_top_ir_eco,hold_slack_ns,0.008944
 mau_top_ir_eco,max_delays_ns,10.943
 mau_top_ir_eco,period_ns,0.943
-mau_top_ir_eco,power_mw,189.462
-mau_top_ir_eco,setup_slack_ns,0.003194
+mau_top_ir_eco,power_mw,189.865
+mau_top_ir_eco,setup_slack_ns,0.004297
 mau_top_ir_eco,synth_cells,8927
 mau_top_ir_eco,timed_endpoints,27822
 mau_top_ir_eco,wire_length_um,417638

@@ -36,56 +36,61 @@ behaviour), `integration.rst` (the hand-off views and how to use them) and
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The
-figures below come from the layouts of the tile at `c00024c`, the top at
-`3cdfa8c` and the top's supply repair at `dbcc1eb`, read at the commits
-that the table names. `make signoff` has not yet run in one go from a fresh
-clone; the runs below were made stage by stage with the same commands.
-Runs named at `05d9935` were made on that commit's tree or on later trees
-whose flow, constraint and sign-off files are the same.
+The design is **not signed off**, and release 1.0 has not been made. Both
+levels' supply repairs now build and sign off, but flat timing across the
+hierarchy misses at SS, and `make signoff` has not run in one go from a
+fresh clone (see *What is open*). The figures below come from the closed
+tile of `c00024c`, the closed top of `3cdfa8c`, the tile's repair built by
+`make tile-ir-eco` at `eb48a00`, and the top's repair (scripts of
+`dbcc1eb`) built by `make top-ir-eco` at `eb48a00` with the repaired tile's
+views. They were made stage by stage with the commands that `make signoff`
+runs. Runs named at `05d9935` were made on that commit's tree or on later
+trees whose flow, constraint and sign-off files are the same.
 
 | configuration | database | verdict | run |
 |---|---|---|---|
-| `signoff/mau_tile.toml` | closed tile, `build/tile/7_eco` | **SIGNOFF PASS**, 27 checks; with `--release`, 28 checks (`record` compared) | `signoff run --record` at `9ad0a7e`; `--release` at `9eee38b` |
-| `signoff/mau_top.toml` | closed top, `build/top/7_eco` | **SIGNOFF PASS**, 29 checks | `signoff run --record` at `05d9935` |
-| `signoff/mau_top_ir_eco.toml` | top after the supply repair, `build/eco/top/8_ir`, with the closed tile | **SIGNOFF PASS**, 30 checks; with `--release`, 31 checks (`record` compared) | `signoff run -D tile=build/eco/top/closed_tile --record`, then `--release`, at `05d9935` |
-| `signoff/mau_tile_ir_eco.toml` | tile after its supply repair | not run | the repair's route does not converge (`runs/ir_eco_tile.rst`) |
+| `signoff/mau_tile.toml` | closed tile, `build/tile/7_eco` | **SIGNOFF PASS**, 27 checks; with `--release`, 28 checks (`record` compared) | `--record` at `9ad0a7e`; `--release` at `9eee38b` |
+| `signoff/mau_top.toml` | closed top, `build/top/7_eco` | **SIGNOFF PASS**, 29 checks | `--record` at `05d9935` |
+| `signoff/mau_tile_ir_eco.toml` | tile after its supply repair, `build/eco/tile/8_ir` | **SIGNOFF PASS**, 28 checks; with `--release`, 29 checks (`record` compared) | `--record` at `eb48a00`, `--release` at `a5b94d2` |
+| `signoff/mau_top_ir_eco.toml` | top after its supply repair, `build/eco/top/8_ir`, with the repaired tile | **SIGNOFF PASS**, 30 checks; with `--release`, 31 checks (`record` compared) | `--record`, then `--release`, at `64eaae6` |
 
-The own checks on the repaired top with the closed tile:
+The own checks on the two repaired databases:
 
 | check | result |
 |---|---|
-| `make clock-supply` | PASS: 0.882% bumps to tile pins, 0.435% in the tile, 1.317% in all, 1.123% at the top's own clock cells |
-| `make flat-timing` | FAIL in 1 of 6 sessions: setup -11.0 ps at SS on 207 match-input endpoints in every tile |
-| `make skew` | PASS: 47.6 ps at SS, 53.2 ps at TT, 65.8 ps at FF, against 100 ps |
+| `make clock-supply` | PASS: 0.884% bumps to tile pins, 0.281% in the tile, 1.166% in all, 1.123% at the top's own clock cells |
+| `make flat-timing` | **FAIL** in 1 of 6 sessions: setup -10.1 ps at SS on 175 match-input endpoints |
+| `make skew` | PASS: 47.7 ps at SS, 51.9 ps at TT, 64.8 ps at FF, against 100 ps |
 | `make cell-share` | PASS at both levels |
-| `make scan-sim-block` | PASS: 72 chains, 548 shift cycles, with `build/eco/top/8_ir.v` and the closed tile |
-| `make handoff` | HANDOFF-CHECK PASS at both blocks, from the top's repair (`dbcc1eb`) and the closed tile (`c00024c`) |
+| `make scan-sim` | PASS at the tile (8 chains) and the top (8 chains), on the repaired netlists |
+| `make scan-sim-block` | PASS: 72 chains, 548 shift cycles, on both repaired netlists |
+| `make xcheck` | PASS |
+| `make handoff` | HANDOFF-CHECK PASS at both blocks, written at `64eaae6` from both repairs (`eb48a00`) |
 
 ## Targets
 
 Each figure names the run that made it: a sign-off run of a configuration,
 or an own check, at the commit given.
 
-| target | limit | closed layout | after the top's supply repair | run |
+| target | limit | closed layouts | after both repairs | run |
 |---|---|---|---|---|
 | throughput | at least 1.06 G vectors/s | 1.0604 | 1.0604 | bench workload in each sign-off run |
 | pipeline latency | at most 50 cycles | 41 | 41 | same |
-| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 | 69,781 | sign-off runs, `9ad0a7e` and `05d9935` |
-| tile setup / hold, both modes | 0 ps or better | +2.7 ps at SS / +4.1 ps at FF | unchanged | `mau_tile`, `9ad0a7e` |
-| top setup / hold, both modes | 0 ps or better | +3.2 ps at SS / +8.9 ps at FF | +3.2 / +8.9 ps | `mau_top` and `mau_top_ir_eco`, `05d9935` |
-| clock pin slew at TT | at most 60 ps | tile 30.1 ps, top 52.2 ps | 52.2 ps | same |
-| port skew | at most 47.15 ps | tile 18.0 ps, top 37.2 ps | 37.2 ps | same |
-| routing, DRC, LVS | no violation | none at either level | none | same |
-| static drop, tile | 0.8% | 0.435% at 21.2 mW | not repaired | `mau_tile`, `9ad0a7e` |
-| static drop, top | 1.6% | 1.219% at 189.4 mW | 1.123% | `mau_top` and `mau_top_ir_eco`, `05d9935` |
-| clock cell supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% summed, 1.6% at the top's own | 1.219%, 0.435%, **1.654%**, 1.118% | 0.882%, 0.435%, 1.317%, 1.123% | `make clock-supply`, `05d9935` |
-| repair's added and moved cells | 0 and 0 (the repair's plan) | | 0 and 0 | `mau_top_ir_eco`, `05d9935` |
-| flat setup / hold | 0 ps or better | **-11.0 ps** at SS / +3.8 ps at FF | the same | `make flat-timing`, `cea1070` and `05d9935` |
-| tile clock offset from the spine | 0 to +20 ps at SS, ±20 ps at TT and FF | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | the same | same |
-| skew across the block | at most 100 ps | 47.6 ps at SS, 65.8 ps at FF | the same | `make skew`, `05d9935` |
-| scan shift, 72 chains | every chain flushes | pass, 548 cycles | pass | `make scan-sim-block`, `05d9935` |
-| power, power virus | | tile 21.2 mW, top 189.4 mW | 189.5 mW | traffic window of `+test=virus` |
+| outline, tile / top | 5,905 / 69,782 um2 | 5,904.8 / 69,781 | 5,904.8 / 69,781 | sign-off runs of each configuration |
+| tile setup / hold, both modes | 0 ps or better | +2.7 ps at SS / +4.1 ps at FF | +6.2 ps / +2.1 ps | `mau_tile` at `9ad0a7e`, `mau_tile_ir_eco` at `eb48a00` |
+| top setup / hold, both modes | 0 ps or better | +3.2 ps at SS / +8.9 ps at FF | +4.3 ps / +8.9 ps | `mau_top` at `05d9935`, `mau_top_ir_eco` at `64eaae6` |
+| clock pin slew at TT | at most 60 ps | tile 30.1 ps, top 52.2 ps | tile 31.2 ps, top 52.2 ps | same |
+| port skew | at most 47.15 ps | tile 18.0 ps, top 37.2 ps | tile 17.3 ps, top 37.2 ps | same |
+| routing, DRC, LVS | no violation | none at either level | none at either level | same |
+| static drop, tile | 0.8% | 0.435% at 21.2 mW | 0.281% at 21.25 mW | same |
+| static drop, top | 1.6% | 1.219% at 189.4 mW | 1.123% at 189.9 mW | same |
+| clock cell supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% summed, 1.6% at the top's own | 1.219%, 0.435%, **1.654%**, 1.118% | 0.884%, 0.281%, 1.166%, 1.123% | `make clock-supply`, `05d9935` and `64eaae6` |
+| repairs' added and moved cells | 0 and 0 at the top, at most 20 each in the tile (the plans) | | 0 and 0 at both | `mau_tile_ir_eco`, `mau_top_ir_eco` |
+| flat setup / hold | 0 ps or better | **-11.0 ps** at SS / +3.8 ps at FF | **-10.1 ps** at SS / +2.1 ps at FF | `make flat-timing`, `05d9935` and `64eaae6` |
+| tile clock offset from the spine | 0 to +20 ps at SS, ±20 ps at TT and FF | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | +9.8 to +14.9 ps at SS, -14.0 to +12.8 ps at FF | same |
+| skew across the block | at most 100 ps | 47.6 ps at SS, 65.8 ps at FF | 47.7 ps at SS, 64.8 ps at FF | `make skew`, same |
+| scan shift, 72 chains | every chain flushes | pass, 548 cycles | pass, 548 cycles | `make scan-sim-block`, same |
+| power, power virus | | tile 21.2 mW, top 189.4 mW | tile 21.25 mW, top 189.9 mW | traffic window of `+test=virus` |
 
 Figures in bold miss their limit. The requirement for the supply is 3%
 drop per rail at 1.25 times the power-virus power with both levels summed,
@@ -98,15 +103,17 @@ The maps show the static drop of each level on VSS at the power virus's
 traffic window, from sign-off's own maps. The top's repair puts an M7 strap
 of each rail over the midpoint of the tiles' supply pins, where sign-off
 takes each tile's current, and lowers the drop at the tile pins from 1.219%
-to 0.882%. The tile's maps before its own repair mark the hot spots: the
-centre, where the header banks' clock gates, the clock root and the commit
-logic lie, and the north band of header-output registers and their port
-buffers. The tile's repair is open.
+to 0.884%. The tile's repair adds 38 M5 pairs, with their V2 to V5 stacks,
+in the windows that read at least 0.64 of the worst drop: the centre, where
+the header banks' clock gates, the clock root and the commit logic lie, the
+north band of header-output registers and their port buffers, and the ALU
+slots' clock buffers in the south. It lowers the tile's drop from 0.435% to
+0.281%.
 
 | | before | after |
 |---|---|---|
 | top, VSS | ![top VSS before](runs/pictures/ir/top_vss_before.png) | ![top VSS after](runs/pictures/ir/top_vss_after.png) |
-| tile, VSS | ![tile VSS before](runs/pictures/ir/tile_vss_before.png) | not repaired |
+| tile, VSS | ![tile VSS before](runs/pictures/ir/tile_vss_before_same.png) | ![tile VSS after](runs/pictures/ir/tile_vss_after.png) |
 
 The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 `runs/ir_eco_top.rst` and `runs/ir_eco_tile.rst`.
@@ -115,30 +122,37 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 
 The rows of `signoff/pending` hold the misses with their figures:
 
-- **Flat timing at SS.** Setup misses by 11.0 ps on 207 match-input
-  endpoints in every tile. The tile views that the top's flow reads come
-  from `write_timing_model`, which leaves the derates out, so the top's own
-  sign-off reads these arcs about 14 ps better than the layout has them, and
-  the 613 + 27 ps split of the match budget leaves nothing for the derate on
-  the top's clock paths. Three attempts did not close it (tiles set later
-  by the top's ECO, smaller delay cells on the match inputs, a shared clock
-  trunk). The fix needs less hold padding at the tile's match-input
-  registers, or a new budget split with the tile closed against it, and a
-  rebuild of both levels.
-- **The tile's supply repair.** `make tile-ir-eco` plans M5 pairs in the
-  windows that read at least 0.64 of the worst drop, but its route sticks
-  at 988 router markers, so `signoff/mau_tile_ir_eco.toml` has not run.
-  The tile's drop (0.435%) is within its share without the repair.
-- **`make signoff` in one go** from a fresh clone has not run to its end.
-  The stages take about 2 h 20 min for the tile and 3 h 10 min for the top
-  at the pinned thread counts, before the repairs and the sign-off runs.
+- **Flat timing at SS.** Setup misses by 10.1 ps on 175 match-input
+  endpoints across the tiles (11.0 ps on 207 with the closed tile). The
+  tile views that the top's flow reads come from `write_timing_model`,
+  which leaves the derates out, so the top's own sign-off reads these arcs
+  about 14 ps better than the layout has them, and the 613 + 27 ps split of
+  the match budget leaves nothing for the derate on the top's clock paths.
+  Three attempts did not close it (tiles set later by the top's ECO,
+  smaller delay cells on the match inputs, a shared clock trunk). The fix
+  needs less hold padding at the tile's match-input registers, or a new
+  budget split with the tile closed against it, and a rebuild of both
+  levels.
+- **`make signoff` in one go** from a fresh clone has not run to its end,
+  and at the pinned thread counts it is longer than a working session. Its
+  longest chain, from the stage times measured: the tile to its closed
+  database (about 2 h 20 min at 6 threads), the top (3 h 10 min at 8
+  threads), the top's sign-off whose maps the top's repair reads (about
+  1 h), the top's repair (about 1 h at 4 threads, 39 min of it routing),
+  its recording and release runs (about 30 min each at `-j 8`) and the own
+  checks (about 30 min): some 9 h. The tile's repair (about 2 h, 53 min of
+  it a first pass that stops on DRT-1231 at 8 threads, see
+  `runs/ir_eco_tile.rst`) and its two runs fit beside the top's back end
+  under `make -j 2`.
 - **Release 1.0** has not been made, since the design is not signed off.
 
 Known weaknesses beyond `signoff/pending`:
 
 - The top's views for hand-off carry no derates; the tile's do
   (`doc/integration.rst`).
-- The top's sign-off counts each tile with the closed tile's own power run.
+- The top's sign-off counts each tile with the power of the tile's own
+  sign-off run (21.25 mW for the repaired tile), not with the activity
+  that the tile sees in the block.
 - The top's repair partly works on sign-off's model, which draws each
   tile's current at the midpoint of its supply pins.
 - Flat timing gives a tile's port nets only one level's parasitics: 1,818
@@ -150,7 +164,13 @@ Known weaknesses beyond `signoff/pending`:
   with other contents than every later run, and the cause was not found.
 - Commit `f1926e6` also carries an unfinished first version of the bench's
   power-virus test, which the next two commits complete.
-- The top ECO's slew procedure duplicates part of the tile's.
+- The top ECO's slew procedure duplicates part of the tile's, and
+  `eco/tile/route_pass.tcl` repeats six lines of the marker pass in
+  `flow/common/eco_common.tcl`, which the closed flow reads and so was not
+  changed.
+- The tile repair's first route pass stops on DRT-1231 at 8 threads in
+  every run (53 min), and only a new process routes clean; the cause of
+  the stop was not found.
 
 Checks that the project writes (`checks/`, `eco/`, `flow/`) stand beside
 sign-off, and each is seen to fail on its case (`make checks-cases
