@@ -8,7 +8,7 @@ TILE_IR_PICTURES := runs/pictures/ir
 TILE_IR_BEFORE_MAPS := $(BUILD)/signoff/mau_tile/ir
 TILE_IR_SIGNOFF := $(BUILD)/signoff/mau_tile_ir_eco
 TILE_IR_SUPPLY_V := 0.7
-TILE_IR_THREADS := 8
+TILE_IR_THREADS := 7
 TILE_IR_OPENROAD = openroad -no_init -no_splash -threads $(TILE_IR_THREADS) -exit
 TILE_IR_ENV = $(TILE_ENV) THREADS=$(TILE_IR_THREADS) REPORTS=$(TILE_IR_REPORTS) FLOW_DIR=flow/tile
 
@@ -157,7 +157,7 @@ TILE_IR_ECO_SETTINGS = SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) HOLD_MARGIN_P
 
 $(TILE_IR_STAMPS)/final.sha: $(TILE_IR_REPORTS)/8_2_timing.txt $(TILE_IR)/8_2_extract.odb flow/tile/eco.tcl \
   flow/tile/finish.tcl flow/common/eco_common.tcl FORCE
-	$(call stamp,$(TILE_IR_ECO_SETTINGS) $(TILE_CORNERS) $(TILE_FILL_CELLS) $(TILE_RCX_RULES) $(DONT_USE))
+	$(call stamp,$(TILE_IR_ECO_SETTINGS) $(TILE_CORNERS) $(TILE_FILL_CELLS) $(TILE_RCX_RULES) $(DONT_USE) $(TILE_IR_THREADS))
 
 $(TILE_IR)/8_ir.odb: $(TILE_IR_STAMPS)/final.sha
 	mkdir -p $(TILE_IR_REPORTS)/8_3 $(TILE_IR_REPORTS)/8_ir

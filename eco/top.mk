@@ -7,9 +7,13 @@ TOP_IR_REPORTS := $(TOP_IR)/reports
 TOP_IR_LOGS := $(TOP_IR)/logs
 TOP_IR_CLOSED := $(abspath $(BUILD))/top
 TOP_IR_START := $(TOP_IR_CLOSED)/7_eco.odb
-TOP_IR_BEFORE_MAPS := $(abspath $(BUILD))/signoff/mau_top/ir
+# the maps before repair come from a run of sign-off's power and ir checks
+# alone on the closed top (make top-ir-before-maps), so that the repair need
+# not wait for the whole sign-off run, which goes on beside it
+TOP_IR_BEFORE_SIGNOFF := $(abspath $(BUILD))/signoff/mau_top_maps
+TOP_IR_BEFORE_MAPS := $(TOP_IR_BEFORE_SIGNOFF)/ir
 TOP_IR_AFTER_MAPS ?= $(abspath $(BUILD))/signoff/mau_top_ir_eco/ir
-TOP_IR_THREADS := 4
+TOP_IR_THREADS := 8
 TOP_IR_OPENROAD = openroad -no_init -no_splash -threads $(TOP_IR_THREADS) -exit
 TOP_IR_ODB_PYTHON = openroad -python -no_init -no_splash -exit
 TOP_IR_SUPPLY_V := 0.7
@@ -45,7 +49,7 @@ TOP_IR_ENV = \
   HOLD_MARGIN_PS=$(TOP_IR_HOLD_MARGIN_PS) \
   SDC_FILE=$(TOP_FUNC_SDC)
 
-.PHONY: top-ir-maps top-ir-eco top-ir-eco-signoff top-ir-maps-after top-ir-closed-tile top-ir-grid-judge \
+.PHONY: top-ir-before-maps top-ir-maps top-ir-eco top-ir-eco-signoff top-ir-maps-after top-ir-closed-tile top-ir-grid-judge \
   top-ir-estimate top-ir-maps-case top-ir-timing-case top-ir-tile-lef-case
 
 $(TOP_IR) $(TOP_IR_STAMPS) $(TOP_IR_REPORTS) $(TOP_IR_LOGS) $(TOP_IR)/before $(TOP_IR)/after:
@@ -60,6 +64,23 @@ top_ir_pictures = for net in VDD VSS; do \
     $(PYTHON_EXE) eco/ir_picture.py $(1)/$$net.voltage.csv $(TOP_IR_SUPPLY_V) $(2)/$$net.png --scale-mv 7.5 \
       --title "mau_top $$net $(3)" $$(cat $(2)/$$net.marks) > $(2)/$$net.picture.log || exit 1; \
   done
+
+# sign-off's power and ir checks on the closed top, for the maps before
+# repair; run again when the closed top or its configuration changes. A drop
+# over the limit is what the repair is for, so the run's verdict is shown and
+# kept, and only a run that wrote no verdict or no maps stops here.
+top-ir-before-maps: $(TOP_IR_BEFORE_MAPS)/VDD.voltage.csv
+
+$(TOP_IR_STAMPS)/before_maps.sha: $(TOP_IR_START) signoff/mau_top.toml signoff/mau_top.limits.toml FORCE | $(TOP_IR_STAMPS)
+	$(call stamp)
+
+$(TOP_IR_BEFORE_MAPS)/VDD.voltage.csv $(TOP_IR_BEFORE_MAPS)/VSS.voltage.csv &: $(TOP_IR_STAMPS)/before_maps.sha
+	signoff run signoff/mau_top.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(TOP_IR_BEFORE_SIGNOFF) \
+	  > $(TOP_IR)/before_maps.log 2>&1 || true
+	grep -E '^(PASS|FAIL) +(power|ir) |^SIGNOFF ' $(TOP_IR)/before_maps.log || \
+	  { tail -n 20 $(TOP_IR)/before_maps.log; echo "sign-off's power and ir run gave no verdict"; exit 1; }
+	test -s $(TOP_IR_BEFORE_MAPS)/VDD.voltage.csv && test -s $(TOP_IR_BEFORE_MAPS)/VSS.voltage.csv
+	touch $(TOP_IR_BEFORE_MAPS)/VDD.voltage.csv $(TOP_IR_BEFORE_MAPS)/VSS.voltage.csv
 
 top-ir-maps: $(TOP_IR)/before/hotspots.txt $(TOP_IR)/before/clock_supply.txt
 	mkdir -p runs/pictures/ir
@@ -76,7 +97,7 @@ $(TOP_IR)/before/hotspots.txt: $(TOP_IR_BEFORE_MAPS)/VDD.voltage.csv $(TOP_IR_BE
 # make clock-supply fails on the 1.0% split before repair, so its verdict is
 # kept and only a run without one stops here
 $(TOP_IR)/before/clock_supply.txt: $(TOP_IR_BEFORE_MAPS)/VDD.voltage.csv | $(TOP_IR)/before
-	$(MAKE) --no-print-directory clock-supply > $@.tmp 2>&1 || true
+	$(MAKE) --no-print-directory clock-supply CLOCK_SUPPLY_TOP_MAPS=$(TOP_IR_BEFORE_MAPS) > $@.tmp 2>&1 || true
 	grep -q '^CLOCK-SUPPLY ' $@.tmp || { cat $@.tmp; echo "clock-supply did not run"; exit 1; }
 	mv $@.tmp $@
 
@@ -103,7 +124,7 @@ $(TOP_IR)/plan.txt: $(TOP_IR)/7_eco.odb $(TOP_IR)/before/hotspots.txt eco/top/pl
 # straps and reroute
 $(TOP_IR_STAMPS)/straps.sha: $(TOP_IR)/7_eco.odb $(TOP_IR)/plan.txt $(TOP_IR_TILE_INPUTS) $(TOP_FUNC_SDC) \
     eco/top/ir_eco.tcl eco/top/straps.tcl flow/common/eco_common.tcl flow/top/corners.tcl FORCE | $(TOP_IR_STAMPS)
-	$(call stamp,$(TOP_CORNERS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_MIN_CLOCK_LAYER) $(LIBS_SS) $(LIBS_FF))
+	$(call stamp,$(TOP_CORNERS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_MIN_CLOCK_LAYER) $(LIBS_SS) $(LIBS_FF) $(TOP_IR_THREADS))
 
 $(TOP_IR)/8_1_straps.odb: $(TOP_IR_STAMPS)/straps.sha | $(TOP_IR_REPORTS) $(TOP_IR_LOGS)
 	$(call logged,env $(TOP_IR_ENV) IN_DB=$(TOP_IR)/7_eco.odb PLAN=$(TOP_IR)/plan.txt OUT_DB=$@.tmp \

@@ -112,7 +112,7 @@ $(TILE)/2_4_scan.odb: $(TILE_STAMPS)/scan.sha
 
 # 3 placement, with the chains stitched after global placement
 $(TILE_STAMPS)/global.sha: $(TILE)/2_4_scan.odb $(TILE_FUNC_SDC) flow/tile/global_place.tcl $(FLOW_COMMON)/open.tcl FORCE
-	$(call stamp,$(TILE_PLACE_DENSITY))
+	$(call stamp,$(TILE_PLACE_DENSITY) $(THREADS))
 
 $(TILE)/3_1_global.odb: $(TILE_STAMPS)/global.sha
 	$(call logged,env $(TILE_ENV) IN_DB=$(TILE)/2_4_scan.odb SDC_FILE=$(TILE_FUNC_SDC) \

@@ -27,7 +27,7 @@ TILE_ROUTE_HOLD_MARGIN_PS := 2
 tile-route: $(TILE)/5_2_route.odb
 
 $(TILE_STAMPS)/route.sha: $(TILE)/4_cts.odb $(TILE_FUNC_SDC) flow/tile/route.tcl flow/tile/corners.tcl FORCE
-	$(call stamp,$(TILE_CORNERS) $(TILE_ROUTE_HOLD_MARGIN_PS) $(TILE_ROUTE_SETUP_MARGIN_PS) $(TILE_LAYER_ADJUSTMENTS) $(TILE_MIN_LAYER) $(TILE_MAX_LAYER) $(DONT_USE))
+	$(call stamp,$(TILE_CORNERS) $(TILE_ROUTE_HOLD_MARGIN_PS) $(TILE_ROUTE_SETUP_MARGIN_PS) $(TILE_LAYER_ADJUSTMENTS) $(TILE_MIN_LAYER) $(TILE_MAX_LAYER) $(DONT_USE) $(THREADS))
 
 # the global route's database is written along the way
 $(TILE)/5_2_route.odb: $(TILE_STAMPS)/route.sha

@@ -25,7 +25,7 @@ $(TILE_ECO_REPORTS) $(TILE_ECO_VIEWS):
 $(TILE_STAMPS)/eco.sha: $(TILE)/6_final.odb $(sort $(filter-out slow fast,$(TILE_ECO_SPEF))) $(TILE_FUNC_SDC) \
   flow/tile/eco.tcl flow/common/eco_common.tcl flow/tile/corners.tcl FORCE
 	$(call stamp,$(TILE_CORNERS) $(TILE_ECO_SPEF) $(TILE_ECO_SETUP_MARGIN_PS) $(TILE_ECO_HOLD_MARGIN_PS) \
-	  $(TILE_ECO_PORT_BUFFER) $(TILE_ECO_SLEW_SPLIT_PS) $(TILE_SLVT_LIMIT_PCT) $(TILE_MIN_LAYER) $(TILE_MAX_LAYER) $(DONT_USE))
+	  $(TILE_ECO_PORT_BUFFER) $(TILE_ECO_SLEW_SPLIT_PS) $(TILE_SLVT_LIMIT_PCT) $(TILE_MIN_LAYER) $(TILE_MAX_LAYER) $(DONT_USE) $(THREADS))
 
 $(TILE)/7_1_eco_route.odb: $(TILE_STAMPS)/eco.sha | $(TILE_ECO_REPORTS)
 	$(call logged,env $(TILE_ENV) REPORTS=$(TILE_ECO_REPORTS) CORNERS="$(TILE_CORNERS)" SPEF_FILES="$(TILE_ECO_SPEF)" \

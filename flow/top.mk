@@ -166,7 +166,7 @@ $(TOP)/2_5_regions.odb: $(TOP_STAMPS)/regions.sha
 
 # 3 placement, with the chains stitched after global placement
 $(TOP_STAMPS)/global.sha: $(TOP)/2_5_regions.odb $(TOP_TILE_LIB_SS) $(TOP_FUNC_SDC) flow/top/global_place.tcl $(FLOW_COMMON)/open.tcl FORCE
-	$(call stamp,$(TOP_PLACE_DENSITY) $(DONT_USE))
+	$(call stamp,$(TOP_PLACE_DENSITY) $(DONT_USE) $(TOP_THREADS))
 
 $(TOP)/3_1_global.odb: $(TOP_STAMPS)/global.sha
 	$(call logged,env $(TOP_ENV) IN_DB=$(TOP)/2_5_regions.odb SDC_FILE=$(TOP_FUNC_SDC) TILE_LIB=$(TOP_TILE_LIB_SS) \

@@ -69,7 +69,7 @@ TOP_LAYER_ADJUSTMENTS := M2 0.5 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 top-route: $(TOP)/5_2_route.odb
 
 $(TOP_STAMPS)/route.sha: $(TOP)/4_1_shift.odb $(TOP_BACK_INPUTS) flow/top/route.tcl FORCE
-	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN_PS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_MAX_WIRE_UM) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+	$(call stamp,$(TOP_CORNERS) $(TOP_HOLD_MARGIN_PS) $(TOP_LAYER_ADJUSTMENTS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(TOP_MAX_WIRE_UM) $(LIBS_SS) $(LIBS_FF) $(DONT_USE) $(TOP_THREADS))
 
 # the global route's database is written along the way
 $(TOP)/5_2_route.odb: $(TOP_STAMPS)/route.sha

@@ -20,7 +20,7 @@ $(TOP_STAMPS)/eco.sha: $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_BACK_INPUTS)
   flow/common/eco_common.tcl FORCE
 	$(call stamp,$(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_TILE_OFFSET_TARGET) \
 	  $(TOP_ECO_TILE_TRIM_CORNERS) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) \
-	  $(TOP_CLOCK_PIN_SLEW_PS) $(LIBS_SS) $(LIBS_FF) $(DONT_USE))
+	  $(TOP_CLOCK_PIN_SLEW_PS) $(LIBS_SS) $(LIBS_FF) $(DONT_USE) $(TOP_THREADS))
 
 $(TOP)/7_1_eco_route.odb: $(TOP_STAMPS)/eco.sha | $(TOP_ECO_REPORTS)
 	$(call logged,env $(TOP_BACK_ENV) REPORTS=$(TOP_ECO_REPORTS) SPEF=$(TOP)/6_final.spef \
