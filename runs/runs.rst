@@ -75,4 +75,8 @@ tile    eb48a00  ir eco   +4.9      0          +0.9 (FF)    0          0        
 tile    eb48a00  signoff  +6.2      0          +2.1 (FF)    0          0         3,480         :doc:`ir_eco_tile`
 top     eb48a00  ir eco   +4.3      0          +8.9 (FF)    0          0         49,871        :doc:`ir_eco_top`
 top     64eaae6  signoff  +4.3      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`ir_eco_top`
+tile    5819bd7  signoff  +2.7      0          +4.1         0          0         3,480         :doc:`signoff_one_go`
+tile    5819bd7  ir eco   +6.2      0          +2.1 (FF)    0          0         3,480         :doc:`signoff_one_go`
+top     5819bd7  signoff  +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`signoff_one_go`
+top     5819bd7  ir eco   +4.3      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`signoff_one_go`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

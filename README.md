@@ -36,36 +36,36 @@ behaviour), `integration.rst` (the hand-off views and how to use them) and
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Both
-levels' supply repairs now build and sign off, but flat timing across the
-hierarchy misses at SS, and `make signoff` has not run in one go from a
-fresh clone (see *What is open*). The figures below come from the closed
-tile of `c00024c`, the closed top of `3cdfa8c`, the tile's repair built by
-`make tile-ir-eco` at `eb48a00`, and the top's repair (scripts of
-`dbcc1eb`) built by `make top-ir-eco` at `eb48a00` with the repaired tile's
-views. They were made stage by stage with the commands that `make signoff`
-runs. Runs named at `05d9935` were made on that commit's tree or on later
-trees whose flow, constraint and sign-off files are the same.
+The design is **not signed off**: flat timing across the hierarchy misses
+by 10.1 ps at SS, after three attempts (see *What is open*). Release 1.0
+has not been marked yet. `make -j 4 signoff` ran once in one go from a
+fresh clone of `5819bd7` with an empty `build/`
+(`runs/signoff_one_go.rst`). Its databases are byte for byte those of the
+earlier stage-by-stage runs (the tile from `c00024c`, the top from
+`3cdfa8c`, both repairs built at `eb48a00`), so the figures below hold for
+both; later commits change only documents and `runs/`. In the clone the
+`lock` check was not applicable, since no locked limits lie beside a
+clone; in the working tree it passes.
 
 | configuration | database | verdict | run |
 |---|---|---|---|
-| `signoff/mau_tile.toml` | closed tile, `build/tile/7_eco` | **SIGNOFF PASS**, 27 checks; with `--release`, 28 checks (`record` compared) | `--record` at `9ad0a7e`; `--release` at `9eee38b` |
-| `signoff/mau_top.toml` | closed top, `build/top/7_eco` | **SIGNOFF PASS**, 29 checks | `--record` at `05d9935` |
-| `signoff/mau_tile_ir_eco.toml` | tile after its supply repair, `build/eco/tile/8_ir` | **SIGNOFF PASS**, 28 checks; with `--release`, 29 checks (`record` compared) | `--record` at `eb48a00`, `--release` at `a5b94d2` |
-| `signoff/mau_top_ir_eco.toml` | top after its supply repair, `build/eco/top/8_ir`, with the repaired tile | **SIGNOFF PASS**, 30 checks; with `--release`, 31 checks (`record` compared) | `--record`, then `--release`, at `64eaae6` |
+| `signoff/mau_tile.toml` | closed tile, `build/tile/7_eco` | **SIGNOFF PASS**, 26 checks with `--record`; 27 with `lock` in the working tree, and 28 with `--release` (`9eee38b`) | one-go run of `5819bd7`; `--record` at `9ad0a7e` |
+| `signoff/mau_top.toml` | closed top, `build/top/7_eco` | **SIGNOFF PASS**, 28 checks with `--record` (29 with `lock`) | one-go run of `5819bd7`; `--record` at `05d9935` |
+| `signoff/mau_tile_ir_eco.toml` | tile after its supply repair, `build/eco/tile/8_ir` | **SIGNOFF PASS**, 27 checks with `--record`, then 28 with `--release` (`record` compared) | one-go run of `5819bd7`; before at `eb48a00` and `a5b94d2` |
+| `signoff/mau_top_ir_eco.toml` | top after its supply repair, `build/eco/top/8_ir`, with the repaired tile | **SIGNOFF PASS**, 29 checks with `--record` (30 with `lock`); the `--release` run had not ended at this commit | one-go run of `5819bd7`; before at `64eaae6` |
 
-The own checks on the two repaired databases:
+The own checks on the two repaired databases, in the same run:
 
 | check | result |
 |---|---|
-| `make clock-supply` | PASS: 0.884% bumps to tile pins, 0.281% in the tile, 1.166% in all, 1.123% at the top's own clock cells |
+| `make clock-supply` | PASS: 0.884% bumps to tile pins, 0.281% in the tile, 1.166% in all, 1.123% at the top's own clock cells (at `64eaae6`; in the one-go run this step follows the release run, which had not ended at this commit) |
 | `make flat-timing` | **FAIL** in 1 of 6 sessions: setup -10.1 ps at SS on 175 match-input endpoints |
 | `make skew` | PASS: 47.7 ps at SS, 51.9 ps at TT, 64.8 ps at FF, against 100 ps |
 | `make cell-share` | PASS at both levels |
 | `make scan-sim` | PASS at the tile (8 chains) and the top (8 chains), on the repaired netlists |
 | `make scan-sim-block` | PASS: 72 chains, 548 shift cycles, on both repaired netlists |
 | `make xcheck` | PASS |
-| `make handoff` | HANDOFF-CHECK PASS at both blocks, written at `64eaae6` from both repairs (`eb48a00`) |
+| `make handoff` | HANDOFF-CHECK PASS at both blocks, written from both repairs |
 
 ## Targets
 
@@ -123,27 +123,29 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 The rows of `signoff/pending` hold the misses with their figures:
 
 - **Flat timing at SS.** Setup misses by 10.1 ps on 175 match-input
-  endpoints across the tiles (11.0 ps on 207 with the closed tile). The
-  tile views that the top's flow reads come from `write_timing_model`,
-  which leaves the derates out, so the top's own sign-off reads these arcs
-  about 14 ps better than the layout has them, and the 613 + 27 ps split of
-  the match budget leaves nothing for the derate on the top's clock paths.
-  Three attempts did not close it (tiles set later by the top's ECO,
-  smaller delay cells on the match inputs, a shared clock trunk). The fix
-  needs less hold padding at the tile's match-input registers, or a new
-  budget split with the tile closed against it, and a rebuild of both
-  levels.
-- **`make signoff` in one go** from a fresh clone has not run to its end,
-  and at the pinned thread counts it is longer than a working session. Its
-  longest chain, from the stage times measured: the tile to its closed
-  database (about 2 h 20 min at 6 threads), the top (3 h 10 min at 8
-  threads), the top's sign-off whose maps the top's repair reads (about
-  1 h), the top's repair (about 1 h at 4 threads, 39 min of it routing),
-  its recording and release runs (about 30 min each at `-j 8`) and the own
-  checks (about 30 min): some 9 h. The tile's repair (about 2 h, 53 min of
-  it a first pass that stops on DRT-1231 at 8 threads, see
-  `runs/ir_eco_tile.rst`) and its two runs fit beside the top's back end
-  under `make -j 2`.
+  endpoints across the tiles (11.0 ps on 207 with the closed tile). On the
+  worst path, `mi_s6_instr[139]` into u_stage6, the spine register that
+  the port budget counts from is clocked at 520.1 ps and the tile register
+  at 450.6 ps, over clock paths that part at the `clk` port, so their 5%
+  derates cost about 49 ps that neither the plan's 613 + 27 ps split nor
+  the tile's own budget counts. The tile's input path carries 203.9 ps of
+  hold padding for its -30 ps minimum, while the same pin has 18.5 ps of
+  hold slack at FF in flat timing. The tile views that the top's flow
+  reads come from `write_timing_model`, which leaves the derates out, so
+  the top's own sign-off reads these arcs about 14 ps better than the
+  layout has them. Three attempts did not close it (tiles set later by the
+  top's ECO, smaller delay cells on the match inputs, a shared clock
+  trunk). A fix needs the match budgets restated with the clock derates
+  counted (a later input maximum and a less negative minimum at the tile,
+  which sheds padding), or a longer clock path shared by spine and tiles,
+  and a rebuild of both levels.
+- **`make signoff` in one go** from a fresh clone of `5819bd7` ran with
+  the schedule and thread counts under *Building*, and every step up to the
+  repaired top's recording run passed except flat timing
+  (`runs/signoff_one_go.rst`). At the counts pinned before, its longest
+  chain was about 9 h; the tile's flow at 14 threads, the top's repair fed
+  by a power and ir run, and the checks beside the last sign-off runs bring
+  it to about 6 h 20 min.
 - **Release 1.0** has not been made, since the design is not signed off.
 
 Known weaknesses beyond `signoff/pending`:
@@ -197,7 +199,7 @@ link to a cache folder.
 | `make tile-ir-eco`, `make top-ir-eco` | the supply hot-spot repair on a copy of each closed database, with `make *-ir-eco-signoff` and the drop maps |
 | `make virus`, `make virus-activity` | the bench's power-virus run, and its gate-level SAIF of both netlists |
 | `make handoff` | the hand-off views of both blocks, with their check |
-| `make signoff` | every level to GDS with both repairs, `signoff` on the closed and repaired databases (the repaired ones with `--record` and then `--release`), the own checks on the repaired databases and the hand-off; when the tile's repair does not build, the top's repair and the checks read the closed tile, and the target fails |
+| `make -j 4 signoff` | every level to GDS with both repairs, `signoff` on the closed and repaired databases (the repaired ones with `--record` and then `--release`), the own checks on the repaired databases and the hand-off, then one line a step with its verdict; when the tile's repair does not build, the top's repair and the checks read the closed tile, and the target fails |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy (`CHECKS_DESIGN=repaired` reads the repaired databases) |
 | `make scan-sim LEVEL=tile NETLIST=...`, `make scan-sim-block TILE_NETLIST=... NETLIST=...` | a pattern through every scan chain of a level, or all 72 chains of the block |
@@ -205,6 +207,16 @@ link to a cache folder.
 | `make check-cases`, `make top-check-cases`, `make checks-cases`, `make signoff-checks-cases` | each own check on an input that must fail |
 
 `.ci/run` installs what these use and runs `make ci`.
+
+Thread counts are pinned, so that runs repeat: the tile's flow at 14
+(`THREADS`), the top's at 8 (`TOP_THREADS`), the tile's repair at 7, the
+top's repair at 8, sign-off runs at `-j 6` and the repaired top's at
+`-j 8`, the own checks at 3 threads on cores 12 to 14. The stages whose
+result could depend on a count keep it in their stamps. `make -j 4
+signoff` keeps the machine's 15 cores busy without oversubscribing them:
+the tile's flow runs alone, then the top's back end runs beside the tile's
+sign-off and repair, the top's repair beside the closed top's whole
+sign-off run, and the own checks beside the repaired top's sign-off runs.
 
 ## Layout of the repository
 
