@@ -16,7 +16,9 @@ views are those of the supply repairs of both levels: the tile's ``8_ir``
 stage, made by ``make tile-ir-eco`` at commit ``eb48a00`` from the closed tile
 (``7_eco`` of ``c00024c``), and the top's ``8_ir`` stage, made by ``make
 top-ir-eco`` at ``eb48a00`` from the closed top (``7_eco`` of ``3cdfa8c``)
-with the repaired tile's views. Both are signed off with ``signoff run ...
+with the repaired tile's views. The one ``make -j 4 signoff`` run from a
+fresh clone of ``5819bd7`` (release 1.0) rebuilt both byte for byte and wrote
+the views with ``HANDOFF_*_COMMIT`` set to that commit. Both are signed off with ``signoff run ...
 --record`` and then ``--release`` (``signoff/mau_tile_ir_eco.toml`` and
 ``signoff/mau_top_ir_eco.toml``, reports in ``build/signoff/*_ir_eco/report.json``).
 Figures of the closed databases say so.
@@ -89,6 +91,9 @@ The defaults name the power-grid repair ECO's databases, and the delivered
 views were written with::
 
    make handoff HANDOFF_TILE_COMMIT=eb48a00 HANDOFF_TOP_COMMIT=eb48a00
+
+and release 1.0's ``make signoff`` run wrote them again in the same way,
+with both commits set to ``5819bd7``.
 
 The repaired tile keeps the closed tile's abstract (pins, outline and
 obstructions), which the top was routed with; the top's repair checks that

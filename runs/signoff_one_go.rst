@@ -2,7 +2,30 @@ make signoff in one go
 ======================
 
 ``make -j 4 signoff`` ran once from a fresh clone of ``5819bd7``, with
-``build/`` linked to an empty cache folder, on this machine's 15 cores.
+``build/`` linked to an empty cache folder, on this machine's 15 cores. It
+took 6 h 10 min (``real 370m27s``) and ended::
+
+   PASS    mau_tile
+   PASS    mau_top
+   PASS    tile_ir_build
+   PASS    mau_tile_ir_eco
+   PASS    top_maps
+   PASS    top_ir_build
+   PASS    mau_top_ir_eco
+   PASS    xcheck
+   PASS    scan_tile
+   PASS    scan_top
+   PASS    scan_block
+   FAILED  flat_timing (status 2)
+   PASS    skew
+   PASS    cell_share_tile
+   PASS    cell_share_top
+   PASS    handoff
+   PASS    clock_supply
+   signoff steps failed: 1
+
+so the target failed, on flat timing alone, the open row of
+``signoff/pending``. This run is release 1.0.
 
 Why the schedule changed
 ------------------------
@@ -62,8 +85,9 @@ Wall clock, from the run's log and file times; the run began at 01:45:39::
    top repair, make top-ir-eco                   8         46 min     06:51
    own checks, one after another                 3         25 min     07:16
    mau_top_ir_eco, --record                      -j 8      32 min     07:25
-   mau_top_ir_eco, --release                     -j 8      (running at this commit)
-   clock-supply, from the repaired runs' maps    3         (to follow)
+   mau_top_ir_eco, --release                     -j 8      31 min     07:56
+   clock-supply, from the repaired runs' maps    3         4 s        07:56
+   the whole run                                           6 h 10     07:56
 
 The top's routing took 1 h 39 min here against 1 h 18 min in the earlier
 build, since the tile's repair routed beside it; the two together kept
@@ -81,7 +105,7 @@ passes)::
    SIGNOFF PASS mau_tile_ir_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS mau_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS mau_top_ir_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
-   (the repaired top's --release run had not ended at this commit)
+   SIGNOFF PASS mau_top_ir_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 The closed top's power and ir run for the maps read ``PASS power``,
 ``PASS ir`` and ``SIGNOFF PARTIAL``, as a run of two checks does.
@@ -101,6 +125,10 @@ Own checks, in the order of the run::
    CELL-SHARE top PASS
    HANDOFF-CHECK PASS: mau_tile, 10 files match the MANIFEST ...
    HANDOFF-CHECK PASS: mau_top, 10 files match the MANIFEST ...
-   (clock-supply follows the release run)
+   CLOCK-SUPPLY PASS  (0.884% bumps to tile pins at u_stage3, 1.166% summed, 1.123% at the top's own)
 
-At this commit the run was still going; its last two steps follow.
+Both release runs compared their figures with the record (``PASS record``,
+18 and 19 items). The layout pictures in the README were drawn from this
+run's databases afterwards (``make tile-units-picture
+top-repaired-picture`` in the clone, 18 s): the top's came out identical
+to the committed one, and the tile's now shows the repaired tile.

@@ -36,11 +36,14 @@ behaviour), `integration.rst` (the hand-off views and how to use them) and
 
 ## Status
 
-The design is **not signed off**: flat timing across the hierarchy misses
-by 10.1 ps at SS, after three attempts (see *What is open*). Release 1.0
-has not been marked yet. `make -j 4 signoff` ran once in one go from a
-fresh clone of `5819bd7` with an empty `build/`
-(`runs/signoff_one_go.rst`). Its databases are byte for byte those of the
+**Release 1.0** is the design, flow and databases of `5819bd7`, as built
+by one `make -j 4 signoff` from a fresh clone of that commit with an empty
+`build/` (6 h 10 min, `runs/signoff_one_go.rst`). Every sign-off
+configuration passes, with `--record` and then `--release` on the repaired
+ones, and every own check passes but one: the design is **not signed
+off**, since flat timing across the hierarchy misses by 10.1 ps at SS
+after three attempts (see *What is open*), and so the run's target
+failed. Its databases are byte for byte those of the
 earlier stage-by-stage runs (the tile from `c00024c`, the top from
 `3cdfa8c`, both repairs built at `eb48a00`), so the figures below hold for
 both; later commits change only documents and `runs/`. In the clone the
@@ -52,13 +55,13 @@ clone; in the working tree it passes.
 | `signoff/mau_tile.toml` | closed tile, `build/tile/7_eco` | **SIGNOFF PASS**, 26 checks with `--record`; 27 with `lock` in the working tree, and 28 with `--release` (`9eee38b`) | one-go run of `5819bd7`; `--record` at `9ad0a7e` |
 | `signoff/mau_top.toml` | closed top, `build/top/7_eco` | **SIGNOFF PASS**, 28 checks with `--record` (29 with `lock`) | one-go run of `5819bd7`; `--record` at `05d9935` |
 | `signoff/mau_tile_ir_eco.toml` | tile after its supply repair, `build/eco/tile/8_ir` | **SIGNOFF PASS**, 27 checks with `--record`, then 28 with `--release` (`record` compared) | one-go run of `5819bd7`; before at `eb48a00` and `a5b94d2` |
-| `signoff/mau_top_ir_eco.toml` | top after its supply repair, `build/eco/top/8_ir`, with the repaired tile | **SIGNOFF PASS**, 29 checks with `--record` (30 with `lock`); the `--release` run had not ended at this commit | one-go run of `5819bd7`; before at `64eaae6` |
+| `signoff/mau_top_ir_eco.toml` | top after its supply repair, `build/eco/top/8_ir`, with the repaired tile | **SIGNOFF PASS**, 29 checks with `--record` (30 with `lock`), then 30 with `--release` (`record` compared) | one-go run of `5819bd7`; before at `64eaae6` |
 
 The own checks on the two repaired databases, in the same run:
 
 | check | result |
 |---|---|
-| `make clock-supply` | PASS: 0.884% bumps to tile pins, 0.281% in the tile, 1.166% in all, 1.123% at the top's own clock cells (at `64eaae6`; in the one-go run this step follows the release run, which had not ended at this commit) |
+| `make clock-supply` | PASS: 0.884% bumps to tile pins, 0.281% in the tile, 1.166% in all, 1.123% at the top's own clock cells |
 | `make flat-timing` | **FAIL** in 1 of 6 sessions: setup -10.1 ps at SS on 175 match-input endpoints |
 | `make skew` | PASS: 47.7 ps at SS, 51.9 ps at TT, 64.8 ps at FF, against 100 ps |
 | `make cell-share` | PASS at both levels |
@@ -139,14 +142,10 @@ The rows of `signoff/pending` hold the misses with their figures:
   counted (a later input maximum and a less negative minimum at the tile,
   which sheds padding), or a longer clock path shared by spine and tiles,
   and a rebuild of both levels.
-- **`make signoff` in one go** from a fresh clone of `5819bd7` ran with
-  the schedule and thread counts under *Building*, and every step up to the
-  repaired top's recording run passed except flat timing
-  (`runs/signoff_one_go.rst`). At the counts pinned before, its longest
-  chain was about 9 h; the tile's flow at 14 threads, the top's repair fed
-  by a power and ir run, and the checks beside the last sign-off runs bring
-  it to about 6 h 20 min.
-- **Release 1.0** has not been made, since the design is not signed off.
+- **`make signoff`** in one go from a fresh clone of `5819bd7` took 6 h
+  10 min with the schedule and thread counts under *Building*, and failed
+  on flat timing alone (`runs/signoff_one_go.rst`). A session's runs end
+  at 8 h, so the run leaves under 2 h of room.
 
 Known weaknesses beyond `signoff/pending`:
 
