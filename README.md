@@ -73,7 +73,10 @@ The own checks on the two repaired databases, in the same run:
 ## Targets
 
 Each figure names the run that made it: a sign-off run of a configuration,
-or an own check, at the commit given.
+or an own check, at the commit given. Release 1.0's `make -j 4 signoff` run
+of `5819bd7` rebuilt the same databases byte for byte, recorded the same
+sign-off figures (`runs/signoff.csv` unchanged) and read the same figures
+in every own check (`runs/signoff_one_go.rst`).
 
 | target | limit | closed layouts | after both repairs | run |
 |---|---|---|---|---|
