@@ -145,7 +145,69 @@ if {[catch {
   puts "tile netlist $::env(FLAT_TILE_NETLIST)"
   puts "parasitics: [expr {[llength $annotated] ? [join $annotated ", "] : "none"}]"
   puts "clocks: [expr {$::clock_tree_built ? "propagated" : "ideal, no clock tree in the netlists"}]"
-  report_parasitic_annotation
+
+  # parasitic annotation
+  # The tiles' port nets join at the hierarchical pin, where the top's part
+  # ends and the tile's part begins, so that they count as annotated. A cell
+  # output with no net (clock tree dummy loads, unused buffer outputs) is
+  # listed as unannotated too and is counted apart, as it loads nothing.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set report [open $out/annotation.txt w]
+  puts -nonewline $report $annotation
+  close $report
+  set counts {}
+  set listed {unannotated {} partially {}}
+  set kind ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count found]} {
+      set kind [lindex $found 0]
+      if {[dict exists $counts $kind]} {
+        error "parasitic annotation: two counts of $found drivers"
+      }
+      dict set counts $kind $count
+    } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend listed $kind $name
+    } elseif {$kind eq "partially" && [regexp {^  \S+$} $line]} {
+      continue
+    } elseif {$line ne ""} {
+      error "parasitic annotation: unparsed line \"$line\""
+    }
+  }
+  foreach kind {unannotated partially} {
+    if {![dict exists $counts $kind]} {
+      error "parasitic annotation: no count of $kind drivers"
+    }
+    if {[dict get $counts $kind] != [llength [dict get $listed $kind]]} {
+      error "parasitic annotation: [dict get $counts $kind] $kind drivers counted,\
+        [llength [dict get $listed $kind]] listed"
+    }
+  }
+  set unconnected 0
+  set bare {}
+  foreach name [dict get $listed unannotated] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      if {[llength [get_ports -quiet $name]] != 1} {
+        error "parasitic annotation: no pin or port $name"
+      }
+      lappend bare $name
+    } elseif {[$pin net] eq "NULL"} {
+      incr unconnected
+    } else {
+      lappend bare $name
+    }
+  }
+  set partial [dict get $listed partially]
+  figure unannotated_drivers [format "%d on a net, %d outputs without a net" [llength $bare] $unconnected]
+  figure partially_annotated [llength $partial]
+  if {[llength $bare]} {
+    lappend failures "parasitics: [llength $bare] drivers of a net without parasitics, first [lindex $bare 0]"
+  }
+  if {[llength $partial]} {
+    lappend failures "parasitics: [llength $partial] drivers annotated in part, first [lindex $partial 0]"
+  }
 
   # slack
   foreach {side label} {max setup min hold} {

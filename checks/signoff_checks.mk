@@ -22,7 +22,7 @@ LEVEL ?= tile
 CHECKS_BUILD := $(abspath $(BUILD))
 
 .PHONY: flat-timing skew cell-share clock-supply clock-supply-maps signoff-checks-cases \
-  flat-timing-case skew-case cell-share-case clock-supply-case
+  flat-timing-case flat-annotation-case skew-case cell-share-case clock-supply-case
 
 # flat timing
 # Each level's final netlist and parasitics, or for development a netlist and
@@ -134,7 +134,7 @@ $(CHECKS2)/ir/tile/VDD.voltage.csv: $(CLOCK_SUPPLY_TILE_DB) constraints/mau_tile
 	  $(CHECKS_OPENROAD) checks/ir_map.tcl,$(@D)/map.log)
 
 # each check on its failing case; a target passes when its check fails as expected
-signoff-checks-cases: flat-timing-case skew-case cell-share-case clock-supply-case
+signoff-checks-cases: flat-timing-case flat-annotation-case skew-case cell-share-case clock-supply-case
 
 # A small mau_top of eight four-flop tiles with a balanced clock, and a copy
 # with eight buffers before u_stage3's clk pin and before the clock pin of
@@ -175,6 +175,42 @@ flat-timing-case: $(FLAT_CASE)/good/session.log $(FLAT_CASE)/damaged/session.log
 	  { echo "CASE FAIL: flat timing failed, but not on u_stage3's clock offset"; exit 1; }
 	@tail -n 1 $(FLAT_CASE)/damaged/session.log
 	@echo "CASE PASS: flat timing fails on a tile clock offset"
+
+# The small design with both levels' parasitics, and again with the tile's
+# input net d and its internal net n0 left out of the tile's SPEF. Each
+# copy's hop net then keeps only the top's part and each r0/QN has none.
+$(FLAT_CASE)/partial/tile.spef: $(FLAT_SMALL)/tile.spef tests/cases/spef_drop_net.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/cases/spef_drop_net.py $< $@ --net d --net n0
+
+$(FLAT_CASE)/annotated/session.log: $(FLAT_SMALL)/top.v $(FLAT_SMALL)/tile.v $(FLAT_SMALL)/top.spef \
+    $(FLAT_SMALL)/tile.spef $(FLAT_SMALL)/top.sdc checks/flat_timing.tcl
+	@mkdir -p $(@D)
+	@$(call flat_session,func,tt,$(@D),$(FLAT_SMALL)/top.v,$(FLAT_SMALL)/tile.v,$(FLAT_SMALL)/top.spef,\
+	  $(FLAT_SMALL)/tile.spef,1,$(FLAT_SMALL)/top.sdc) > $@.tmp 2>&1 || true
+	@mv $@.tmp $@
+
+$(FLAT_CASE)/partial/session.log: $(FLAT_SMALL)/top.v $(FLAT_SMALL)/tile.v $(FLAT_SMALL)/top.spef \
+    $(FLAT_CASE)/partial/tile.spef $(FLAT_SMALL)/top.sdc checks/flat_timing.tcl
+	@mkdir -p $(@D)
+	@$(call flat_session,func,tt,$(@D),$(FLAT_SMALL)/top.v,$(FLAT_SMALL)/tile.v,$(FLAT_SMALL)/top.spef,\
+	  $(FLAT_CASE)/partial/tile.spef,1,$(FLAT_SMALL)/top.sdc) > $@.tmp 2>&1 || true
+	@mv $@.tmp $@
+
+flat-annotation-case: $(FLAT_CASE)/annotated/session.log $(FLAT_CASE)/partial/session.log
+	@grep -E '^(unannotated_drivers|partially_annotated|fail: )' $(FLAT_CASE)/annotated/session.log
+	@if grep -qE '^fail: (parasitics|cannot)' $(FLAT_CASE)/annotated/session.log || \
+	  ! grep -qE '^unannotated_drivers +0 on a net' $(FLAT_CASE)/annotated/session.log || \
+	  ! grep -qE '^partially_annotated +0$$' $(FLAT_CASE)/annotated/session.log; then \
+	  echo "CASE FAIL: the small design is not annotated in full with both SPEF files"; exit 1; fi
+	@tail -n 1 $(FLAT_CASE)/partial/session.log | grep -q ': FAIL$$' || \
+	  { tail -n 4 $(FLAT_CASE)/partial/session.log; echo "CASE FAIL: flat timing passes without two tile nets"; exit 1; }
+	@grep -E '^(unannotated_drivers|partially_annotated|fail: )' $(FLAT_CASE)/partial/session.log
+	@grep -q '^fail: parasitics: 8 drivers of a net without parasitics' $(FLAT_CASE)/partial/session.log && \
+	  grep -q '^fail: parasitics: 8 drivers annotated in part' $(FLAT_CASE)/partial/session.log || \
+	  { echo "CASE FAIL: flat timing failed, but not on the eight copies of the two nets"; exit 1; }
+	@tail -n 1 $(FLAT_CASE)/partial/session.log
+	@echo "CASE PASS: flat timing fails on nets without parasitics"
 
 skew-case: $(FLAT_CASE)/good/session.log $(FLAT_CASE)/damaged/session.log
 	@$(PYTHON) checks/skew.py $(FLAT_CASE)/good > $(FLAT_CASE)/skew_good.out || \
