@@ -280,18 +280,15 @@ late_leaves
 sibling_drivers
 pad_leaves
 
-set clock_net [[$block findBTerm clk] getNet]
-if {[llength [$clock_net getITerms]] != 1} {
-  error "the clk port drives [llength [$clock_net getITerms]] pins after the tree, expected its root alone"
-}
-set register_root [lindex [$clock_net getITerms] 0]
-set register_root_pin [get_pins [[$register_root getInst] getName]/[[$register_root getMTerm] getName]]
-
-# tile clock line
-# One buffer in the channel west of each column of tiles, in the middle of
-# the spine, passes the clock east from the port to the next column. Each
-# tile gets its own driver at the spine's edge beside its west edge, where
-# its clk pin is, so that each tile's pin can be delayed on its own.
+# clock trunk and tile tree
+# Port budgets count from one spine register, and the timer gives no
+# common-path credit between that register's clock path and a tile's
+# register on a path from an input delay, so the 5% derates are paid on the
+# whole insertion of both. The tree therefore keeps the insertion short:
+# a trunk from the port to a split in the spine, then an H-tree of equal
+# wire to each column's channel and the register tree, whose balancing
+# delay stands behind the split. Every tile sees the same cells and wire,
+# so the tiles track each other from SS to FF.
 proc place_buffer {name master x y input output} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -308,16 +305,49 @@ proc place_buffer {name master x y input output} {
   return $net
 }
 
-# The line's nets run some 100 um between columns, and in the second run
-# their extracted delay exceeded the global route's estimate by up to 30 ps
-# at the far column, which set the tiles' clock offsets. Double spacing on
-# M4 to M7 cuts their coupling. Double width (run e261fb8) is not a width of
-# the layers' width tables (M5: 0.024, 0.12, ...), and the router left 12
-# rect-only markers on M5 where such wires met their vias; the tiles' clock
-# offsets are trimmed on the extracted layout by the top's ECO stage instead.
+# The line's nets run some 100 um, and in the second run their extracted
+# delay exceeded the global route's estimate by up to 30 ps, which set the
+# tiles' clock offsets. Double spacing on M4 to M7 cuts their coupling.
+# Double width (run e261fb8) is not a width of the layers' width tables
+# (M5: 0.024, 0.12, ...), and the router left 12 rect-only markers on M5
+# where such wires met their vias.
 create_ndr -name clock_line -spacing {M4:M7 *2}
 set line_rule [$block findNonDefaultRule clock_line]
 
+# the register tree's root, with the repeaters that the builder put on the
+# port's net taken out
+set register_root [$block findInst clkbuf_0_clk]
+if {$register_root eq "NULL"} {
+  error "no clkbuf_0_clk, the register tree's root"
+}
+set clock_net [[$block findBTerm clk] getNet]
+set net [[$register_root findITerm A] getNet]
+while {$net ne $clock_net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "the register tree's root is not reached from the clk port through buffers"
+  }
+  set input [[$driver findITerm A] getNet]
+  puts "clock trunk: removed [$driver getName] ([[$driver getMaster] getName])"
+  [$register_root findITerm A] disconnect
+  odb::dbInst_destroy $driver
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  [$register_root findITerm A] connect $input
+  set net $input
+}
+if {[llength [$clock_net getITerms]] != 1} {
+  error "the clk port drives [llength [$clock_net getITerms]] pins after the tree, expected its root alone"
+}
+[$register_root findITerm A] disconnect
+
+# column channels and the spine's middle
 set columns {}
 foreach inst $tiles {
   set box [$inst getBBox]
@@ -335,32 +365,60 @@ foreach inst $tiles {
 }
 set spine_middle [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
 set keepout $::env(KEEPOUT_UM)
-set line_net $clock_net
+set channels {}
 set previous_east 0
-set column 0
 foreach west [lsort -integer [dict keys $columns]] {
-  set channel [expr {($west + $previous_east) / 2.0 / $dbu}]
-  set line_net [place_buffer clock_tile_tap$column BUFx16f_ASAP7_75t_L $channel $spine_middle $line_net {}]
+  lappend channels [expr {($west + $previous_east) / 2.0 / $dbu}]
   foreach inst [dict get $columns $west] {
-    set box [$inst getBBox]
-    set previous_east [$box xMax]
-    if {[$inst getOrient] eq "R0"} {
-      set y [expr {$south_top / double($dbu) + $keepout + 0.5}]
-    } else {
-      set y [expr {$north_bottom / double($dbu) - $keepout - 1.5}]
+    set previous_east [expr {max($previous_east, [[$inst getBBox] xMax])}]
+  }
+}
+if {[llength $channels] != 4} {
+  error "expected four columns of tiles, found [llength $channels]"
+}
+set branches [list [expr {([lindex $channels 0] + [lindex $channels 1]) / 2.0}] \
+  [expr {([lindex $channels 2] + [lindex $channels 3]) / 2.0}]]
+set split_x [expr {([lindex $branches 0] + [lindex $branches 1]) / 2.0}]
+
+# trunk, a buffer at the port and one halfway to the split
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {max([$port_box xMin] / double($dbu), 1.0)}]
+set trunk [place_buffer clock_trunk0 BUFx16f_ASAP7_75t_L $port_x $spine_middle $clock_net {}]
+set trunk [place_buffer clock_trunk1 BUFx16f_ASAP7_75t_L [expr {($port_x + $split_x) / 2.0}] $spine_middle $trunk {}]
+set split [place_buffer clock_split BUFx16f_ASAP7_75t_L $split_x $spine_middle $trunk [list [$register_root findITerm A]]]
+
+# H-tree to the columns, one driver a tile at the spine's edge beside its
+# clk pin
+set column 0
+foreach side {west east} branch_x $branches {
+  set branch [place_buffer clock_tile_branch_$side BUFx16f_ASAP7_75t_L $branch_x $spine_middle $split {}]
+  foreach channel [lrange $channels [expr {2 * $column}] [expr {2 * $column + 1}]] {
+    set west [lindex [lsort -integer [dict keys $columns]] [lsearch -exact $channels $channel]]
+    set tap [place_buffer clock_tile_tap[lsearch -exact $channels $channel] BUFx16f_ASAP7_75t_L $channel $spine_middle $branch {}]
+    foreach inst [dict get $columns $west] {
+      if {[$inst getOrient] eq "R0"} {
+        set y [expr {$south_top / double($dbu) + $keepout + 0.5}]
+      } else {
+        set y [expr {$north_bottom / double($dbu) - $keepout - 1.5}]
+      }
+      place_buffer clock_tile_driver_[$inst getName] BUFx16f_ASAP7_75t_L $channel $y $tap [$inst findITerm clk]
     }
-    place_buffer clock_tile_driver_[$inst getName] BUFx16f_ASAP7_75t_L $channel $y $line_net [$inst findITerm clk]
   }
   incr column
 }
 
 detailed_placement
+foreach name {clock_trunk0 clock_trunk1 clock_split clock_tile_branch_west clock_tile_branch_east} {
+  lassign [[$block findInst $name] getLocation] x y
+  puts [format "clock trunk: %s at (%.1f, %.1f)" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # register tree delay
 # The tiles' registers must see the clock when the spine's do, so each tile
-# pin needs it a tile's internal latency ahead of the spine's mean. The far
-# column's pin is reached last; the register tree is delayed at its root
-# until that pin is in time.
+# pin needs it a tile's internal latency ahead of the spine's mean. The
+# register tree is delayed behind the split until the latest tile is in
+# time.
+set register_root_pin [get_pins clkbuf_0_clk/A]
 estimate_parasitics -placement
 set step 0
 while 1 {
@@ -375,7 +433,7 @@ while 1 {
     break
   }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_root_pin \
-    -location [delay_location [$register_root getInst] [expr {$step + 1}]] \
+    -location [delay_location $register_root [expr {-$step - 1}]] \
     -buffer_name clock_register_delay$step -net_name clock_register_delay$step
   estimate_parasitics -placement
   incr step

@@ -91,11 +91,11 @@ proc set_master {name master} {
 }
 
 # the spine's registers: the delay buffers ahead of the register tree's root,
-# found from the clock port along the cells that are not the tile line's
+# found from the trunk's split along the cells that are not the tile tree's
 proc spine_cells {} {
   set block [ord::get_db_block]
   set cells {}
-  set net [[$block findBTerm clk] getNet]
+  set net [[[$block findInst clock_split] findITerm Y] getNet]
   while 1 {
     set next ""
     foreach iterm [$net getITerms] {
@@ -262,10 +262,10 @@ proc offset_score {offsets} {
   }
   return $sum
 }
-# the column taps, each shared by the columns east of it, and each tile's
-# driver and delay buffers
+# the tile tree's two branches and four column taps, and each tile's driver
+# and delay buffers
 set knobs {}
-foreach cell [get_cells -quiet clock_tile_tap*] {
+foreach cell [get_cells -quiet {clock_tile_branch* clock_tile_tap*}] {
   lappend knobs [get_full_name $cell]
 }
 set knobs [lsort -dictionary $knobs]
