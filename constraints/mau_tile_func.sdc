@@ -24,14 +24,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # match interface
-# the -30 ps minimum closes input hold against the 30 ps allowed between the
-# tile's clock mean and the spine's, here and on the inputs below
+# The top counts its 613 ps from a spine register, whose clock path and the
+# tile's share nothing that the timer credits, so the budgets here add the
+# top's port buffer, the window allowed for the tile's clock mean and the 5%
+# derates on the top's part of both clock paths (derivation in the plan).
+# The -30 ps minimum on the inputs below closes input hold the same way.
 set match_inputs [get_ports {mi_hit[*] mi_instr[*] mi_data[*]}]
 set match_outputs [get_ports {mo_valid mo_commit[*]}]
-set_input_delay {*}$outside -max 640 $match_inputs
+set_input_delay {*}$outside -max 668 $match_inputs
 set_input_delay {*}$outside -min -30 $match_inputs
-set_output_delay {*}$outside -max 640 $match_outputs
-set_output_delay {*}$outside -min 0 $match_outputs
+set_output_delay {*}$outside -max 688 $match_outputs
+set_output_delay {*}$outside -min -30 $match_outputs
 
 # header vector
 set header_inputs [get_ports {hv_in_valid hv_in_data[*]}]

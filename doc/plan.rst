@@ -161,8 +161,15 @@ of a synchronizer. Scan outputs are gated by ``test_mode``. The clock gates
 take ``scan_en`` as their test enable.
 
 The top's clock tree drives the tile ``clk`` pins and the spine flops, and is
-balanced against the insertion delay that the tile's timing view gives. The
-targets are 80 ps of skew inside a tile and 100 ps across the block, and
+balanced against the insertion delay that the tile's timing view gives. A
+trunk of two buffers runs from the ``clk`` port on the west edge along the
+middle of the spine to a split at the midpoint of the four column channels.
+From the split an H-tree of equal wire reaches a tap in each channel, and
+each tap drives one buffer per tile at the spine's edge beside the tile's
+``clk`` pin. The register tree hangs from the same split, with its balancing
+delay behind it. Every tile therefore sees the same cells and wire from the
+split, so the tiles keep the same offset against the spine from SS to FF.
+The targets are 80 ps of skew inside a tile and 100 ps across the block, and
 each tile's mean clock arrival inside the window that the timing budgets
 below give against the spine flops' mean: 0 to +20 ps at SS, and -20 to
 +20 ps at TT and FF. They are measured by the project's own flat timing.
@@ -185,20 +192,50 @@ every port in shift     4.0 ns, 10 ns clock  about 6 ns
 ======================= ==================== ===================================
 
 The tile's own budgets are derived from the hops of the top that reach its
-pins. A tile's match pins lie on the die edge, behind one port buffer of the
-top, so the tile keeps the top's 613 ps and adds 27 ps for that buffer and
-its wire. Header and control pins face the spine. A spine flop's clock to
-output at SS (about 60 ps), a repeated wire of up to 40 um to the tile edge
-(about 80 ps) and the 30 ps allowed between the tile's and the spine's clock
-means give 170 ps, which is budgeted at 200 ps. The configuration bus crosses
-up to four tile widths from the bridge, so it gets 400 ps in. The read data
-chain passes up to seven OR stages along the spine to the bridge, so it gets
-450 ps out. Error pulses are collected in the spine, at 300 ps.
+pins and from the top's clock paths. Each level's budgets count from one
+register near the mean clock arrival, and OpenSTA gives a path that starts
+at an input or output delay no credit for the clock path that this
+reference register shares with the register at the other end. In the flat
+block a match input is therefore timed from the late arrival at a spine
+register to the early arrival at a tile register, with the 5% derates on
+both whole clock paths, while a tile timed alone sees the derates only on
+its own tree. With the arrival at the tile's ``clk`` pin B and the tile's
+offset o against the spine, the flat reading is worse than the tile's own by
+0.05 x (2B - o), which is 0.1 B at the edges of the window. The top's tree
+stage reads B at 283 ps at SS and 190 ps at FF, so the derates take 28 ps
+at SS and 19 ps at FF (E below). The top's port buffer and its wire take up
+to 27 ps at SS (p) and at least 10 ps at FF.
+
+============== ================================= ==================== =======
+match budget   derivation                        value                set
+============== ================================= ==================== =======
+input max      613 + p + E(SS) - earliest o(SS)  613 + 27 + 28 - 0    668 ps
+input min      p(FF) - latest o(FF) - E(FF)      10 - 20 - 19         -30 ps
+output max     613 + p + E(SS) + latest o(SS)    613 + 27 + 28 + 20   688 ps
+output min     earliest o(FF) - E(FF) + p(FF)    -20 - 19 + 10        -30 ps
+============== ================================= ==================== =======
+
+A tile that closes its own timing against these budgets therefore closes
+flat for any offset inside the window. The match inputs need hold padding at
+FF for the -30 ps minimum, their register's place in the tile's tree and the
+derates. Each picosecond of it costs more than two at SS in the kit's RVT
+delay cells, and about 10% less in LVT, so the tile pads with LVT cells.
+
+Header and control pins face the spine. A spine flop's clock to output at
+SS (about 60 ps), a repeated wire of up to 40 um to the tile edge (about
+80 ps) and the 30 ps allowed between the tile's and the spine's clock means
+give 170 ps. These paths run between registers of both levels, so the timer
+credits the trunk that their clock paths share, and the derates on the rest
+take 0.1 x (283 - 134) = 15 ps at SS. The 185 ps is budgeted at 200 ps. The
+configuration bus crosses up to four tile widths from the bridge, so it gets
+400 ps in. The read data chain passes up to seven OR stages along the spine
+to the bridge, so it gets 450 ps out. Error pulses are collected in the
+spine, at 300 ps. The same 15 ps fits in each of these.
 
 ==================================================== ============ ============ ============ ============
 tile ports                                           input max    input min    output max   output min
 ==================================================== ============ ============ ============ ============
-``mi_*``, ``mo_*``                                   640 ps       -30 ps       640 ps       0
+``mi_*``, ``mo_*``                                   668 ps       -30 ps       688 ps       -30 ps
 ``hv_in_*``, ``hv_out_*``                            200 ps       -30 ps       200 ps       0
 ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, 400 ps       -30 ps
 ``cfg_inject``
@@ -207,25 +244,16 @@ tile ports                                           input max    input min    o
 ``rst_n``                                            200 ps       -30 ps
 ==================================================== ============ ============ ============ ============
 
-The minimum input delay of -30 ps closes the tile's input hold against the
-offset allowed between its clock mean and the spine's, so that a tile that
-closes alone does not miss hold at the top.
-
-The window for each tile's mean clock arrival follows from these budgets.
-A tile that clocks after the spine takes from its input hold. The earliest
-data at a tile pin leaves a top input (minimum delay 0) or a spine flop, both
-counted from the spine's mean, and passes at least one buffer, so the -30 ps
-minimum covers a tile up to 30 ps late. The plan keeps 10 ps of that as
-margin, since hold inside a tile reads a few picoseconds worse in flat
-timing than alone, which sets the late edge at +20 ps. A tile that clocks
-before the spine takes from its input setup. At SS the 640 ps of the match
-inputs is the top's 613 ps plus 27 ps for the port buffer and its wire, with
-nothing left for an early tile, so the early edge at SS is 0. At TT and FF
-the same paths are 30 to 40% faster, and the early edge is set at -20 ps,
-where flat timing still reads every setup path with margin. The window is
-not symmetric about zero. A bound of 10 ps either way would allow a tile
-10 ps early at SS, which the match budget does not cover, and would hold a
-late tile to a third of what its hold budget allows.
+The window for each tile's mean clock arrival is the one these budgets
+assume. A tile that clocks after the spine takes from its input hold, and
+the -30 ps minimum covers a tile up to +20 ps late at FF with the derates
+above. A tile that clocks before the spine takes from its input setup. At
+SS the match input budget has nothing left for an early tile, so the early
+edge at SS is 0. At TT and FF the same paths are 30 to 40% faster, and the
+early edge is set at -20 ps, where flat timing still reads every setup path
+with margin. The late edge at SS is +20 ps, which the match output budget
+counts. The top's ECO sets the tiles at +12 ps at SS, since every
+picosecond that a tile clocks late at SS adds to its match inputs' setup.
 
 Floorplan
 ---------

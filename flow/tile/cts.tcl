@@ -38,6 +38,12 @@ puts "buffered $buffered ports"
 # The placer puts each gate near the logic of its enable, up to 34 um from the
 # registers it clocks. Moving it to their centre keeps each gated branch as
 # short as a leaf cluster, so that gated and free registers see the same depth.
+# Every register but the 134 free ones sits behind a gate, so the gates set
+# the tree's insertion. The netlist's ICGx1 (RVT) is swapped for the LVT
+# ICGx5, which has the same clock pin load and took 15 ps off the mean
+# insertion at the slow corner. The gate-level bench needs a model of the
+# new cell, as it has of ICGx1.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -57,6 +63,7 @@ foreach inst [$block getInsts] {
   if {$count == 0} {
     continue
   }
+  $inst swapMaster $gate_master
   set master [$inst getMaster]
   $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
   incr moved
@@ -68,12 +75,18 @@ detailed_placement
 # Leaves are LVT like the flops. About 2,800 registers on 5,500 um2 put some
 # 40 inside a 10 um circle, so a leaf is held to 24 sinks within 10 um, which
 # one BUFx4 to BUFx8 drives.
+# The tree builder takes the 41 gates as macro sinks, by default four to a
+# BUFx8 within 50 um, which took up to 48 ps on the long branches. Pairs
+# within 20 um took a further 4 ps off the mean. A size of 1 crashes the
+# builder.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 10 \
+  -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 20 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -93,11 +106,17 @@ repair_timing -setup -repair_tns 100
 # buffers took 3.4 and 5% more area. HB4 is left out: one of it at the fast corner
 # costs the match inputs their setup slack at the slow one, and repair then
 # stops. Plain buffers finish the few endpoints left.
-set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
+# The padding is LVT. Its delay at SS is about 2.2 times that at FF where
+# RVT's is about 2.5 times, and at the tree stage the match inputs read 11 ps
+# more setup slack at SS with LVT padding than with RVT.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}]
+set other_vt [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
+set_dont_use $other_vt
 unset_dont_use $delay_cells
 repair_timing -hold -max_buffer_percent 40
 set_dont_use $delay_cells
 repair_timing -hold -max_buffer_percent 40
+unset_dont_use $other_vt
 
 detailed_placement
 optimize_mirroring

@@ -20,14 +20,17 @@ summarize $reports/5_1_grt_before_repair.txt
 # from here to the extracted layout. Hold keeps only a small one: the tree's
 # margin still stands, hold moved by 2 ps or less from here to the extracted
 # layout, and each extra buffer on a match input costs it the setup slack it
-# has.
+# has. Hold buffers are LVT, as in the tree stage.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+set other_vt [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
+set_dont_use $other_vt
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 40
+unset_dont_use $other_vt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt
