@@ -39,9 +39,9 @@ abstract            ``<block>.lef``                  ``write_abstract_lef -bloat
                                                      stage's database
 timing              ``<block>_ss.lib``,              ``write_timing_model`` on the stage's database and SPEF,
                     ``<block>_tt.lib``,              one OpenROAD session for each corner with only that
-                    ``<block>_ff.lib``               corner's libraries loaded. The tile's arcs then get
-                                                     the derates (``flow/tile/view_derate.tcl``). The top's
-                                                     session reads the tile through the tile's view of the
+                    ``<block>_ff.lib``               corner's libraries loaded. The arcs then get the
+                                                     derates (``flow/tile/view_derate.tcl``). The top's
+                                                     sessions read the tile through the tile's view of the
                                                      same corner.
 netlist             ``<block>.v``                    the stage's netlist, copied (fill, taps and decaps are
                                                      left out). The top's instantiates ``mau_tile`` by name.
@@ -54,7 +54,9 @@ pins                ``<block>_pins.txt``             ``flow/handoff/pins.py`` on
                                                      signal port with its edge, layer and position
 manifest            ``MANIFEST``                     ``flow/handoff/manifest.py``: every file with its sha256
                                                      and size, the database files with theirs, the commit,
-                                                     and the corner or mode of each view
+                                                     and the corner or mode of each view. Sources inside
+                                                     the hand-off folder are named relative to the
+                                                     ``MANIFEST``.
 =================== ================================ ==========================================================
 
 The corners are those of the kit's libraries: ``ss`` at 0.63 V and 100 C,
@@ -114,7 +116,8 @@ repository's. The ``written_at`` line of each ``MANIFEST`` names the commit
 that wrote the views and any local change to the hand-off scripts or the
 constraints.
 
-The views from the closed databases, written with the command above:
+The views from the closed databases, written with the command above before
+the top's views got their derates:
 
 =================== ============ ============ ===============================================
 file                mau_top      mau_tile     sha256 matches
@@ -130,10 +133,55 @@ file                mau_top      mau_tile     sha256 matches
 
 Sizes are in bytes. The tile's LEF is bit for bit that of ``make tile-eco``,
 which the top's back end and sign-off read. The tile's Liberty views differ
-from those by the derates alone: ``flow/tile/view_derate.tcl`` read every
-setup and hold arc without derates equal to the flow's view to 0.00 ps
-(2,860 arcs at each corner), and then shifted each of the 3,722 arcs by the
-difference that the 5% derates make.
+from those by the derates alone.
+
+Derates
+~~~~~~~
+
+``write_timing_model`` leaves ``set_timing_derate`` out, so
+``flow/tile/view_derate.tcl`` adds the constraints' 5% derates to every
+Liberty view of both blocks, in a session of its own after the one that
+wrote the view. It reads each data port at a delay of 0 against an ideal
+edge of the port's clock, once with the derates and once without, and shifts
+each setup, hold and clock-to-output arc of the view by the difference. The
+clocks are read one at a time and taken as asynchronous, because the model
+times no path from one clock to the other. The reading without derates must
+equal the view's own setup and hold values to 0.5 ps, or the script stops
+and the view is not written. A copy of the top's slow view with one setup
+value raised by 2 ps stopped it on that arc.
+
+The top's sessions read the tiles through the tiles' views, which carry
+their own derates already. The eight tile instances are therefore held at a
+derate of 1.0, and only the top's own cells and nets are derated. Without
+this, the clock-to-output arc of ``mo_s0_valid`` at SS would grow by a
+further 19 ps.
+
+On the repaired databases the reading without derates equalled every view
+to 0.00 ps at each corner:
+
+========== ============ ============
+block      check arcs   arcs shifted
+========== ============ ============
+mau_tile   2,860        3,722
+mau_top    10,568       11,614
+========== ============ ============
+
+The top's arcs moved by the following, in ps, the clock-to-output arcs by the
+same amount at every load:
+
+=================================== ============== ============== ==============
+arcs                                SS             TT             FF
+=================================== ============== ============== ==============
+``mi_s<k>_*`` setup                 13.5 to 14.2   10.1 to 11.1   8.1 to 9.5
+``mi_s<k>_*`` hold                  14.0 to 14.7   10.5 to 11.5   8.3 to 9.8
+``mo_s<k>_*`` clock to output       15.5 to 16.0   11.5 to 12.4   9.0 to 10.5
+``hv_in_*`` setup                   22.0 to 34.0   16.8 to 24.9   13.8 to 19.8
+``hv_out_*`` clock to output        30.3 to 35.3   23.0 to 26.2   18.8 to 21.0
+=================================== ============== ============== ==============
+
+At SS, for example, the rising setup arc of ``mi_s6_instr[96]`` went from
+-231.70 to -218.19 ps, and the rising clock-to-output of ``mo_s6_valid`` at
+the smallest load from 671.88 to 687.54 ps.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -405,11 +453,15 @@ The following were not done or not checked:
 * ``write_timing_model`` leaves the constraints' derates out. A session on
   ``build/tile/7_eco.odb`` wrote the slow tile view twice, once with the
   constraints' 5% derates and once with cell derates of 0.5 and 1.5, and the
-  two files were identical. The tile's views get the derates afterwards, as
-  above. The top's views do not: their arcs take the top's own clock and
-  data paths without derate, and reach into the tiles through the tiles'
-  derated views. A cell delay derate set at the chip does not reach a
+  two files were identical. Both blocks' views get the derates afterwards
+  (see `Derates`_). A cell delay derate set at the chip does not reach a
   model's checks.
+* The derates shift the setup, hold and clock-to-output arcs only. The
+  combinational arcs from ``test_mode`` to ``scan_out`` and the clock tree
+  path arcs keep their values without derate. A clock-to-output arc is one
+  table for the late and the early delay alike, and it is shifted by the
+  late derate, so a hold check at the chip that reads it is optimistic by
+  about twice the shift (some 32 ps on ``mo_s<k>_*`` at SS).
 * The tile views that the top's own back end and sign-off read are those of
   ``make tile-eco``, without derates, so the top's sign-off reads the match
   inputs some 14 ps better than the layout has them at SS. The project's flat
@@ -445,6 +497,8 @@ The following were not done or not checked:
 * The clock tree path arcs of ``clk`` in the top's views do not count the
   tiles' own insertion delay (see `Clocks and resets`_).
 * The first ``make handoff`` on the closed databases wrote top Liberty views
-  of the same size as every later run but with other contents. Four later
-  slow-corner sessions wrote identical files, and the cause was not found,
-  so a view's sha256 may change when the views are rebuilt.
+  of the same size as every later run but with other contents, and the cause
+  was not found. Two runs from scratch on the repaired databases, each into
+  a folder of its own, wrote every view byte for byte the same, and so did a
+  run with one thread a session and two corners side by side. With the same
+  commit given, the two ``MANIFEST`` files of each block were the same too.

@@ -92,16 +92,16 @@ $(HANDOFF_STAMPS)/tile_views.sha: $(HANDOFF_STAMPS)/tile_source.sha $(HANDOFF_WO
 	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 # write_timing_model leaves the derates out; view_derate.tcl adds them
-handoff_derate = $(call logged,env $(TILE_ENV) THREADS=$(HANDOFF_THREADS) CORNERS=$(1) IN_DB=$(HANDOFF_TILE_SOURCE).odb \
-  SPEF=$(HANDOFF_TILE_SOURCE).spef VIEW_SDC=$(HANDOFF_WORK)/mau_tile_views.sdc OUT_LIB=$(2) \
-  $(HANDOFF_OPENROAD) flow/tile/view_derate.tcl,$(3))
+# (corner, stage, constraints, log, and the views of the macros inside)
+handoff_derate = $(call logged,env THREADS=$(HANDOFF_THREADS) CORNERS=$(HANDOFF_CORNER_$(1)) $(if $(5),MACRO_LIBS="$(5)") \
+  IN_DB=$(2).odb SPEF=$(2).spef VIEW_SDC=$(3) OUT_LIB=$@.tmp $(HANDOFF_OPENROAD) flow/tile/view_derate.tcl,$(4))
 
 $(HANDOFF_TILE)/mau_tile_ss.lib: $(HANDOFF_STAMPS)/tile_views.sha | $(HANDOFF_TILE) $(HANDOFF_LOGS) $(HANDOFF_WORK)/mau_tile_reports
 	$(call logged,env $(TILE_ENV) THREADS=$(HANDOFF_THREADS) REPORTS=$(HANDOFF_WORK)/mau_tile_reports CORNERS=slow \
 	  IN_DB=$(HANDOFF_TILE_SOURCE).odb SPEF=$(HANDOFF_TILE_SOURCE).spef VIEW_SDC=$(HANDOFF_WORK)/mau_tile_views.sdc \
 	  OUT_LIB=$@.tmp OUT_LEF=$(HANDOFF_TILE)/mau_tile.lef.tmp \
 	  $(HANDOFF_OPENROAD) flow/tile/views.tcl,$(HANDOFF_LOGS)/mau_tile_ss.log)
-	$(call handoff_derate,slow,$@.tmp,$(HANDOFF_LOGS)/mau_tile_ss_derate.log)
+	$(call handoff_derate,ss,$(HANDOFF_TILE_SOURCE),$(HANDOFF_WORK)/mau_tile_views.sdc,$(HANDOFF_LOGS)/mau_tile_ss_derate.log)
 	mv $(HANDOFF_TILE)/mau_tile.lef.tmp $(HANDOFF_TILE)/mau_tile.lef
 	mv $@.tmp $@
 
@@ -112,13 +112,14 @@ $(HANDOFF_TILE)/mau_tile_tt.lib $(HANDOFF_TILE)/mau_tile_ff.lib: $(HANDOFF_TILE)
 	$(call logged,env $(TILE_ENV) THREADS=$(HANDOFF_THREADS) REPORTS=$(HANDOFF_WORK)/mau_tile_reports CORNERS=$(HANDOFF_CORNER_$*) \
 	  IN_DB=$(HANDOFF_TILE_SOURCE).odb SPEF=$(HANDOFF_TILE_SOURCE).spef VIEW_SDC=$(HANDOFF_WORK)/mau_tile_views.sdc \
 	  OUT_LIB=$@.tmp $(HANDOFF_OPENROAD) flow/tile/views.tcl,$(HANDOFF_LOGS)/mau_tile_$*.log)
-	$(call handoff_derate,$(HANDOFF_CORNER_$*),$@.tmp,$(HANDOFF_LOGS)/mau_tile_$*_derate.log)
+	$(call handoff_derate,$*,$(HANDOFF_TILE_SOURCE),$(HANDOFF_WORK)/mau_tile_views.sdc,$(HANDOFF_LOGS)/mau_tile_$*_derate.log)
 	mv $@.tmp $@
 
 # top timing views, one corner a session, the tiles through their own view
 # of that corner; the abstract with the slow one
 $(HANDOFF_STAMPS)/top_views.sha: $(HANDOFF_STAMPS)/top_source.sha $(HANDOFF_WORK)/mau_top_views.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/mau_tile_$(corner).lib) flow/handoff/top_views.tcl FORCE
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/mau_tile_$(corner).lib) flow/handoff/top_views.tcl \
+  flow/tile/view_derate.tcl flow/tile/corners.tcl FORCE
 	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mau_top_$(corner).lib): $(HANDOFF_TOP)/mau_top_%.lib: $(HANDOFF_STAMPS)/top_views.sha \
@@ -128,6 +129,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mau_top_$(corner).lib): $(HAN
 	  TILE_LIB=$(HANDOFF_TILE)/mau_tile_$*.lib IN_DB=$(HANDOFF_TOP_SOURCE).odb SPEF=$(HANDOFF_TOP_SOURCE).spef \
 	  VIEW_SDC=$(HANDOFF_WORK)/mau_top_views.sdc OUT_LIB=$@.tmp $(if $(filter ss,$*),OUT_LEF=$(HANDOFF_TOP)/mau_top.lef.tmp) \
 	  $(HANDOFF_OPENROAD) flow/handoff/top_views.tcl,$(HANDOFF_LOGS)/mau_top_$*.log)
+	$(call handoff_derate,$*,$(HANDOFF_TOP_SOURCE),$(HANDOFF_WORK)/mau_top_views.sdc,$(HANDOFF_LOGS)/mau_top_$*_derate.log,$(HANDOFF_TILE)/mau_tile_$*.lib)
 	$(if $(filter ss,$*),mv $(HANDOFF_TOP)/mau_top.lef.tmp $(HANDOFF_TOP)/mau_top.lef)
 	mv $@.tmp $@
 
@@ -179,7 +181,7 @@ $(HANDOFF_TOP)/MANIFEST: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TILE)/MANIFEST flow/hand
 	  --view mau_top_pins.txt $(HANDOFF_TOP_SOURCE).odb - "flow/handoff/pins.py" \
 	  $(foreach corner,$(HANDOFF_CORNERS),--view mau_top_$(corner).lib \
 	    $(HANDOFF_TOP_SOURCE).odb,$(HANDOFF_TOP_SOURCE).spef,$(HANDOFF_WORK)/mau_top_views.sdc,$(HANDOFF_TILE)/mau_tile_$(corner).lib \
-	    $(corner) "write_timing_model, $(HANDOFF_CORNER_$(corner)) corner alone, the tiles by mau_tile_$(corner).lib") \
+	    $(corner) "write_timing_model, $(HANDOFF_CORNER_$(corner)) corner alone, the tiles by mau_tile_$(corner).lib, derates added by view_derate.tcl") \
 	  $(foreach mode,$(HANDOFF_MODES),--view mau_top_$(mode).sdc constraints/mau_top_$(mode).sdc $(mode) "$(HANDOFF_SDC_NOTE)")
 
 # The commits are checked first, so that a missing one stops the run before

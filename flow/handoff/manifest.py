@@ -17,7 +17,7 @@ def git(*args):
     result = subprocess.run(["git", *args], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"error: git {' '.join(args)}: {result.stderr.strip()}")
-    return result.stdout.strip()
+    return result.stdout.rstrip()
 
 
 def main():
@@ -43,6 +43,17 @@ def main():
     changed = git("status", "--porcelain", "--", *args.scripts).splitlines() if args.scripts else []
 
     folder = os.path.dirname(args.manifest) or "."
+
+    # Files of the hand-off itself are named from the MANIFEST's folder, so
+    # that the same views written into another folder give the same MANIFEST.
+    root = os.path.dirname(os.path.abspath(folder))
+
+    def named(path):
+        full = os.path.abspath(path)
+        if os.path.commonpath([full, root]) == root:
+            return os.path.relpath(full, os.path.abspath(folder))
+        return path
+
     lines = [f"block {args.block}"]
     for path in args.database:
         lines.append(f"database {path} sha256 {sha256(path)}")
@@ -50,13 +61,14 @@ def main():
     note = f" with local changes to {', '.join(line[3:] for line in changed)}" if changed else ""
     lines.append(f"written_at {head}{note}")
     for path in args.include:
-        lines.append(f"includes {path} sha256 {sha256(path)}")
+        lines.append(f"includes {named(path)} sha256 {sha256(path)}")
     lines.append("# file sha256 bytes sources corner_or_mode note")
     for name, sources, corner, note in args.view:
         path = os.path.join(folder, name)
         for source in sources.split(","):
             if not os.path.exists(source):
                 sys.exit(f"error: {name}: source {source} does not exist")
+        sources = ",".join(named(source) for source in sources.split(","))
         lines.append(f"file {name} {sha256(path)} {os.path.getsize(path)} {sources} {corner} {note}".rstrip())
     text = "\n".join(lines) + "\n"
 

@@ -1,13 +1,21 @@
 source [file dirname [info script]]/corners.tcl
 
 # write_timing_model leaves set_timing_derate out, so every arc of a view
-# lacks the 5% on the tile's own clock and data paths (14 ps at SS on the
-# setup arc of a match input). Each arc here gets the difference that the
-# derates make, read from the timer with every port counted from an ideal
-# clock edge at clk. The same reading without derates must give the view's
-# own setup and hold values, else the view is left unwritten.
+# lacks the 5% on the block's own clock and data paths (14 ps at SS on the
+# setup arc of a tile match input). Each arc here gets the difference that
+# the derates make, read from the timer with every port counted from an ideal
+# edge of the arc's clock. The same reading without derates must give the
+# view's own setup and hold values, else the view is left unwritten.
 
-# clock, derates and loads of the view's constraints, every port at 0
+# views of the hard macros inside, at the same corner
+set corner [lindex $::env(CORNERS) 0]
+if {[info exists ::env(MACRO_LIBS)]} {
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# clocks, derates and loads of the view's constraints
 set source [open $::env(VIEW_SDC)]
 set sink [file tempfile constraints /tmp/view_derate.sdc]
 foreach line [split [read $source] "\n"] {
@@ -17,54 +25,96 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 puts $sink {set_propagated_clock [all_clocks]}
-puts $sink {set_input_delay 0 -clock clk [all_inputs -no_clocks]}
-puts $sink {set_output_delay 0 -clock clk [all_outputs]}
 close $sink
 
 read_db $::env(IN_DB)
 read_constraints $constraints
 file delete $constraints
 read_spef $::env(SPEF)
-set period [get_property [get_clocks clk] period]
 
-# arcs of each port, with and without derates
-proc port_arcs {period} {
-  set arcs {}
-  foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {$name eq "clk"} {
-      continue
-    }
-    foreach edge {rise fall} {
-      set setup [get_property $port slack_max_$edge]
-      set hold [get_property $port slack_min_$edge]
-      if {[string is double -strict $setup]} {
-        dict set arcs $name setup_rising $edge [expr {$period - $setup}]
-      }
-      if {[string is double -strict $hold]} {
-        dict set arcs $name hold_rising $edge [expr {-$hold}]
-      }
+# A macro's view carries its own derates, so its cells are held at 1.0 and
+# only the block's own cells and nets are derated.
+set macros {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      set macros [concat $macros [get_cells -quiet -filter "ref_name == [$master getName]" *]]
     }
   }
-  foreach port [get_ports -filter "direction == output"] {
-    foreach edge {rise fall} {
-      set setup [get_property $port slack_max_$edge]
-      if {[string is double -strict $setup]} {
-        dict set arcs [get_full_name $port] rising_edge $edge [expr {$period - $setup}]
+}
+if {[llength $macros] > 0} {
+  set_timing_derate -early -cell_delay 1.0 $macros
+  set_timing_derate -late -cell_delay 1.0 $macros
+}
+
+# The model times a port against each clock that captures or launches at
+# it, never across clocks, so the clocks are read one at a time and kept
+# asynchronous to each other.
+set clocks [all_clocks]
+set clock_ports {}
+foreach clock $clocks {
+  foreach pin [get_property $clock sources] {
+    lappend clock_ports [get_full_name $pin]
+  }
+}
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+if {[llength $clocks] > 1} {
+  set groups {}
+  foreach clock $clocks {
+    lappend groups -group $clock
+  }
+  set_clock_groups -asynchronous {*}$groups
+}
+
+# arcs of each port and clock
+proc port_arcs {clocks inputs} {
+  set arcs {}
+  foreach clock $clocks {
+    set related [get_full_name [lindex [get_property $clock sources] 0]]
+    set period [get_property $clock period]
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock [all_outputs]
+    foreach port $inputs {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        set setup [get_property $port slack_max_$edge]
+        set hold [get_property $port slack_min_$edge]
+        if {[string is double -strict $setup]} {
+          dict set arcs $name $related setup_rising $edge [expr {$period - $setup}]
+        }
+        if {[string is double -strict $hold]} {
+          dict set arcs $name $related hold_rising $edge [expr {-$hold}]
+        }
       }
     }
+    foreach port [get_ports -filter "direction == output"] {
+      foreach edge {rise fall} {
+        set setup [get_property $port slack_max_$edge]
+        if {[string is double -strict $setup]} {
+          dict set arcs [get_full_name $port] $related rising_edge $edge [expr {$period - $setup}]
+        }
+      }
+    }
+    unset_input_delay -clock $clock $inputs
+    unset_output_delay -clock $clock [all_outputs]
   }
   return $arcs
 }
-set derated [port_arcs $period]
+set derated [port_arcs $clocks $data_inputs]
 unset_timing_derate
-set bare [port_arcs $period]
+set bare [port_arcs $clocks $data_inputs]
 
 # the view, arc by arc
 set handle [open $::env(OUT_LIB)]
 set lines [split [read $handle] "\n"]
 close $handle
 set pin ""
+set related ""
 set type ""
 set edge ""
 set shifted 0
@@ -74,6 +124,10 @@ set out {}
 foreach line $lines {
   if {[regexp {^\s*pin\("(.*)"\)} $line -> pin]} {
     set type ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {related_pin : "(.*)";} $line -> related]} {
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
     if {$type ni {setup_rising hold_rising rising_edge}} {
       set type ""
@@ -90,16 +144,16 @@ foreach line $lines {
     if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
       error "$::env(OUT_LIB): values of $pin $type $edge not on one line"
     }
-    if {![dict exists $derated $pin $type $edge]} {
-      error "$::env(OUT_LIB): no reading for $pin $type $edge"
+    if {![dict exists $derated $pin $related $type $edge]} {
+      error "$::env(OUT_LIB): no reading for $pin $related $type $edge"
     }
-    set delta [expr {[dict get $derated $pin $type $edge] - [dict get $bare $pin $type $edge]}]
+    set delta [expr {[dict get $derated $pin $related $type $edge] - [dict get $bare $pin $related $type $edge]}]
     if {$type ne "rising_edge"} {
-      set error [expr {abs($numbers - [dict get $bare $pin $type $edge])}]
+      set error [expr {abs($numbers - [dict get $bare $pin $related $type $edge])}]
       set worst [expr {max($worst, $error)}]
       if {$error > 0.5} {
-        error [format "%s: %s %s %s reads %.2f without derates, the view %s" $::env(OUT_LIB) $pin $type $edge \
-          [dict get $bare $pin $type $edge] $numbers]
+        error [format "%s: %s %s %s %s reads %.2f without derates, the view %s" $::env(OUT_LIB) $pin $related $type $edge \
+          [dict get $bare $pin $related $type $edge] $numbers]
       }
       incr checked
     }
@@ -120,4 +174,5 @@ set handle [open $::env(OUT_LIB).tmp w]
 puts -nonewline $handle [join $out "\n"]
 close $handle
 file rename -force $::env(OUT_LIB).tmp $::env(OUT_LIB)
-puts [format "derates: %d arcs shifted, %d check arcs matched the view within %.2f ps" $shifted $checked $worst]
+puts [format "derates: %d arcs shifted, %d check arcs matched the view within %.2f ps, %d macros held at 1.0" \
+  $shifted $checked $worst [llength $macros]]
