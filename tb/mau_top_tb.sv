@@ -255,6 +255,7 @@ module mau_top_tb;
   header_t last_sent = '0;
   int last_sent_cycle = -2;
   int half_pairs = 0;
+  bit inputs_quiet = 1'b0;
 
   logic [31:0] program_words [STAGES][W];
 
@@ -893,7 +894,8 @@ module mau_top_tb;
     end else begin
       ring[c % RING] = null;
       hv_in_valid <= 1'b0;
-      hv_in_data <= random_bits();
+      if (!inputs_quiet)
+        hv_in_data <= random_bits();
       if (traffic_on)
         idle_slots++;
     end
@@ -905,13 +907,14 @@ module mau_top_tb;
         mi_hit[k] <= r.hit[k];
         mi_instr[k] <= r.instr[k];
         mi_data[k] <= r.data[k];
-      end else begin
+      end else if (!inputs_quiet) begin
         mi_hit[k] <= T'($urandom);
         mi_instr[k] <= random_match();
         mi_data[k] <= random_match();
       end
     end
-    scan_in <= {8'($urandom), $urandom, $urandom};
+    if (!inputs_quiet)
+      scan_in <= {8'($urandom), $urandom, $urandom};
   endtask
 
   function automatic void housekeeping(int c);
@@ -2488,6 +2491,71 @@ module mau_top_tb;
     final_checks();
   endtask
 
+  // one single upset in tile k: INJECT armed at a codeword position, then a word of the tile rewritten
+  task automatic upset_tile(int k, int index);
+    logic [31:0] unused;
+    bit done;
+    host_access(1'b1, top_address(REG_INJECT), {18'h0, 1'b0, 6'd0, 1'b1, 6'(index % 39)}, 1'b1, unused, done);
+    host_access(1'b1, word_address(k, index % W), program_words[k][index % W], 1'b1, unused, done);
+  endtask
+
+  task automatic check_counts();
+    idle_cycles(3*W);
+    for (int j = 0; j < STAGES; j++)
+      check_reg(top_address(REG_SINGLE_CNT + j));
+  endtask
+
+  task automatic run_saturation();
+    int k;
+
+    // about 100 ns of configuration traffic for each of the 65,535 upsets
+    if (!$test$plusargs("limit_ns="))
+      run_limit_ns = 10000000.0;
+    inputs_quiet = 1'b1;
+    startup(40.0);
+    program_all_random();
+    k = $urandom_range(STAGES - 1);
+    void'($value$plusargs("tile=%d", k));
+    if (k < 0 || k >= STAGES) begin
+      fail($sformatf("saturation: no tile %0d", k));
+      finish_run();
+    end
+    $display("note: tile %0d counted to saturation", k);
+
+    // small counts, a different one in every other tile
+    for (int j = 0; j < STAGES; j++)
+      if (j != k)
+        for (int i = 0; i <= j; i++)
+          upset_tile(j, i);
+    check_counts();
+
+    for (int i = 0; i < 16'hfffe; i++) begin
+      upset_tile(k, i);
+      if (i % 8192 == 8191)
+        check_reg(top_address(REG_SINGLE_CNT + k));
+    end
+    check_counts();
+    upset_tile(k, 0);
+    check_counts();
+
+    // the count holds at 0xFFFF while the other tiles go on counting
+    for (int i = 1; i < 4; i++)
+      upset_tile(k, i);
+    check_counts();
+    for (int j = 0; j < STAGES; j++)
+      if (j != k)
+        upset_tile(j, j);
+    check_counts();
+
+    // a write clears a saturated count, and counting starts again
+    write_reg(top_address(REG_SINGLE_CNT + k), $urandom);
+    check_reg(top_address(REG_SINGLE_CNT + k));
+    upset_tile(k, 5);
+    check_counts();
+    inputs_quiet = 1'b0;
+    final_checks();
+  endtask
+
   // clk runs in an always block: with clk toggled in a forked loop, Verilator 5.046 fails with an internal
   // error as soon as more than one tile is traced
   bit clk_on = 1'b0;
@@ -2548,6 +2616,7 @@ module mau_top_tb;
       "cfg_reset": run_cfg_reset();
       "both_resets": run_both_resets();
       "registers": run_registers();
+      "saturation": run_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
