@@ -8,8 +8,11 @@ TILE_ECO_SETUP_MARGIN_PS := 5
 TILE_ECO_HOLD_MARGIN_PS := 5
 TILE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 # a signal net with a load over this slew has its far loads split off; the
-# library's limit is 320 ps, and sign-off's extraction reads above the flow's
-TILE_ECO_SLEW_SPLIT_PS := 280
+# library's limit is 320 ps, and sign-off's extraction reads above the flow's.
+# At 280 ps the ECO of 9dbc2ee left a configuration word's BUFx10 net of 70
+# loads at 256 ps, 84.8 ps of wire to its far OA211, and setup at -21.7 ps
+# on the predicate path behind it, which sizing alone cannot mend.
+TILE_ECO_SLEW_SPLIT_PS := 240
 TILE_ECO_REPORTS := $(TILE)/eco_reports
 TILE_ECO_VIEWS := $(TILE)/eco_views
 TILE_ECO_SPEF := slow $(TILE)/6_final.spef fast $(TILE)/6_final.spef
