@@ -1,7 +1,9 @@
 """Plan of the added M5 strap pairs: the hot windows of the drop maps, each
 halved by a VDD and VSS pair copied from the pair on its left, and the signal
-nets whose wires the new shapes would touch."""
+nets to reroute, those whose wires the new shapes would touch and those
+whose wires run on past a pin's last access point."""
 import argparse
+import bisect
 import collections
 import csv
 import sys
@@ -47,6 +49,57 @@ def layers_of(box):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def access_points(block):
+    points = collections.defaultdict(list)
+    for point in block.getAccessPoints():
+        mpin = point.getMPin()
+        if mpin is not None:
+            x, y = point.getPoint()
+            points[mpin.getMTerm()].append((point.getLayer().getName(), x, y))
+    if not points:
+        raise PlanError("the database holds no access points of cell pins")
+    return points
+
+
+def line_between(lines, low, high):
+    index = bisect.bisect_left(lines, low)
+    return index < len(lines) and lines[index] <= high
+
+
+# A wire read from the database that joins a pin at its last access point
+# and runs on along the pin across a gcell line can stop the detailed router
+# (DRT-1231) when a routing box starts on that line, since the box holds a
+# piece of the pin but none of its access points. Such nets are routed again
+# from their guides, as after a stop.
+def runs_past_access(iterm, contacts, points, gcell_lines):
+    pins = [(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+            for layer, rect in iterm.getGeometries()]
+    origin_x, origin_y = iterm.getInst().getLocation()
+    inside = []
+    for layer, x, y in points.get(iterm.getMTerm(), ()):
+        x, y = origin_x + x, origin_y + y
+        if any(name == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3] for name, box in pins):
+            inside.append((x, y))
+    for layer, contact in contacts:
+        for name, box in pins:
+            if name != layer:
+                continue
+            common = (max(box[0], contact[0]), max(box[1], contact[1]),
+                      min(box[2], contact[2]), min(box[3], contact[3]))
+            if common[0] > common[2] or common[1] > common[3]:
+                continue
+            if not inside:
+                raise PlanError(f"pin {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
+                                "is routed but has no access point in the database")
+            for axis in (0, 1):
+                low = min(point[axis] for point in inside)
+                high = max(point[axis] for point in inside)
+                if (common[axis + 2] > high and line_between(gcell_lines[axis], high + 1, common[axis + 2])) or \
+                   (common[axis] < low and line_between(gcell_lines[axis], common[axis], low - 1)):
+                    return True
+    return False
 
 
 def main():
@@ -160,26 +213,43 @@ def main():
                 if touches(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())):
                     raise PlanError(f"a new strap comes within {CLEARANCE_UM} um of pin {bterm.getName()}")
 
+    grid = block.getGCellGrid()
+    if grid is None or not grid.getGridX() or not grid.getGridY():
+        raise PlanError("the database holds no gcell grid")
+    gcell_lines = (sorted(grid.getGridX()), sorted(grid.getGridY()))
+    points = access_points(block)
+
     cleared = []
+    past_access = []
     path = odb.dbWirePath()
     point = odb.dbWirePathShape()
     for net in block.getNets():
         wire = net.getWire()
         if net.isSpecial() or wire is None:
             continue
-        found = False
+        shapes = []
         walker = odb.dbWirePathItr()
         walker.begin(wire)
-        while not found and walker.getNextPath(path):
+        while walker.getNextPath(path):
             while walker.getNextShape(point):
                 shape = point.shape
-                box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                if any(touches(layer, box) for layer in layers_of(shape)):
-                    found = True
-                    break
-        if found:
+                shapes.append((shape.isVia(), layers_of(shape), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()),
+                               point.point.x(), point.point.y()))
+        if any(touches(layer, box) for _, layers, box, _, _ in shapes for layer in layers):
             cleared.append(net.getName())
-    for name in cleared:
+            continue
+
+        # a via joins a pin at its origin, a wire along its length
+        contacts = []
+        for via, layers, box, x, y in shapes:
+            if via:
+                contacts += [(layer, (x, y, x, y)) for layer in layers]
+            else:
+                contacts.append((layers[0], box))
+        if any(runs_past_access(iterm, contacts, points, gcell_lines) for iterm in net.getITerms()):
+            past_access.append(net.getName())
+
+    for name in cleared + past_access:
         plan.append(f"clear {name}")
 
     with open(args.plan, "w") as stream:
@@ -188,6 +258,7 @@ def main():
              f"window's {worst_mv:.3f} mV), strap runs {len(runs)} a net"]
     lines += [f"{key} {value:.1f}" if isinstance(value, float) else f"{key} {value}" for key, value in sorted(counts.items())]
     lines.append(f"signal nets cleared {len(cleared)}")
+    lines.append(f"signal nets cleared past a pin's access {len(past_access)}")
     lines += [f"run column {column} rows {first} to {last}" for column, first, last in runs]
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
