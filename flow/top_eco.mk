@@ -4,9 +4,12 @@
 TOP_ECO_SETUP_MARGIN_PS := 5
 TOP_ECO_HOLD_MARGIN_PS := 5
 # the tiles' clock offsets from the spine's mean that the trim aims at, and
-# the corners at which it takes the worst
-TOP_ECO_TILE_OFFSET_TARGET := slow 12 fast 0
-TOP_ECO_TILE_TRIM_CORNERS := slow
+# the corners at which it takes the worst. The H-tree's tiles come out of
+# the tree stage about 13 ps later against the spine at FF than at SS
+# (+2 ps at SS, +15 ps at FF), so the trim takes both corners and aims at
+# the middle of what the window leaves.
+TOP_ECO_TILE_OFFSET_TARGET := slow 8 fast 8
+TOP_ECO_TILE_TRIM_CORNERS := slow fast
 TOP_ECO_REPORTS := $(TOP)/eco_reports
 
 .PHONY: top-eco

@@ -314,38 +314,54 @@ proc place_buffer {name master x y input output} {
 create_ndr -name clock_line -spacing {M4:M7 *2}
 set line_rule [$block findNonDefaultRule clock_line]
 
-# the register tree's root, with the repeaters that the builder put on the
-# port's net taken out
-set register_root [$block findInst clkbuf_0_clk]
-if {$register_root eq "NULL"} {
-  error "no clkbuf_0_clk, the register tree's root"
-}
+# the register tree's roots, with the repeaters that the builder put on the
+# port's net taken out. The builder's tree has more than one root behind
+# them: its top buffer, and the delay buffers of the free registers' tree.
 set clock_net [[$block findBTerm clk] getNet]
-set net [[$register_root findITerm A] getNet]
-while {$net ne $clock_net} {
-  set driver ""
+set net $clock_net
+set repeaters {}
+while 1 {
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "the register tree's root is not reached from the clk port through buffers"
+  if {[llength $loads] != 1 || ![string match wire* [[[lindex $loads 0] getInst] getName]]} {
+    break
   }
-  set input [[$driver findITerm A] getNet]
-  puts "clock trunk: removed [$driver getName] ([[$driver getMaster] getName])"
-  [$register_root findITerm A] disconnect
-  odb::dbInst_destroy $driver
-  if {[llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
+  set repeater [[lindex $loads 0] getInst]
+  lappend repeaters $repeater
+  set net [[$repeater findITerm Y] getNet]
+}
+if {[llength $loads] == 0} {
+  error "the clk port reaches no register tree"
+}
+# the builder balanced its roots from the last repeater's place, where a
+# buffer of the trunk's will drive them again
+if {[llength $repeaters]} {
+  set root_place [[lindex $repeaters end] getLocation]
+} else {
+  set root_place [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set root_place [list [$root_place xMin] [$root_place yMin]]
+}
+set register_roots {}
+foreach iterm $loads {
+  lappend register_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  $iterm disconnect
+}
+foreach repeater [lreverse $repeaters] {
+  puts "clock trunk: removed [$repeater getName] ([[$repeater getMaster] getName])"
+  set output [[$repeater findITerm Y] getNet]
+  odb::dbInst_destroy $repeater
+  if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+    odb::dbNet_destroy $output
   }
-  [$register_root findITerm A] connect $input
-  set net $input
 }
-if {[llength [$clock_net getITerms]] != 1} {
-  error "the clk port drives [llength [$clock_net getITerms]] pins after the tree, expected its root alone"
+if {[llength [$clock_net getITerms]] != 0} {
+  error "the clk port still drives [llength [$clock_net getITerms]] pins once the register tree is off it"
 }
-[$register_root findITerm A] disconnect
+puts "clock trunk: register tree roots [lmap pin $register_roots {get_full_name $pin}]"
 
 # column channels and the spine's middle
 set columns {}
@@ -385,7 +401,11 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {max([$port_box xMin] / double($dbu), 1.0)}]
 set trunk [place_buffer clock_trunk0 BUFx16f_ASAP7_75t_L $port_x $spine_middle $clock_net {}]
 set trunk [place_buffer clock_trunk1 BUFx16f_ASAP7_75t_L [expr {($port_x + $split_x) / 2.0}] $spine_middle $trunk {}]
-set split [place_buffer clock_split BUFx16f_ASAP7_75t_L $split_x $spine_middle $trunk [list [$register_root findITerm A]]]
+set split [place_buffer clock_split BUFx16f_ASAP7_75t_L $split_x $spine_middle $trunk {}]
+lassign $root_place root_x root_y
+place_buffer clock_register_root BUFx16f_ASAP7_75t_L [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] \
+  $split [lmap pin $register_roots {sta::sta_to_db_pin $pin}]
+set register_root [$block findInst clock_register_root]
 
 # H-tree to the columns, one driver a tile at the spine's edge beside its
 # clk pin
@@ -408,7 +428,7 @@ foreach side {west east} branch_x $branches {
 }
 
 detailed_placement
-foreach name {clock_trunk0 clock_trunk1 clock_split clock_tile_branch_west clock_tile_branch_east} {
+foreach name {clock_trunk0 clock_trunk1 clock_split clock_register_root clock_tile_branch_west clock_tile_branch_east} {
   lassign [[$block findInst $name] getLocation] x y
   puts [format "clock trunk: %s at (%.1f, %.1f)" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
@@ -418,7 +438,6 @@ foreach name {clock_trunk0 clock_trunk1 clock_split clock_tile_branch_west clock
 # pin needs it a tile's internal latency ahead of the spine's mean. The
 # register tree is delayed behind the split until the latest tile is in
 # time.
-set register_root_pin [get_pins clkbuf_0_clk/A]
 estimate_parasitics -placement
 set step 0
 while 1 {
@@ -432,7 +451,7 @@ while 1 {
   if {$latest <= 0.0} {
     break
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_root_pin \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clock_register_root/A] \
     -location [delay_location $register_root [expr {-$step - 1}]] \
     -buffer_name clock_register_delay$step -net_name clock_register_delay$step
   estimate_parasitics -placement
@@ -460,6 +479,24 @@ lassign [clock_pin_slews $::env(CLOCK_PIN_SLEW_PS)] worst worst_pin driver_names
 puts [format "clock pin slew after the tree: worst %.1f ps at %s, %d drivers over %s ps" $worst $worst_pin \
   [llength $driver_names] $::env(CLOCK_PIN_SLEW_PS)]
 report_clock_offsets $reports/4_cts_tree_offsets.txt
+
+# every register on a clock
+# A register that no clock reaches is untimed, and the stage's figures
+# would pass it by: in the first trial of the trunk, the free registers'
+# tree was left without a driver and only the shift stage's hold showed it.
+set clocked {}
+foreach cell [all_registers -cells -clock [all_clocks]] {
+  dict set clocked [get_full_name $cell] 1
+}
+set unclocked {}
+foreach cell [all_registers -cells] {
+  if {![dict exists $clocked [get_full_name $cell]]} {
+    lappend unclocked [get_full_name $cell]
+  }
+}
+if {[llength $unclocked]} {
+  error "[llength $unclocked] registers on no clock after the tree, first [lindex $unclocked 0]"
+}
 
 # timing repair against the built tree
 # scan_en and test_mode are freed as in placement, so that the scan enable

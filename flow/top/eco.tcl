@@ -90,30 +90,30 @@ proc set_master {name master} {
   }
 }
 
-# the spine's registers: the delay buffers ahead of the register tree's root,
-# found from the trunk's split along the cells that are not the tile tree's
+# the spine's registers: the delay buffers behind the trunk's split and the
+# buffer that drives the register tree's roots, which every spine register
+# sees alike
 proc spine_cells {} {
   set block [ord::get_db_block]
   set cells {}
   set net [[[$block findInst clock_split] findITerm Y] getNet]
   while 1 {
-    set next ""
+    set next {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && ![string match clock_tile_* [$inst getName]]} {
-        set next $inst
+        lappend next $inst
       }
     }
-    if {$next eq ""} {
-      break
+    if {[llength $next] != 1 || ![string match clock_register_* [[lindex $next 0] getName]]} {
+      error "the clock split reaches the register tree through no single line of clock_register cells"
     }
-    lappend cells [$next getName]
-    if {![string match clock_register_delay* [$next getName]]} {
-      break
+    lappend cells [[lindex $next 0] getName]
+    if {[lindex $cells end] eq "clock_register_root"} {
+      return $cells
     }
-    set net [[$next findITerm Y] getNet]
+    set net [[[lindex $next 0] findITerm Y] getNet]
   }
-  return $cells
 }
 
 # A pin's clock arrival in ps by corner. Reading a property brings the
@@ -154,10 +154,10 @@ proc tile_cells {stage} {
   return $cells
 }
 
-# the spine first: its delay buffers and its tree's root are swapped so that
-# the tiles that the line's trim can delay least, those with the fewest
-# delay buffers (the far column), sit on the spine at both corners. These cells move every spine
-# register alike, so the arrival at the last of them stands for the spine.
+# the spine first: its delay buffers are swapped so that the tiles that the
+# tree's trim can delay least, those with the fewest delay buffers, sit on
+# the spine at both corners. These cells move every spine register alike,
+# so the arrival at the last of them stands for the spine.
 set spine [spine_cells]
 puts "spine clock cells: $spine"
 set reference [get_pins [lindex $spine end]/Y]
@@ -172,17 +172,13 @@ set shortest [tcl::mathfunc::min {*}[dict values $chain_lengths]]
 set fixed_tiles [dict keys [dict filter $chain_lengths value $shortest]]
 puts "spine set against $fixed_tiles"
 
-# The tiles' offsets are trimmed towards TILE_OFFSET_TARGET, by corner. On
-# the extracted top of 51ce3b8 the match inputs into the tiles missed setup
-# at SS by 6.0 ps with u_stage4 on the spine's mean (mi_s4_instr[96]), while
-# the tiles' outputs to the ports had 85.6 ps and hold into the tiles from
-# the ports 22.4 ps at FF, so the tiles are set late at SS. Aimed at +9 ps,
-# the trim left them at +5.9 to +12.0 ps and u_stage7's match inputs at
-# -1.9 ps; at +12 ps they stand past the plan's 10 ps at SS.
-# The worst offset is taken at TILE_TRIM_CORNERS alone, since the line and
-# the spine scale differently from SS to FF (on 51ce3b8 the near column sat
-# 15 ps late at SS and 15 ps early at FF), and the sum of squares, which
-# breaks ties, at every corner.
+# The tiles' offsets are trimmed towards TILE_OFFSET_TARGET, by corner. The
+# tile's match budgets cover any offset in the plan's window, so the targets
+# only keep the offsets well inside it at both corners. The worst offset is at
+# TILE_TRIM_CORNERS, and the sum of squares, which breaks ties, at every
+# corner. The tiles' branches and the spine scale differently from SS to FF,
+# and a cell's threshold voltage twins move its delay by different amounts
+# at the two corners, which lets the trim close the gap between them.
 set offset_target $::env(TILE_OFFSET_TARGET)
 puts "tile offset target: $offset_target, worst offset at $::env(TILE_TRIM_CORNERS)"
 proc spine_centre {base reference reference_base tiles} {
