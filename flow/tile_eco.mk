@@ -8,11 +8,14 @@ TILE_ECO_SETUP_MARGIN_PS := 5
 TILE_ECO_HOLD_MARGIN_PS := 5
 TILE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 # a signal net with a load over this slew has its far loads split off; the
-# library's limit is 320 ps, and sign-off's extraction reads above the flow's.
-# At 280 ps the ECO of 9dbc2ee left a configuration word's BUFx10 net of 70
-# loads at 256 ps, 84.8 ps of wire to its far OA211, and setup at -21.7 ps
-# on the predicate path behind it, which sizing alone cannot mend.
-TILE_ECO_SLEW_SPLIT_PS := 240
+# library's limit is 320 ps, and sign-off's extraction reads above the flow's
+TILE_ECO_SLEW_SPLIT_PS := 280
+# so has a net with more wire than this on a path that fails setup at SS.
+# The ECO of 9dbc2ee left a configuration word's BUFx10 net of 70 loads with
+# 84.8 ps of wire to its far OA211 and setup at -21.7 ps on the predicate
+# path behind it, which sizing cannot mend; splitting every net over 240 ps
+# of slew instead missed that net.
+TILE_ECO_WIRE_SPLIT_PS := 50
 TILE_ECO_REPORTS := $(TILE)/eco_reports
 TILE_ECO_VIEWS := $(TILE)/eco_views
 TILE_ECO_SPEF := slow $(TILE)/6_final.spef fast $(TILE)/6_final.spef
@@ -28,12 +31,12 @@ $(TILE_ECO_REPORTS) $(TILE_ECO_VIEWS):
 $(TILE_STAMPS)/eco.sha: $(TILE)/6_final.odb $(sort $(filter-out slow fast,$(TILE_ECO_SPEF))) $(TILE_FUNC_SDC) \
   flow/tile/eco.tcl flow/common/eco_common.tcl flow/tile/corners.tcl FORCE
 	$(call stamp,$(TILE_CORNERS) $(TILE_ECO_SPEF) $(TILE_ECO_SETUP_MARGIN_PS) $(TILE_ECO_HOLD_MARGIN_PS) \
-	  $(TILE_ECO_PORT_BUFFER) $(TILE_ECO_SLEW_SPLIT_PS) $(TILE_SLVT_LIMIT_PCT) $(TILE_MIN_LAYER) $(TILE_MAX_LAYER) $(DONT_USE) $(THREADS))
+	  $(TILE_ECO_PORT_BUFFER) $(TILE_ECO_SLEW_SPLIT_PS) $(TILE_ECO_WIRE_SPLIT_PS) $(TILE_SLVT_LIMIT_PCT) $(TILE_MIN_LAYER) $(TILE_MAX_LAYER) $(DONT_USE) $(THREADS))
 
 $(TILE)/7_1_eco_route.odb: $(TILE_STAMPS)/eco.sha | $(TILE_ECO_REPORTS)
 	$(call logged,env $(TILE_ENV) REPORTS=$(TILE_ECO_REPORTS) CORNERS="$(TILE_CORNERS)" SPEF_FILES="$(TILE_ECO_SPEF)" \
 	  SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(TILE_ECO_HOLD_MARGIN_PS) \
-	  PORT_BUFFER_CELL=$(TILE_ECO_PORT_BUFFER) SLEW_SPLIT_PS=$(TILE_ECO_SLEW_SPLIT_PS) SLVT_LIMIT_PCT=$(TILE_SLVT_LIMIT_PCT) \
+	  PORT_BUFFER_CELL=$(TILE_ECO_PORT_BUFFER) SLEW_SPLIT_PS=$(TILE_ECO_SLEW_SPLIT_PS) WIRE_SPLIT_PS=$(TILE_ECO_WIRE_SPLIT_PS) SLVT_LIMIT_PCT=$(TILE_SLVT_LIMIT_PCT) \
 	  IN_DB=$(TILE)/6_final.odb SDC_FILE=$(TILE_FUNC_SDC) OUT_DB=$@ \
 	  $(OPENROAD) flow/tile/eco.tcl,$(TILE_LOGS)/7_1_eco.log)
 	cat $(TILE_ECO_REPORTS)/7_1_eco_repair.txt

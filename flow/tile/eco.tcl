@@ -148,39 +148,94 @@ proc split_slew_nets {threshold} {
   set count 0
   foreach entry $chosen {
     lassign $entry net driver loads worst
-    set box [[$driver getInst] getBBox]
-    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set ranked {}
-    foreach load $loads {
-      set box [[$load getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
-    }
-    set ranked [lsort -real -index 0 $ranked]
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-    set pins {}
-    set sx 0.0
-    set sy 0.0
-    foreach item $far {
-      lassign $item distance load x y
-      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
-    set vt R
-    regexp {_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> vt
-    set location [list [expr {$sx / [llength $far] / $dbu}] [expr {$sy / [llength $far] / $dbu}]]
-    puts [format "slew: %s %.1f ps, %d of %d loads to eco_split_%d at %.1f %.1f" [$net getName] $worst \
-      [llength $far] [llength $loads] $count {*}$location]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt -load_pins $pins -location $location \
-      -buffer_name eco_split_$count -net_name eco_split_net_$count
+    puts [format "slew: %s %.1f ps" [$net getName] $worst]
+    split_far_loads $net $driver $loads
     incr count
   }
   return $count
 }
+
+# The loads of a net farther from its driver than the median take their
+# signal from a new buffer, of the driver's threshold voltage, at their
+# centre. The buffer's nets have no parasitics until they are routed, so the
+# sizing below cannot judge it, and a split of more than 24 loads takes a
+# BUFx12f: on the ECO of 9056cce a BUFx6f took 70 loads of 54.9 fF at
+# 68.2 ps, and that path read -46.4 ps of setup once routed.
+set splits 0
+proc split_far_loads {net driver loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$driver getInst] getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach item $far {
+    lassign $item distance load x y
+    lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set vt R
+  regexp {_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> vt
+  set location [list [expr {$sx / [llength $far] / $dbu}] [expr {$sy / [llength $far] / $dbu}]]
+  puts [format "split: %s, %d of %d loads to eco_split_%d at %.1f %.1f" [$net getName] \
+    [llength $far] [llength $loads] $::splits {*}$location]
+  set size [expr {[llength $far] > 24 ? "BUFx12f" : "BUFx6f"}]
+  insert_buffer -buffer_cell ${size}_ASAP7_75t_$vt -load_pins $pins -location $location \
+    -buffer_name eco_split_$::splits -net_name eco_split_net_$::splits
+  incr ::splits
+}
 puts "slew: [split_slew_nets $::env(SLEW_SPLIT_PS)] nets split"
+
+# long wires on failing paths
+# The ECO of 9dbc2ee left a configuration word's BUFx10 net of 70 loads
+# with 88.7 ps of wire to one far load, and the path behind it at -27.7 ps
+# of setup, under the slew that the split above looks for. Each net of
+# nine loads or more with over WIRE_SPLIT_PS of wire on a path that fails
+# setup at SS has its far loads split off in the same way.
+proc split_path_wires {threshold} {
+  set chosen {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input"} {
+        lassign $previous from from_arrival
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[get_property $from direction] eq "output" && $arrival - $from_arrival > $threshold
+            && [llength [$net getITerms]] >= 10} {
+          dict set chosen [$net getName] [list $net [sta::sta_to_db_pin $from] [expr {$arrival - $from_arrival}]]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  dict for {name entry} $chosen {
+    lassign $entry net driver wire
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    puts [format "wire: %s %.1f ps of wire on a failing path" $name $wire]
+    split_far_loads $net $driver $loads
+  }
+  return [dict size $chosen]
+}
+puts "wire: [split_path_wires $::env(WIRE_SPLIT_PS)] nets split"
 report_check_types -max_slew -violators > $reports/7_1_eco_slew_after.txt
 
 # timing

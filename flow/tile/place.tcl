@@ -7,8 +7,14 @@ check_constraints $::env(REPORTS)/3_place_check_setup.txt
 # electrical repair
 # repair_design leaves a net under case analysis alone, so the scan controls
 # are released for it to buffer the scan enable's loads, and held again after
+# A configuration word's bit reaches up to 140 gate inputs across the tile
+# through one buffer, whose wires only show once routed: in the build of
+# 9dbc2ee such a net of 70 loads had 84.8 ps of wire to its far load and the
+# predicate path behind it failed setup after the ECO by 21.7 ps. Nets are
+# held to 40 loads here, so that each gets a buffer tree placed with it.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+set_max_fanout 40 [current_design]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 2 [get_lib_pins $::env(TIELO_CELL)/L]
