@@ -31,10 +31,10 @@ set outside [at_mean_arrival clk]
 # The -30 ps minimum on the inputs below closes input hold the same way.
 set match_inputs [get_ports {mi_hit[*] mi_instr[*] mi_data[*]}]
 set match_outputs [get_ports {mo_valid mo_commit[*]}]
-set_input_delay {*}$outside -max 668 $match_inputs
+set_input_delay {*}$outside -max 670 $match_inputs
 set_input_delay {*}$outside -min -30 $match_inputs
-set_output_delay {*}$outside -max 688 $match_outputs
-set_output_delay {*}$outside -min -30 $match_outputs
+set_output_delay {*}$outside -max 690 $match_outputs
+set_output_delay {*}$outside -min -32 $match_outputs
 
 # header vector
 set header_inputs [get_ports {hv_in_valid hv_in_data[*]}]

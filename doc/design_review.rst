@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second reading of the plan and the
-requirements added case R2-1. Each row gives the failing case, its severity,
+requirements added case R2-1, and a reading of the restated clock tree and
+timing budgets against the requirements added cases R3-1 to R3-7. Each row
+gives the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 plusargs in ``designs/mau_top.json`` and run by ``make sim``. Runs of the flow
 are recorded under ``runs/``.
@@ -72,6 +74,41 @@ are recorded under ``runs/``.
      - A short core reset in the handshake repeats an access and falsely acknowledges the next one. A reset under 8 ns can clear the configuration unseen by ``cfg_clk``.
      - Both resets have a minimum length of 32 ns. After a reset the core side accepts a request only once it has seen it low. The host side withdraws its request while it sees the core in reset and reissues only an unacknowledged access. The reset indication to ``cfg_clk`` is stretched to 32 ``clk`` cycles.
      - Bench ``+test=core_reset`` (a reset at each cycle of a transfer, at the minimum length) and ``+test=both_resets``.
+   * - R3-1
+     - medium
+     - Equal branches from the split make the tiles' offsets equal to each other, not to the spine's at every corner: with 150 ps of RVT balancing delay on the spine's side and +12 ps at SS, a tile would stand at +33.7 ps at FF and miss flat hold on its match inputs by 11.5 ps.
+     - The window holds at SS, TT and FF (plan, *Timing budgets*), and the top's ECO trims the tiles at both SS and FF towards +8 ps (``8220e03``).
+     - ``make flat-timing`` reads each tile's offset at every corner and fails outside the window.
+   * - R3-2
+     - medium
+     - Budgets count from one register near each level's mean, not from the mean: a tile reference 5 ps before its mean would cost the match inputs 5.25 ps flat.
+     - The reference is the register nearest the mean at every corner (``at_mean_arrival``), among some 2,800 in the tile and 3,800 in the spine.
+     - ``make flat-timing`` times the match inputs from the spine's reference register into every tile register, whatever the tile's own reference.
+   * - R3-3
+     - low
+     - Rounding of the match budgets went the unsafe way: 668.3 ps needed against 668 ps set, and -30.5 ps against -30 ps at the output minimum once the port buffer is derated.
+     - Each budget rounded outward: 670, -30, 690 and -32 ps.
+     - Tile sign-off's port budget check against the configuration.
+   * - R3-4
+     - medium
+     - A tile 20 ps early at FF takes about 30 ps of hold from the spine registers that capture its header, read data and error outputs, which keep a minimum of 0 at the tile.
+     - The top's flow repairs hold at those registers against the tile's views. The plan says so.
+     - ``make flat-timing`` hold at FF and TT.
+   * - R3-5
+     - medium
+     - The control budgets read against the header's 2 ps/um would need 846 ps for four tile widths.
+     - The plan derives them from the rate of a long wire repeated with large buffers, 0.6 ps/um at SS from the clock trunk's segments.
+     - Tile and top sign-off, and ``make flat-timing`` on the configuration paths.
+   * - R3-6
+     - low
+     - The match table gives no hold row at SS and no setup row at FF.
+     - The plan gives the scaling argument: the FF padding holds SS, and setup at FF gains 30 to 40%.
+     - ``make flat-timing`` runs setup and hold at SS, TT and FF in both modes.
+   * - R3-7
+     - low
+     - Two tiles at opposite edges of the FF window with 80 ps of skew each would give 120 ps across the block.
+     - The H-tree keeps the tiles within a few picoseconds of each other (``runs/match_interface.rst``).
+     - ``make skew`` across the block.
 
 Left to the designers
 ---------------------

@@ -201,41 +201,57 @@ register to the early arrival at a tile register, with the 5% derates on
 both whole clock paths, while a tile timed alone sees the derates only on
 its own tree. With the arrival at the tile's ``clk`` pin B and the tile's
 offset o against the spine, the flat reading is worse than the tile's own by
-0.05 x (2B - o), which is 0.1 B at the edges of the window. The top's tree
-stage reads B at 283 ps at SS and 190 ps at FF, so the derates take 28 ps
-at SS and 19 ps at FF (E below). The top's port buffer and its wire take up
-to 27 ps at SS (p) and at least 10 ps at FF.
+0.05 x (2B - o). The top's tree stage reads B at 283 ps at SS and 190 ps at
+FF, so this term E takes 28.3 ps at SS with the tile on the spine, and 18 to
+20 ps at FF across the window. The top's port buffer and its wire (p) take
+up to 27 ps at SS, derates included, and at least 9.5 ps at FF. Each budget
+is rounded outward.
 
-============== ================================= ==================== =======
-match budget   derivation                        value                set
-============== ================================= ==================== =======
-input max      613 + p + E(SS) - earliest o(SS)  613 + 27 + 28 - 0    668 ps
-input min      p(FF) - latest o(FF) - E(FF)      10 - 20 - 19         -30 ps
-output max     613 + p + E(SS) + latest o(SS)    613 + 27 + 28 + 20   688 ps
-output min     earliest o(FF) - E(FF) + p(FF)    -20 - 19 + 10        -30 ps
-============== ================================= ==================== =======
+============== ================================= ======================== =======
+match budget   derivation                        value                    set
+============== ================================= ======================== =======
+input max      613 + p + E(SS) - earliest o(SS)  613 + 27 + 28.3 - 0      670 ps
+input min      p(FF) - latest o(FF) - E(FF)      9.5 - 20 - 18            -30 ps
+output max     613 + p + E(SS) + latest o(SS)    613 + 27 + 27.3 + 20     690 ps
+output min     earliest o(FF) - E(FF) + p(FF)    -20 - 20 + 9.5           -32 ps
+============== ================================= ======================== =======
 
 A tile that closes its own timing against these budgets therefore closes
-flat for any offset inside the window. The match inputs need hold padding at
-FF for the -30 ps minimum, their register's place in the tile's tree and the
-derates. Each picosecond of it costs more than two at SS in the kit's RVT
-delay cells, and about 10% less in LVT, so the tile pads with LVT cells.
+flat for any offset inside the window at that corner. The same budgets hold
+at the other corners, since the data paths inside the tile scale with the
+clock paths: hold at SS is met by the padding that FF needs, whose delay at
+SS is about twice its delay at FF, and setup at FF by the 30 to 40% that the
+tile's paths gain. The budgets count from one register near each level's
+mean, chosen as the one nearest the mean at every corner, so the two
+references stand close to the means that the window bounds.
+
+The match inputs need hold padding at FF for the -30 ps minimum, their
+register's place in the tile's tree and the derates. Each picosecond of it
+costs more than two at SS in the kit's RVT delay cells, and about 10% less
+in LVT, so the tile pads with LVT cells.
 
 Header and control pins face the spine. A spine flop's clock to output at
-SS (about 60 ps), a repeated wire of up to 40 um to the tile edge (about
-80 ps) and the 30 ps allowed between the tile's and the spine's clock means
-give 170 ps. These paths run between registers of both levels, so the timer
-credits the trunk that their clock paths share, and the derates on the rest
-take 0.1 x (283 - 134) = 15 ps at SS. The 185 ps is budgeted at 200 ps. The
-configuration bus crosses up to four tile widths from the bridge, so it gets
-400 ps in. The read data chain passes up to seven OR stages along the spine
-to the bridge, so it gets 450 ps out. Error pulses are collected in the
-spine, at 300 ps. The same 15 ps fits in each of these.
+SS (about 60 ps), a repeated wire of up to 40 um to the tile edge with its
+buffers (about 80 ps) and the 30 ps allowed between the tile's and the
+spine's clock means give 170 ps. These paths run between registers of both
+levels, so the timer credits the trunk that their clock paths share, and the
+derates on the rest take 0.1 x (283 - 134) = 15 ps at SS, and 5% of the
+140 ps of data path 7 ps more. The 192 ps is budgeted at 200 ps. The
+configuration bus crosses up to four tile widths (423 um) from the bridge.
+A long wire repeated with large buffers takes about 0.6 ps/um at SS (the
+clock trunk's 108 um segments take 65 ps), so the bus needs about 60 + 255 +
+15 ps and gets 400 ps in. The read data chain passes up to seven OR stages
+(about 210 ps) along the same length to the bridge, so it gets 450 ps out.
+Error pulses are collected in the spine, at 300 ps. The outputs toward the
+spine keep a minimum of 0. A tile that clocks 20 ps early at FF takes about
+30 ps of hold from the spine registers that capture them, and the top's
+flow pads those registers against the tile's views, which flat timing
+checks.
 
 ==================================================== ============ ============ ============ ============
 tile ports                                           input max    input min    output max   output min
 ==================================================== ============ ============ ============ ============
-``mi_*``, ``mo_*``                                   668 ps       -30 ps       688 ps       -30 ps
+``mi_*``, ``mo_*``                                   670 ps       -30 ps       690 ps       -32 ps
 ``hv_in_*``, ``hv_out_*``                            200 ps       -30 ps       200 ps       0
 ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, 400 ps       -30 ps
 ``cfg_inject``
@@ -245,15 +261,15 @@ tile ports                                           input max    input min    o
 ==================================================== ============ ============ ============ ============
 
 The window for each tile's mean clock arrival is the one these budgets
-assume. A tile that clocks after the spine takes from its input hold, and
+assume, and it holds at SS, TT and FF alike. A tile that clocks after the spine takes from its input hold, and
 the -30 ps minimum covers a tile up to +20 ps late at FF with the derates
 above. A tile that clocks before the spine takes from its input setup. At
 SS the match input budget has nothing left for an early tile, so the early
 edge at SS is 0. At TT and FF the same paths are 30 to 40% faster, and the
 early edge is set at -20 ps, where flat timing still reads every setup path
 with margin. The late edge at SS is +20 ps, which the match output budget
-counts. The top's ECO sets the tiles at +12 ps at SS, since every
-picosecond that a tile clocks late at SS adds to its match inputs' setup.
+counts. The top's ECO trims the tiles towards +8 ps at both SS and FF,
+inside the window at both corners with room for the extraction.
 
 Floorplan
 ---------

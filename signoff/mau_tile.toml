@@ -23,8 +23,8 @@ sdc = ["constraints/mau_tile_shift.sdc"]
 [[timing.port]]
 name = ["mi_*", "mo_*"]
 modes = ["func"]
-input_ns = [-0.030, 0.668]
-output_ns = [-0.030, 0.688]
+input_ns = [-0.030, 0.670]
+output_ns = [-0.032, 0.690]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
