@@ -219,6 +219,21 @@ if {[catch {
       lappend failures "$label slack [ps $wns] ps"
     }
   }
+  # the match interface alone, which the budgets of both levels split
+  set match_ports [get_ports -quiet {mi_s* mo_s*}]
+  if {[llength $match_ports]} {
+    foreach {side label direction} {max setup from min hold from max setup to min hold to} {
+      set paths [find_timing_paths -path_delay $side -$direction $match_ports -group_path_count 1]
+      if {![llength $paths]} {
+        lappend failures "no timed path $direction the match ports"
+        continue
+      }
+      figure match_[expr {$direction eq "from" ? "input" : "output"}]_${label}_ps \
+        [ps [sta::time_ui_sta [get_property [lindex $paths 0] slack]]]
+    }
+    report_checks -path_delay max -from [get_ports mi_s*] -group_path_count 3 \
+      -format full_clock_expanded -digits 1 > $out/match_input_setup.txt
+  }
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup.txt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.txt
   foreach {side label} {max setup min hold} {

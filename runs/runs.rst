@@ -79,4 +79,16 @@ tile    5819bd7  signoff  +2.7      0          +4.1         0          0        
 tile    5819bd7  ir eco   +6.2      0          +2.1 (FF)    0          0         3,480         :doc:`signoff_one_go`
 top     5819bd7  signoff  +3.2      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`signoff_one_go`
 top     5819bd7  ir eco   +4.3      0          +8.9 (FF)    0          0         2,593 (own)   :doc:`signoff_one_go`
+tile    9dbc2ee  place    -11.9     -74.3      -37.9                             3,098         :doc:`match_interface`
+tile    9dbc2ee  cts      +3.7      0          -2.5 (FF)                         3,461         :doc:`match_interface`
+tile    9dbc2ee  grt      +5.4      0          +2.0 (FF)    0                    3,479         :doc:`match_interface`
+tile    9dbc2ee  route    -20.3     -21.5      -0.8 (FF)    0          0         3,479         :doc:`match_interface`
+tile    9dbc2ee  eco      -21.7     -21.7      -0.8 (FF)    0          0         3,488         :doc:`match_interface`
+tile    9056cce  eco      -27.7     -27.7      -0.8 (FF)    0          0         3,490         :doc:`match_interface`
+tile    3a4e2c3  eco      -12.2     -13.8      -0.8 (FF)    0          0         3,489         :doc:`match_interface`
+tile    3a4e2c3  place    -107.9    -2,364     -37.9                             3,086         :doc:`match_interface`
+tile    3a4e2c3  cts      +2.6      0          -2.3 (FF)                         3,450         :doc:`match_interface`
+top     8220e03  cts      +2.5      0          +8.2 (FF)                         49,612        :doc:`match_interface`
+top     8220e03  grt      +6.1      0          -2.7 (FF)    0                    49,657        :doc:`match_interface`
+top     8220e03  route    +20.9     0          +0.7 (FF)    0          0         49,657        :doc:`match_interface`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

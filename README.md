@@ -36,19 +36,51 @@ behaviour), `integration.rst` (the hand-off views and how to use them) and
 
 ## Status
 
+**Release 1.1 has not been made.** The design and flow at the head of
+`main` restate the match interface across the hierarchy, so that a tile
+that closes alone closes flat, but no `make -j 4 signoff` has run on them
+yet, and no figure in the tables below comes from them. The changes, with
+their reasons and figures, are recorded in `runs/match_interface.rst`:
+
+- The tile views that the top's tree, ECO, repair and sign-off read carry
+  the 5% derates, as the hand-off's do, and so do the top's own hand-off
+  views.
+- The top's clock tree is a trunk from the `clk` port to a split in the
+  spine, an H-tree of equal wire to the four column channels, and the
+  register tree with its balancing delay behind the split. OpenSTA gives a
+  path from an input delay no common-path credit, so the derates are paid
+  on both whole insertions at the match pins, and the tree aims at equal
+  tiles and a short insertion rather than at a shared trunk.
+- The tile's tree has LVT ICGx5 clock gates in paired clusters (mean
+  insertion 212.6 ps at SS, 230.5 ps before), the match inputs are padded
+  for hold with LVT delay cells, nets are held to 40 loads at placement, and
+  the tile's ECO splits long wires on failing paths.
+- The tile's match budgets count the derates on the top's part of both
+  clock paths: 670 ps and -30 ps in, 690 ps and -32 ps out (plan, *Timing
+  budgets*, and review cases R3-1 to R3-7).
+- Flat timing fails on any driver of a net without parasitics. The 1,817
+  drivers that it listed before are outputs without a net, and the tiles'
+  port nets were annotated already.
+- The tile repair's plan clears the nets whose stored wires caused the
+  DRT-1231 stop.
+- A bench test drives a single-error count into saturation through the
+  configuration port. Run as an extra bench of `mau_top`, it catches mutant
+  19, which a release run, reading the main bench alone, still leaves.
+
+The stage-by-stage build of these changes made so far is described under
+*What is open*.
+
 **Release 1.0** is the design, flow and databases of `5819bd7`, as built
 by one `make -j 4 signoff` from a fresh clone of that commit with an empty
 `build/` (6 h 10 min, `runs/signoff_one_go.rst`). Every sign-off
 configuration passes, with `--record` and then `--release` on the repaired
 ones, and every own check passes but one: the design is **not signed
-off**, since flat timing across the hierarchy misses by 10.1 ps at SS
-after three attempts (see *What is open*), and so the run's target
-failed. Its databases are byte for byte those of the
-earlier stage-by-stage runs (the tile from `c00024c`, the top from
+off**, since flat timing across the hierarchy misses by 10.1 ps at SS,
+and so the run's target failed. Its databases are byte for byte those of
+the earlier stage-by-stage runs (the tile from `c00024c`, the top from
 `3cdfa8c`, both repairs built at `eb48a00`), so the figures below hold for
-both; later commits change only documents and `runs/`. In the clone the
-`lock` check was not applicable, since no locked limits lie beside a
-clone; in the working tree it passes.
+both. In the clone the `lock` check was not applicable, since no locked
+limits lie beside a clone; in the working tree it passes.
 
 | configuration | database | verdict | run |
 |---|---|---|---|
@@ -72,7 +104,8 @@ The own checks on the two repaired databases, in the same run:
 
 ## Targets
 
-Each figure names the run that made it: a sign-off run of a configuration,
+These are release 1.0's figures, not those of the head of `main`. Each
+figure names the run that made it: a sign-off run of a configuration,
 or an own check, at the commit given. Release 1.0's `make -j 4 signoff` run
 of `5819bd7` rebuilt the same databases byte for byte, recorded the same
 sign-off figures (`runs/signoff.csv` unchanged) and read the same figures
@@ -126,55 +159,55 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 
 ## What is open
 
-The rows of `signoff/pending` hold the misses with their figures:
-
-- **Flat timing at SS.** Setup misses by 10.1 ps on 175 match-input
-  endpoints across the tiles (11.0 ps on 207 with the closed tile). On the
-  worst path, `mi_s6_instr[139]` into u_stage6, the spine register that
-  the port budget counts from is clocked at 520.1 ps and the tile register
-  at 450.6 ps, over clock paths that part at the `clk` port, so their 5%
-  derates cost about 49 ps that neither the plan's 613 + 27 ps split nor
-  the tile's own budget counts. The tile's input path carries 203.9 ps of
-  hold padding for its -30 ps minimum, while the same pin has 18.5 ps of
-  hold slack at FF in flat timing. The tile views that the top's flow
-  reads come from `write_timing_model`, which leaves the derates out, so
-  the top's own sign-off reads these arcs about 14 ps better than the
-  layout has them. Three attempts did not close it (tiles set later by the
-  top's ECO, smaller delay cells on the match inputs, a shared clock
-  trunk). A fix needs the match budgets restated with the clock derates
-  counted (a later input maximum and a less negative minimum at the tile,
-  which sheds padding), or a longer clock path shared by spine and tiles,
-  and a rebuild of both levels.
-- **`make signoff`** in one go from a fresh clone of `5819bd7` took 6 h
-  10 min with the schedule and thread counts under *Building*, and failed
-  on flat timing alone (`runs/signoff_one_go.rst`). A session's runs end
-  at 8 h, so the run leaves under 2 h of room.
+- **Release 1.1.** One `make -j 4 signoff` from a fresh clone of the head
+  of `main`, started at the beginning of a session with nothing else on the
+  machine, is still to be run and recorded (6 h 10 min for release 1.0).
+- **Flat timing of the restated design.** A stage-by-stage build of these
+  changes (`runs/match_interface.rst`) has been read with the tile of its
+  ECO stage and the top after routing, before the top's ECO trims the
+  tiles' clocks:
+  - setup at SS fails at -12.2 ps, on two predicate registers inside each
+    tile (the tile of that build, without the fanout limit), and no match
+    input fails setup with the tiles at +9.5 to +24.8 ps;
+  - hold at FF fails at -4.6 ps on 132 match inputs of the east column's
+    tiles, which stand at +16.0 to +18.2 ps at FF;
+  - the east tiles stand outside the window at SS (+22.2 to +24.8 ps),
+    since their H-tree branch came out 14 ps slower than the west's once
+    routed, which the top's ECO trims at both corners.
+- **The tile's own setup.** In that build the configuration words' nets of
+  70 to 140 loads set a predicate path inside the tile at -12.2 ps after
+  the ECO. Nets are now held to 40 loads at placement; the tile built with
+  that limit had not finished when these lines were written.
+- **The tile repair's DRT-1231 stop.** The cause is fixed in the plan, and a
+  repair route of release 1.0's tile ran past the point where it used to
+  stop; no repair has yet routed to the end in one process.
+- **Mutant 19** is caught only by an extra bench, which a release run does
+  not read; the main bench would need about 3 minutes more of RTL
+  simulation, and eight netlist runs of it, to catch it.
+- **Hand-off repeatability** was shown on release 1.0's databases (two runs
+  from scratch, identical views); the first run's different top views were
+  not seen again, and the rebuilt databases have not been handed off.
 
 Known weaknesses beyond `signoff/pending`:
 
-- The top's views for hand-off carry no derates; the tile's do
-  (`doc/integration.rst`).
 - The top's sign-off counts each tile with the power of the tile's own
   sign-off run (21.25 mW for the repaired tile), not with the activity
   that the tile sees in the block.
 - The top's repair partly works on sign-off's model, which draws each
   tile's current at the midpoint of its supply pins.
-- Flat timing gives a tile's port nets only one level's parasitics: 1,818
-  drivers inside the tiles read as unannotated.
-- Mutant 19 of the top (`rtl/mau_err_collect.sv:37`, the saturation
-  compare of `single_count[1]`) survives. Killing it needs 65,535 single
-  errors on one stage, which no short bench reaches.
-- The first `make handoff` on the closed databases wrote top Liberty views
-  with other contents than every later run, and the cause was not found.
+- The views' clock-to-output tables carry the late derate, and a hold check
+  at the next level reads the same table as the early delay, so it is
+  optimistic by about twice the derate (`doc/integration.rst`). Flat timing
+  does not use the views.
+- OpenSTA gives no common-path credit between a port budget's reference
+  register and the register at the other end, so the 5% derates are paid on
+  both whole clock insertions at every port.
 - Commit `f1926e6` also carries an unfinished first version of the bench's
   power-virus test, which the next two commits complete.
 - The top ECO's slew procedure duplicates part of the tile's, and
   `eco/tile/route_pass.tcl` repeats six lines of the marker pass in
   `flow/common/eco_common.tcl`, which the closed flow reads and so was not
   changed.
-- The tile repair's first route pass stops on DRT-1231 at 8 threads in
-  every run (53 min), and only a new process routes clean; the cause of
-  the stop was not found.
 
 Checks that the project writes (`checks/`, `eco/`, `flow/`) stand beside
 sign-off, and each is seen to fail on its case (`make checks-cases
