@@ -266,3 +266,32 @@ hold misses at FF sit on the tiles that stand latest at FF (+16.0 to
 +18.2 ps), with the derates at FF now on 200 ps of the top's clock path
 rather than the 190 ps that the budget derivation took. The ECO's trim
 aims both corners at +8 ps.
+
+Flat timing after the top's ECO
+-------------------------------
+
+The top's ECO trimmed the tiles at both corners (worst 4.6 ps from the
++8 ps target in its own estimate): the branches' and taps' buffers took
+other threshold voltages, the east branch's to SLVT. On the extracted top
+(``7_eco``) with the same tile, flat timing read:
+
+=========== ========= ========= ============ ============ ============= =============
+session     setup WNS hold WNS  match input  match input  match output  match output
+                                setup        hold         setup         hold
+=========== ========= ========= ============ ============ ============= =============
+func SS     -12.2     +20.8     +14.7        +45.4        +92.4         +127.2
+func TT     +106.8    +10.1     +106.8       +20.9        +156.4        +92.0
+func FF     +155.6    +2.5      +155.6       +2.5         +189.0        +70.1
+shift SS    +4,908.6  +20.8     +5,675.0     +59.3        +5,772.1      +113.3
+shift TT    +4,926.6  +10.1     +5,758.9     +38.5        +5,844.3      +74.4
+shift FF    +4,937.2  +3.5      +5,803.1     +23.5        +5,881.6      +49.1
+=========== ========= ========= ============ ============ ============= =============
+
+(ps). Every tile's offset lies in the window: +2.0 to +4.9 ps at SS and
++9.3 to +11.4 ps at FF. The match inputs pass setup at SS by 14.7 ps, where
+release 1.0 missed by 10.1 ps, with the reference register
+(``u_hop7.out_data[4]``) clocked at 517.9 ps and the tile register at
+447.4 ps, about as before: the margin comes from the LVT padding and the
+tile's shorter tree, not from the clock paths. The one failure left is the
+tile's own predicate path (-12.2 ps, 16 endpoints), in the tile built
+without the fanout limit.
