@@ -295,3 +295,16 @@ release 1.0 missed by 10.1 ps, with the reference register
 tile's shorter tree, not from the clock paths. The one failure left is the
 tile's own predicate path (-12.2 ps, 16 endpoints), in the tile built
 without the fanout limit.
+
+The top's sign-off against flat timing
+--------------------------------------
+
+With the derated views, ``signoff run signoff/mau_top.toml --only timing``
+on the same top (``7_eco`` of ``8220e03``) reads the worst match input,
+``mi_s4_data[134]`` into u_stage4, at +9.5 ps at SS from the same reference
+register (``u_hop7.out_data[4]``, 517.9 ps), where flat timing reads the same
+path at +14.7 ps. The views now read 5.2 ps worse than the layout, on the
+safe side. Release 1.0's views without derates read these arcs 14.4 ps better
+(+4.3 ps at the top's sign-off against -10.1 ps flat). The views were those
+of the ECO before the last one, whose match-input padding the last ECO left
+alone.

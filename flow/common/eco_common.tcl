@@ -211,9 +211,13 @@ proc eco_route_clean {drc_report rounds} {
 # the routed tile: an HB1 took 42.5 ps at SS against 12 ps at FF, and a
 # first rule of three times the fast delay left -1.3 ps of setup. The
 # endpoints are named first, since the timer's paths lapse at the first
-# edit. Returns the number of cells added.
+# edit. An LVT BUFx2 (about 10 ps at FF and 25 ps at SS) comes first for
+# the smallest misses: the tile of 3a4e2c3, padded in LVT against its
+# restated match budgets, left 96 match inputs at up to -1.3 ps of hold at
+# FF with 35 to 40 ps of setup slack, under an HB1's 45 ps at SS. Returns
+# the number of cells added.
 proc eco_delay_hold_endpoints {margin prefix dry_run} {
-  set cells {HB1xp67_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 20 65 HB3xp67_ASAP7_75t_R 29 88}
+  set cells {BUFx2_ASAP7_75t_L 10 25 HB1xp67_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 20 65 HB3xp67_ASAP7_75t_R 29 88}
   set added 0
   set left {}
   set names {}
