@@ -308,3 +308,33 @@ safe side. Release 1.0's views without derates read these arcs 14.4 ps better
 (+4.3 ps at the top's sign-off against -10.1 ps flat). The views were those
 of the ECO before the last one, whose match-input padding the last ECO left
 alone.
+
+Flat timing with the last tile
+------------------------------
+
+The tile built with the fanout limit and the ECO's LVT hold buffer
+(``270a58c``) reads +1.7 ps at SS and +3.5 ps at FF alone, on match inputs
+against the 670 ps budget: its ECO added 238 hold cells, where the tile
+before it took 162 and read +10.5 ps of setup but -1.3 ps of hold. Read
+flat with the same top, which was routed and trimmed against the views of
+an earlier tile, setup at SS fails on five match-input endpoints, worst
+-15.7 ps (``mi_s2_instr[125]`` into u_stage2), and every other figure
+passes: hold +3.2 ps at FF, match inputs' hold +7.4 ps at FF, match outputs
++85.1 ps and +71.5 ps, offsets +0.7 to +3.6 ps at SS and +8.3 to +10.3 ps at
+FF. The worst path carries hold padding at both levels: the top's ECO put a
+BUFx2 (29.6 ps at SS) ahead of the tile pin, against the earlier tile's
+views and the top's own hold margin, and the tile's ECO a BUFx2 of its own
+(31.2 ps) behind it::
+
+   613.0 1130.9 v input external delay
+    29.6 1161.7 v hold7445/Y (BUFx2_ASAP7_75t_R)
+    23.3 1184.9 v input3144/Y (BUFx2_ASAP7_75t_L)
+    ...
+    31.2 1361.4 v u_stage2/eco_hold_1005939/Y (BUFx2_ASAP7_75t_L)
+         -15.7   slack (VIOLATED)
+
+This pairing is not one that the flow makes, since the top reads the views
+of the tile that it is built with. A top built against the last tile's
+views, as one ``make signoff`` does, was not run. Whether the top's hold
+repair, which keeps a margin of 10 ps at the tree and routing stages and
+5 ps at its ECO, still pads the tiles' match pins there is open.
