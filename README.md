@@ -163,21 +163,23 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
   of `main`, started at the beginning of a session with nothing else on the
   machine, is still to be run and recorded (6 h 10 min for release 1.0).
 - **Flat timing of the restated design.** A stage-by-stage build of these
-  changes (`runs/match_interface.rst`) has been read with the tile of its
-  ECO stage and the top after routing, before the top's ECO trims the
-  tiles' clocks:
-  - setup at SS fails at -12.2 ps, on two predicate registers inside each
-    tile (the tile of that build, without the fanout limit), and no match
-    input fails setup with the tiles at +9.5 to +24.8 ps;
-  - hold at FF fails at -4.6 ps on 132 match inputs of the east column's
-    tiles, which stand at +16.0 to +18.2 ps at FF;
-  - the east tiles stand outside the window at SS (+22.2 to +24.8 ps),
-    since their H-tree branch came out 14 ps slower than the west's once
-    routed, which the top's ECO trims at both corners.
-- **The tile's own setup.** In that build the configuration words' nets of
-  70 to 140 loads set a predicate path inside the tile at -12.2 ps after
-  the ECO. Nets are now held to 40 loads at placement; the tile built with
-  that limit had not finished when these lines were written.
+  changes (`runs/match_interface.rst`) was read flat with the top of
+  `8220e03` after its ECO:
+  - with a tile built before the fanout limit, the match inputs passed
+    setup at SS by 14.7 ps (release 1.0: -10.1 ps) and hold at FF by
+    2.5 ps, the match outputs by 92.4 and 70.1 ps, and every tile stood in
+    the window (+2.0 to +4.9 ps at SS, +9.3 to +11.4 ps at FF); the one
+    failure was that tile's own predicate path (-12.2 ps), which the fanout
+    limit at placement mended (+10.5 ps);
+  - with the last tile (`270a58c`), which pads its match inputs further for
+    its own hold at FF (+1.7 ps setup alone), five match inputs failed setup
+    at SS, worst -15.7 ps, on paths that carry a hold buffer of the top's
+    ECO as well as the tile's: that top was trimmed and padded against an
+    earlier tile's views. A top built against the last tile, as `make
+    signoff` builds it, was not run, and the top's hold margin at the
+    tiles' match pins may need to go.
+- **The tile's and the top's repairs and sign-off runs** were not run on the
+  restated design.
 - **The tile repair's DRT-1231 stop.** The cause is fixed in the plan, and a
   repair route of release 1.0's tile ran past the point where it used to
   stop; no repair has yet routed to the end in one process.
