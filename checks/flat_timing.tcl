@@ -3,7 +3,7 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set tiles {u_stage0 u_stage1 u_stage2 u_stage3 u_stage4 u_stage5 u_stage6 u_stage7}
 # each tile's mean clock against the spine's, earliest and latest, by corner
-set offset_window_ps [dict get {ss {0.0 20.0} tt {-20.0 20.0} ff {-20.0 20.0}} $corner]
+set offset_window_ps [dict get {ss {0.0 20.0} tt {-20.0 20.0} ff {-20.0 17.0}} $corner]
 set failures {}
 
 proc figure {name value} {

@@ -28,11 +28,12 @@ set outside [at_mean_arrival clk]
 # tile's share nothing that the timer credits, so the budgets here add the
 # top's port buffer, the window allowed for the tile's clock mean and the 5%
 # derates on the top's part of both clock paths (derivation in the plan).
-# The -30 ps minimum on the inputs below closes input hold the same way.
+# The -26 ps minimum on the match inputs closes their hold the same way,
+# for a tile up to +17 ps late against the spine at FF.
 set match_inputs [get_ports {mi_hit[*] mi_instr[*] mi_data[*]}]
 set match_outputs [get_ports {mo_valid mo_commit[*]}]
 set_input_delay {*}$outside -max 670 $match_inputs
-set_input_delay {*}$outside -min -30 $match_inputs
+set_input_delay {*}$outside -min -26 $match_inputs
 set_output_delay {*}$outside -max 690 $match_outputs
 set_output_delay {*}$outside -min -32 $match_outputs
 

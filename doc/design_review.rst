@@ -67,7 +67,7 @@ are recorded under ``runs/``.
    * - 10
      - medium
      - Tile input hold has no margin for the offset between the tile's and the spine's clock means.
-     - Tile input hold is closed against -30 ps. The top keeps each tile's mean clock from 0 to +20 ps of the spine's at SS and within 20 ps either way at TT and FF, a window derived in the plan (section *Timing budgets*) in place of the first 10 ps. Views are written one corner per session.
+     - Tile input hold is closed against -30 ps, and -26 ps at the match inputs. The top keeps each tile's mean clock from 0 to +20 ps of the spine's at SS, within 20 ps either way at TT and from -20 to +17 ps at FF, a window derived in the plan (section *Timing budgets*) in place of the first 10 ps. Views are written one corner per session.
      - Own flat timing script (``make flat-timing``) at SS, TT and FF in both modes on both routed netlists and their parasitics, reporting hold on every tile input and each tile's clock offset. On the tile of ``c00024c`` and the top of ``3cdfa8c`` (``runs/top_closure.rst``, *Flat timing from the spine's reference*) every offset lies in the window, hold is at least +3.8 ps and tile input hold at least +9.0 ps (u_stage7 at FF), so the finding's case is met. Setup at SS on the match inputs fails at -11.0 ps, which is open. On both repaired levels (tile repair of ``eb48a00``, top repair with its views, ``64eaae6``, ``runs/ir_eco_tile.rst``) the offsets lie in the window (+9.8 to +14.9 ps at SS, -14.0 to +12.8 ps at FF), hold is at least +2.1 ps and tile input hold at least +7.2 ps (u_stage7 at FF), so the finding's case stays met; setup at SS fails at -10.1 ps. The one ``make -j 4 signoff`` run from a fresh clone of ``5819bd7`` (``runs/signoff_one_go.rst``) rebuilt the same databases byte for byte and read the same figures.
    * - R2-1
      - high
@@ -87,7 +87,7 @@ are recorded under ``runs/``.
    * - R3-3
      - low
      - Rounding of the match budgets went the unsafe way: 668.3 ps needed against 668 ps set, and -30.5 ps against -30 ps at the output minimum once the port buffer is derated.
-     - Each budget rounded outward: 670, -30, 690 and -32 ps.
+     - Each budget rounded outward: 670, -30, 690 and -32 ps. The input minimum was later restated to -26 ps from -25.8 ps, with the FF window's late edge at +17 ps (plan, *Timing budgets*).
      - Tile sign-off's port budget check against the configuration.
    * - R3-4
      - medium

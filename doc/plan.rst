@@ -171,8 +171,9 @@ delay behind it. Every tile therefore sees the same cells and wire from the
 split, so the tiles keep the same offset against the spine from SS to FF.
 The targets are 80 ps of skew inside a tile and 100 ps across the block, and
 each tile's mean clock arrival inside the window that the timing budgets
-below give against the spine flops' mean: 0 to +20 ps at SS, and -20 to
-+20 ps at TT and FF. They are measured by the project's own flat timing.
+below give against the spine flops' mean: 0 to +20 ps at SS, -20 to +20 ps
+at TT and -20 to +17 ps at FF. They are measured by the project's own flat
+timing.
 
 Timing budgets
 --------------
@@ -211,7 +212,7 @@ is rounded outward.
 match budget   derivation                        value                    set
 ============== ================================= ======================== =======
 input max      613 + p + E(SS) - earliest o(SS)  613 + 27 + 28.3 - 0      670 ps
-input min      p(FF) - latest o(FF) - E(FF)      9.5 - 20 - 18            -30 ps
+input min      p(FF) - latest o(FF) - E(FF)      9.5 - 17 - 18.3          -26 ps
 output max     613 + p + E(SS) + latest o(SS)    613 + 27 + 27.3 + 20     690 ps
 output min     earliest o(FF) - E(FF) + p(FF)    -20 - 20 + 9.5           -32 ps
 ============== ================================= ======================== =======
@@ -225,7 +226,7 @@ tile's paths gain. The budgets count from one register near each level's
 mean, chosen as the one nearest the mean at every corner, so the two
 references stand close to the means that the window bounds.
 
-The match inputs need hold padding at FF for the -30 ps minimum, their
+The match inputs need hold padding at FF for the -26 ps minimum, their
 register's place in the tile's tree and the derates. Each picosecond of it
 costs more than two at SS in the kit's RVT delay cells, and about 10% less
 in LVT, so the tile pads with LVT cells.
@@ -251,7 +252,7 @@ checks.
 ==================================================== ============ ============ ============ ============
 tile ports                                           input max    input min    output max   output min
 ==================================================== ============ ============ ============ ============
-``mi_*``, ``mo_*``                                   670 ps       -30 ps       690 ps       -32 ps
+``mi_*``, ``mo_*``                                   670 ps       -26 ps       690 ps       -32 ps
 ``hv_in_*``, ``hv_out_*``                            200 ps       -30 ps       200 ps       0
 ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``, 400 ps       -30 ps
 ``cfg_inject``
@@ -261,15 +262,26 @@ tile ports                                           input max    input min    o
 ==================================================== ============ ============ ============ ============
 
 The window for each tile's mean clock arrival is the one these budgets
-assume, and it holds at SS, TT and FF alike. A tile that clocks after the spine takes from its input hold, and
-the -30 ps minimum covers a tile up to +20 ps late at FF with the derates
-above. A tile that clocks before the spine takes from its input setup. At
+assume. A tile that clocks after the spine takes from its input hold, and
+the -26 ps minimum of the match inputs covers a tile up to +17 ps late at FF
+with the derates above (the -30 ps of the other inputs, +20 ps). A tile that clocks before the spine takes from its input setup. At
 SS the match input budget has nothing left for an early tile, so the early
 edge at SS is 0. At TT and FF the same paths are 30 to 40% faster, and the
 early edge is set at -20 ps, where flat timing still reads every setup path
 with margin. The late edge at SS is +20 ps, which the match output budget
 counts. The top's ECO trims the tiles towards +8 ps at both SS and FF,
 inside the window at both corners with room for the extraction.
+
+The late edge at FF was +20 ps, and the match inputs' minimum -30 ps, until
+a build of the tile of ``270a58c`` with the top of ``8220e03`` (record
+*Match interface*) read every tile at +8.3 to +10.3 ps at FF after the
+top's trim, and flat hold at FF on the match inputs at +7.4 ps at the least,
+where the tile alone read +3.5 ps: the tile padded for a tile 10 ps later
+than any that the trim leaves. Each picosecond of that padding costs about
+2.5 at SS, where the same build missed setup on three unpadded match inputs
+by up to 0.9 ps. The late edge at FF is therefore +17 ps, 6.7 ps beyond the
+latest tile of that build, and the match inputs' minimum -26 ps; flat hold
+at FF should then read about +3.4 ps at the least.
 
 Floorplan
 ---------

@@ -202,25 +202,25 @@ $(TILE_IR)/8_ir.gds: $(TILE_IR_STAMPS)/gds.sha
 # views, one corner a session, with the derates added as for the closed tile
 $(TILE_IR_STAMPS)/views.sha: $(TILE_IR)/8_ir.odb $(TILE_IR)/8_ir.spef $(TILE_VIEW_SDC) flow/tile/views.tcl \
   flow/tile/view_derate.tcl flow/tile/corners.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(TILE_VIEW_SLEWS))
 
-tile_ir_view_derate = $(call logged,env $(TILE_IR_ENV) CORNERS=$(1) IN_DB=$(TILE_IR)/8_ir.odb SPEF=$(TILE_IR)/8_ir.spef \
+tile_ir_view_derate = $(call logged,env $(TILE_IR_ENV) $(4) CORNERS=$(1) IN_DB=$(TILE_IR)/8_ir.odb SPEF=$(TILE_IR)/8_ir.spef \
   VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$(2) $(TILE_IR_OPENROAD) flow/tile/view_derate.tcl,$(3))
 
 $(TILE_IR_VIEWS)/mau_tile_ss.lib: $(TILE_IR_STAMPS)/views.sha | $(TILE_IR_VIEWS)
-	$(call logged,env $(TILE_IR_ENV) CORNERS=slow IN_DB=$(TILE_IR)/8_ir.odb SPEF=$(TILE_IR)/8_ir.spef \
+	$(call logged,env $(TILE_IR_ENV) $(TILE_VIEW_SLEWS_ss) CORNERS=slow IN_DB=$(TILE_IR)/8_ir.odb SPEF=$(TILE_IR)/8_ir.spef \
 	  VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@.tmp OUT_LEF=$(TILE_IR_VIEWS)/mau_tile.lef \
 	  $(TILE_IR_OPENROAD) flow/tile/views.tcl,$(TILE_IR_LOGS)/8_ir_views_ss.log)
-	$(call tile_ir_view_derate,slow,$@.tmp,$(TILE_IR_LOGS)/8_ir_views_ss_derate.log)
+	$(call tile_ir_view_derate,slow,$@.tmp,$(TILE_IR_LOGS)/8_ir_views_ss_derate.log,$(TILE_VIEW_SLEWS_ss))
 	mv $@.tmp $@
 
 $(TILE_IR_VIEWS)/mau_tile.lef: $(TILE_IR_VIEWS)/mau_tile_ss.lib
 
 $(TILE_IR_VIEWS)/mau_tile_tt.lib $(TILE_IR_VIEWS)/mau_tile_ff.lib: $(TILE_IR_VIEWS)/mau_tile_%.lib: $(TILE_IR_STAMPS)/views.sha | $(TILE_IR_VIEWS)
-	$(call logged,env $(TILE_IR_ENV) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE_IR)/8_ir.odb \
+	$(call logged,env $(TILE_IR_ENV) $(TILE_VIEW_SLEWS_$*) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE_IR)/8_ir.odb \
 	  SPEF=$(TILE_IR)/8_ir.spef VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@.tmp \
 	  $(TILE_IR_OPENROAD) flow/tile/views.tcl,$(TILE_IR_LOGS)/8_ir_views_$*.log)
-	$(call tile_ir_view_derate,$(if $(filter tt,$*),typical,fast),$@.tmp,$(TILE_IR_LOGS)/8_ir_views_$*_derate.log)
+	$(call tile_ir_view_derate,$(if $(filter tt,$*),typical,fast),$@.tmp,$(TILE_IR_LOGS)/8_ir_views_$*_derate.log,$(TILE_VIEW_SLEWS_$*))
 	mv $@.tmp $@
 
 tile-ir-eco: $(TILE_IR_REPORTS)/8_ir_timing.txt $(TILE_IR)/8_ir.gds $(TILE_IR_VIEWS)/mau_tile.lef \

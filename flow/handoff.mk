@@ -89,19 +89,19 @@ $(HANDOFF_TOP)/mau_top_pins.txt: $(HANDOFF_STAMPS)/top_source.sha flow/handoff/p
 # tile timing views and abstract, one corner a session, by the tile's own script
 $(HANDOFF_STAMPS)/tile_views.sha: $(HANDOFF_STAMPS)/tile_source.sha $(HANDOFF_WORK)/mau_tile_views.sdc \
   flow/tile/views.tcl flow/tile/view_derate.tcl flow/tile/corners.tcl FORCE
-	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(TILE_VIEW_SLEWS))
 
 # write_timing_model leaves the derates out; view_derate.tcl adds them
 # (corner, stage, constraints, log, and the views of the macros inside)
-handoff_derate = $(call logged,env THREADS=$(HANDOFF_THREADS) CORNERS=$(HANDOFF_CORNER_$(1)) $(if $(5),MACRO_LIBS="$(5)") \
+handoff_derate = $(call logged,env THREADS=$(HANDOFF_THREADS) $(6) CORNERS=$(HANDOFF_CORNER_$(1)) $(if $(5),MACRO_LIBS="$(5)") \
   IN_DB=$(2).odb SPEF=$(2).spef VIEW_SDC=$(3) OUT_LIB=$@.tmp $(HANDOFF_OPENROAD) flow/tile/view_derate.tcl,$(4))
 
 $(HANDOFF_TILE)/mau_tile_ss.lib: $(HANDOFF_STAMPS)/tile_views.sha | $(HANDOFF_TILE) $(HANDOFF_LOGS) $(HANDOFF_WORK)/mau_tile_reports
-	$(call logged,env $(TILE_ENV) THREADS=$(HANDOFF_THREADS) REPORTS=$(HANDOFF_WORK)/mau_tile_reports CORNERS=slow \
+	$(call logged,env $(TILE_ENV) $(TILE_VIEW_SLEWS_ss) THREADS=$(HANDOFF_THREADS) REPORTS=$(HANDOFF_WORK)/mau_tile_reports CORNERS=slow \
 	  IN_DB=$(HANDOFF_TILE_SOURCE).odb SPEF=$(HANDOFF_TILE_SOURCE).spef VIEW_SDC=$(HANDOFF_WORK)/mau_tile_views.sdc \
 	  OUT_LIB=$@.tmp OUT_LEF=$(HANDOFF_TILE)/mau_tile.lef.tmp \
 	  $(HANDOFF_OPENROAD) flow/tile/views.tcl,$(HANDOFF_LOGS)/mau_tile_ss.log)
-	$(call handoff_derate,ss,$(HANDOFF_TILE_SOURCE),$(HANDOFF_WORK)/mau_tile_views.sdc,$(HANDOFF_LOGS)/mau_tile_ss_derate.log)
+	$(call handoff_derate,ss,$(HANDOFF_TILE_SOURCE),$(HANDOFF_WORK)/mau_tile_views.sdc,$(HANDOFF_LOGS)/mau_tile_ss_derate.log,,$(TILE_VIEW_SLEWS_ss))
 	mv $(HANDOFF_TILE)/mau_tile.lef.tmp $(HANDOFF_TILE)/mau_tile.lef
 	mv $@.tmp $@
 
@@ -109,10 +109,10 @@ $(HANDOFF_TILE)/mau_tile.lef: $(HANDOFF_TILE)/mau_tile_ss.lib
 
 $(HANDOFF_TILE)/mau_tile_tt.lib $(HANDOFF_TILE)/mau_tile_ff.lib: $(HANDOFF_TILE)/mau_tile_%.lib: $(HANDOFF_STAMPS)/tile_views.sha \
   | $(HANDOFF_TILE) $(HANDOFF_LOGS) $(HANDOFF_WORK)/mau_tile_reports
-	$(call logged,env $(TILE_ENV) THREADS=$(HANDOFF_THREADS) REPORTS=$(HANDOFF_WORK)/mau_tile_reports CORNERS=$(HANDOFF_CORNER_$*) \
+	$(call logged,env $(TILE_ENV) $(TILE_VIEW_SLEWS_$*) THREADS=$(HANDOFF_THREADS) REPORTS=$(HANDOFF_WORK)/mau_tile_reports CORNERS=$(HANDOFF_CORNER_$*) \
 	  IN_DB=$(HANDOFF_TILE_SOURCE).odb SPEF=$(HANDOFF_TILE_SOURCE).spef VIEW_SDC=$(HANDOFF_WORK)/mau_tile_views.sdc \
 	  OUT_LIB=$@.tmp $(HANDOFF_OPENROAD) flow/tile/views.tcl,$(HANDOFF_LOGS)/mau_tile_$*.log)
-	$(call handoff_derate,$*,$(HANDOFF_TILE_SOURCE),$(HANDOFF_WORK)/mau_tile_views.sdc,$(HANDOFF_LOGS)/mau_tile_$*_derate.log)
+	$(call handoff_derate,$*,$(HANDOFF_TILE_SOURCE),$(HANDOFF_WORK)/mau_tile_views.sdc,$(HANDOFF_LOGS)/mau_tile_$*_derate.log,,$(TILE_VIEW_SLEWS_$*))
 	mv $@.tmp $@
 
 # top timing views, one corner a session, the tiles through their own view

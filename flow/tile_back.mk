@@ -80,6 +80,16 @@ $(TILE)/6_final.gds: $(TILE_STAMPS)/gds.sha
 TILE_VIEW_SDC := $(TILE)/6_views.sdc
 TILE_VIEW_CORNERS := ss tt ff
 
+# The slews (ps) that the top delivers at the tile's pins, with which every
+# view of the tile is written (flow/tile/views.tcl). Read on the routed top
+# of 8220e03 after its ECO: 42 to 46 ps at the eight clk pins at SS and 41 to
+# 42 ps at FF, 8 to 17 ps at the match inputs at SS (10.6 ps on the worst
+# setup path) and 5.7 ps at FF. TT is taken between the two.
+TILE_VIEW_SLEWS_ss := VIEW_CLOCK_SLEW_PS=44 VIEW_INPUT_SLEW_PS=11
+TILE_VIEW_SLEWS_tt := VIEW_CLOCK_SLEW_PS=42 VIEW_INPUT_SLEW_PS=8
+TILE_VIEW_SLEWS_ff := VIEW_CLOCK_SLEW_PS=41 VIEW_INPUT_SLEW_PS=6
+TILE_VIEW_SLEWS := $(foreach corner,ss tt ff,$(TILE_VIEW_SLEWS_$(corner)))
+
 tile-views: $(TILE)/mau_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE)/mau_tile_$(corner).lib)
 
 $(TILE_VIEW_SDC): $(TILE_FUNC_SDC)
@@ -87,17 +97,17 @@ $(TILE_VIEW_SDC): $(TILE_FUNC_SDC)
 	! grep -q -e '^set_driving_cell' -e '^set_case_analysis' $@
 
 $(TILE_STAMPS)/views.sha: $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/corners.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(TILE_VIEW_SLEWS))
 
 $(TILE)/mau_tile_ss.lib: $(TILE_STAMPS)/views.sha
-	$(call logged,env $(TILE_ENV) CORNERS=slow IN_DB=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef \
+	$(call logged,env $(TILE_ENV) $(TILE_VIEW_SLEWS_ss) CORNERS=slow IN_DB=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef \
 	  VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@ OUT_LEF=$(TILE)/mau_tile.lef \
 	  $(OPENROAD) flow/tile/views.tcl,$(TILE_LOGS)/6_views_ss.log)
 
 $(TILE)/mau_tile.lef: $(TILE)/mau_tile_ss.lib
 
 $(TILE)/mau_tile_tt.lib $(TILE)/mau_tile_ff.lib: $(TILE)/mau_tile_%.lib: $(TILE_STAMPS)/views.sha
-	$(call logged,env $(TILE_ENV) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE)/6_final.odb \
+	$(call logged,env $(TILE_ENV) $(TILE_VIEW_SLEWS_$*) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE)/6_final.odb \
 	  SPEF=$(TILE)/6_final.spef VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@ \
 	  $(OPENROAD) flow/tile/views.tcl,$(TILE_LOGS)/6_views_$*.log)
 

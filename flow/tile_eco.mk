@@ -69,25 +69,25 @@ $(TILE)/7_eco.gds: $(TILE_STAMPS)/eco_gds.sha
 # sign-off read these views, so view_derate.tcl adds them
 $(TILE_STAMPS)/eco_views.sha: $(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE_VIEW_SDC) flow/tile/views.tcl \
   flow/tile/view_derate.tcl flow/tile/corners.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(TILE_VIEW_SLEWS))
 
-tile_view_derate = $(call logged,env $(TILE_ENV) CORNERS=$(1) IN_DB=$(2).odb SPEF=$(2).spef VIEW_SDC=$(TILE_VIEW_SDC) \
+tile_view_derate = $(call logged,env $(TILE_ENV) $(5) CORNERS=$(1) IN_DB=$(2).odb SPEF=$(2).spef VIEW_SDC=$(TILE_VIEW_SDC) \
   OUT_LIB=$(3) $(OPENROAD) flow/tile/view_derate.tcl,$(4))
 
 $(TILE_ECO_VIEWS)/mau_tile_ss.lib: $(TILE_STAMPS)/eco_views.sha | $(TILE_ECO_VIEWS)
-	$(call logged,env $(TILE_ENV) REPORTS=$(TILE_ECO_REPORTS) CORNERS=slow IN_DB=$(TILE)/7_eco.odb SPEF=$(TILE)/7_eco.spef \
+	$(call logged,env $(TILE_ENV) $(TILE_VIEW_SLEWS_ss) REPORTS=$(TILE_ECO_REPORTS) CORNERS=slow IN_DB=$(TILE)/7_eco.odb SPEF=$(TILE)/7_eco.spef \
 	  VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@.tmp OUT_LEF=$(TILE_ECO_VIEWS)/mau_tile.lef \
 	  $(OPENROAD) flow/tile/views.tcl,$(TILE_LOGS)/7_eco_views_ss.log)
-	$(call tile_view_derate,slow,$(TILE)/7_eco,$@.tmp,$(TILE_LOGS)/7_eco_views_ss_derate.log)
+	$(call tile_view_derate,slow,$(TILE)/7_eco,$@.tmp,$(TILE_LOGS)/7_eco_views_ss_derate.log,$(TILE_VIEW_SLEWS_ss))
 	mv $@.tmp $@
 
 $(TILE_ECO_VIEWS)/mau_tile.lef: $(TILE_ECO_VIEWS)/mau_tile_ss.lib
 
 $(TILE_ECO_VIEWS)/mau_tile_tt.lib $(TILE_ECO_VIEWS)/mau_tile_ff.lib: $(TILE_ECO_VIEWS)/mau_tile_%.lib: $(TILE_STAMPS)/eco_views.sha | $(TILE_ECO_VIEWS)
-	$(call logged,env $(TILE_ENV) REPORTS=$(TILE_ECO_REPORTS) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE)/7_eco.odb \
+	$(call logged,env $(TILE_ENV) $(TILE_VIEW_SLEWS_$*) REPORTS=$(TILE_ECO_REPORTS) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE)/7_eco.odb \
 	  SPEF=$(TILE)/7_eco.spef VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@.tmp \
 	  $(OPENROAD) flow/tile/views.tcl,$(TILE_LOGS)/7_eco_views_$*.log)
-	$(call tile_view_derate,$(if $(filter tt,$*),typical,fast),$(TILE)/7_eco,$@.tmp,$(TILE_LOGS)/7_eco_views_$*_derate.log)
+	$(call tile_view_derate,$(if $(filter tt,$*),typical,fast),$(TILE)/7_eco,$@.tmp,$(TILE_LOGS)/7_eco_views_$*_derate.log,$(TILE_VIEW_SLEWS_$*))
 	mv $@.tmp $@
 
 # the clock latency reports that the top's tree reads, written by the views

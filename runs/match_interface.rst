@@ -338,3 +338,52 @@ of the tile that it is built with. A top built against the last tile's
 views, as one ``make signoff`` does, was not run. Whether the top's hold
 repair, which keeps a margin of 10 ps at the tree and routing stages and
 5 ps at its ECO, still pads the tiles' match pins there is open.
+
+The top's reading of the last tile, and three fixes
+---------------------------------------------------
+
+The same top (``7_eco`` of ``8220e03``) was read with the last tile's own
+views (``270a58c``, derated) in one OpenSTA session with both corners
+loaded, the way the top's flow reads them (the reference register is then
+chosen at SS, so the hold figures below are not sign-off's):
+
+- ``hold7445``, the BUFx2 ahead of ``mi_s2_instr[125]``, came from the
+  top's global-route repair (it is in ``5_1_grt.odb``, not in
+  ``4_1_shift.odb``), not from its ECO as written above. With the last
+  tile's views the pin reads +45.2 ps of hold at FF, 33 ps without the
+  cell, so a top built against those views would not have added it.
+- Setup at SS on the tile pins fails on 236 of the 2,136 match inputs,
+  worst -24.2 ps (the padded pin) and -10.6 ps (``u_stage4/mi_data[114]``,
+  no top padding), where flat timing reads the same path at -0.9 ps. The
+  views read setup 8.5 to 9.7 ps worse than the layout, and hold better.
+- Cause: ``write_timing_model`` times the tile from an ideal edge at its
+  ``clk`` pin and at its inputs. The top delivers 42 to 46 ps of slew at
+  the eight ``clk`` pins at SS (41 to 42 ps at FF) and 8 to 17 ps at the
+  match inputs. Written with those slews, the view of the same tile moves
+  ``mi_instr[125]``'s setup arcs by 5.9 and 6.2 ps (better) and its hold
+  arcs by 7.0 and 7.3 ps (worse) at SS, and by 3.0 to 3.6 ps at FF;
+  view_derate.tcl's own check matched all 2,860 check arcs within 0.00 ps
+  with the same slews.
+
+Fixes, in one commit, for the next build of both levels:
+
+1. Every view of the tile (closed, repaired and handed off) is written with
+   the slews that the top delivers: 44 / 11 ps at SS, 42 / 8 ps at TT,
+   41 / 6 ps at FF, clock / inputs (``TILE_VIEW_SLEWS`` in
+   ``flow/tile_back.mk``). The latency reports that the top's tree reads
+   keep the ideal edge, as the tree scales them by its own slews.
+2. The top's hold repairs (tree, shift, global route, ECO) leave the nets
+   from the match input ports through their port buffers to the tile pins
+   alone (``match_input_nets`` in ``flow/top/corners.tcl``): the tile's
+   minimum budget already counts the top's clock paths, derates and the
+   offset window. OpenROAD's manual says that ``set_dont_touch`` keeps the
+   resizer's commands off a net; the ECO's own hold step skips the tile
+   match pins by name. A trial on ``4_1_shift.odb`` of that top with a
+   35 ps margin, with and without the held nets, added 3,278 cells either
+   way and none on a match input net, so it showed nothing about the hold:
+   the repair itself left those nets alone.
+3. The late edge of the offset window at FF is restated from +20 to +17 ps
+   and the match inputs' minimum from -30 to -26 ps (plan, *Timing
+   budgets*): the trim left every tile at +8.3 to +10.3 ps at FF, flat
+   hold on the match inputs read +7.4 ps with the tile alone at +3.5 ps, and
+   each picosecond of padding at FF costs about 2.5 at SS.

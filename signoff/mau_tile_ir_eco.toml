@@ -33,14 +33,16 @@ sdc = ["constraints/mau_tile_shift.sdc"]
 
 # port budgets from the top's hops to the tile pins
 
-# match pins lie on the die edge behind one port buffer of the top, which
-# adds 27 ps to the top's 613 ps; the -30 ps minimum here and below is the
-# offset allowed between the tile's and the spine's clock means
+# as in the closed tile's configuration: the match pins lie on the die edge
+# behind one port buffer of the top; the budgets add that buffer, the window
+# of the tile's clock mean and the derates on the top's clock paths to the
+# top's 613 ps, and the minimums (-26 ps at the match inputs, -30 ps below)
+# cover a tile clocked late against the spine
 [[timing.port]]
 name = ["mi_*", "mo_*"]
 modes = ["func"]
-input_ns = [-0.030, 0.640]
-output_ns = [0.0, 0.640]
+input_ns = [-0.026, 0.670]
+output_ns = [-0.032, 0.690]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -216,16 +216,28 @@ proc eco_route_clean {drc_report rounds} {
 # restated match budgets, left 96 match inputs at up to -1.3 ps of hold at
 # FF with 35 to 40 ps of setup slack, under an HB1's 45 ps at SS. Returns
 # the number of cells added.
-proc eco_delay_hold_endpoints {margin prefix dry_run} {
+proc eco_delay_hold_endpoints {margin prefix dry_run {skip {}}} {
   set cells {BUFx2_ASAP7_75t_L 10 25 HB1xp67_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 20 65 HB3xp67_ASAP7_75t_R 29 88}
   set added 0
   set left {}
   set names {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+  # endpoints that are skipped must not crowd out the others
+  set count [expr {[llength $skip] > 0 ? 5000 : 500}]
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count $count \
       -endpoint_path_count 1 -slack_max $margin] {
     lappend names [get_full_name [get_property $path endpoint]]
   }
   foreach name $names {
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
+      lappend left [format "%s hold %.1f, held" $name [get_property [get_pins $name] slack_min]]
+      continue
+    }
     set pin [get_pins $name]
     set hold [get_property $pin slack_min]
     set need [expr {$margin - $hold}]

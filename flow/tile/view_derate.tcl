@@ -32,6 +32,12 @@ read_constraints $constraints
 file delete $constraints
 read_spef $::env(SPEF)
 
+# the slews that views.tcl wrote the view with, if any
+if {[info exists ::env(VIEW_CLOCK_SLEW_PS)]} {
+  set_input_transition $::env(VIEW_INPUT_SLEW_PS) [all_inputs]
+  set_input_transition $::env(VIEW_CLOCK_SLEW_PS) [get_ports clk]
+}
+
 # A macro's view carries its own derates, so its cells are held at 1.0 and
 # only the block's own cells and nets are derated.
 set macros {}

@@ -5,7 +5,24 @@ read_spef $::env(SPEF)
 # one corner a session, since with several loaded every view takes the slow
 # clock-to-output
 set corner [lindex $::env(CORNERS) 0]
+
+# The top drives each tile's clk pin from a buffer of its clock line and each
+# input from a port buffer, never by an ideal edge. Where the caller gives the
+# slews that the top delivers, the view is written with them: written with an
+# ideal edge, the tile's tree started about 7 ps early at SS, so that the top's
+# sign-off read the match inputs' setup 8.5 to 9.7 ps worse than flat timing
+# and their hold as much better. The latency reports below keep the ideal
+# edge, which the top's tree reads with its own slews.
+proc view_slews {} {
+  if {[info exists ::env(VIEW_CLOCK_SLEW_PS)]} {
+    set_input_transition $::env(VIEW_INPUT_SLEW_PS) [all_inputs]
+    set_input_transition $::env(VIEW_CLOCK_SLEW_PS) [get_ports clk]
+    puts "view slews: clk $::env(VIEW_CLOCK_SLEW_PS) ps, inputs $::env(VIEW_INPUT_SLEW_PS) ps"
+  }
+}
+view_slews
 write_timing_model -library_name mau_tile_$corner -cell_name $::env(DESIGN_TOP) $::env(OUT_LIB)
+set_input_transition 0 [all_inputs]
 
 if {[info exists ::env(OUT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)

@@ -195,3 +195,44 @@ proc delay_tiles {} {
   }
   return $added
 }
+
+# match inputs
+# The tile pads its match inputs for their minimum budget, which counts the
+# top's port buffer, both levels' clock paths with their derates and the
+# window of the tile's clock offset (doc/plan.rst, Timing budgets). Hold
+# padding on the same nets at the top would be paid a second time at SS,
+# where these paths have the least setup margin: in the build of 8220e03 a
+# BUFx2 that the top's global-route repair put ahead of two tile pins
+# (29.6 ps at SS) failed them flat by 15.7 and 14.9 ps. The top's hold repairs
+# therefore leave alone the nets from the match input ports through their
+# port buffers to the tile pins; flat timing and the top's sign-off read
+# their hold.
+proc match_input_nets {} {
+  set nets {}
+  foreach port [get_ports {mi_s*_hit[*] mi_s*_instr[*] mi_s*_data[*]}] {
+    set net [get_nets -quiet [get_full_name $port]]
+    for {set depth 0} {$depth < 4 && [llength $net] > 0} {incr depth} {
+      lappend nets $net
+      set next {}
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+          set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+      set net $next
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "no match input nets found"
+  }
+  return $nets
+}
+
+# hold repair with the match input nets held
+proc repair_hold_keeping_match_inputs {args} {
+  set nets [match_input_nets]
+  set_dont_touch $nets
+  repair_timing -hold {*}$args
+  unset_dont_touch $nets
+}

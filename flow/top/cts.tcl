@@ -516,9 +516,9 @@ repair_timing -setup -repair_tns 100
 # as in the tile, and plain buffers finish the endpoints left.
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+repair_hold_keeping_match_inputs -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 set_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+repair_hold_keeping_match_inputs -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]

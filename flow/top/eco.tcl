@@ -395,7 +395,10 @@ if {[llength $delay_cells] > 0} {
 # hold, by a delay cell ahead of each endpoint (flow/common/eco_common.tcl)
 set delay_masters [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 unset_dont_use $delay_masters
-puts "hold: [eco_delay_hold_endpoints $::env(HOLD_MARGIN_PS) eco_hold 0] delay cells"
+# the tiles' match input pins are left to the tile's own padding
+# (match_input_nets in corners.tcl)
+set match_pins {u_stage*/mi_*}
+puts "hold: [eco_delay_hold_endpoints $::env(HOLD_MARGIN_PS) eco_hold 0 $match_pins] delay cells"
 set_dont_use $delay_masters
 if {[llength $line_cells] > 0} {
   unset_dont_touch $line_cells
@@ -445,7 +448,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "shift hold: $long long delay cells"
-puts "shift hold: [eco_delay_hold_endpoints $::env(HOLD_MARGIN_PS) eco_shift_hold 0] delay cells"
+puts "shift hold: [eco_delay_hold_endpoints $::env(HOLD_MARGIN_PS) eco_shift_hold 0 $match_pins] delay cells"
 set_dont_use $delay_masters
 summarize $reports/7_1_eco_shift.txt
 

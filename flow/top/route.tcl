@@ -69,7 +69,7 @@ report_clock_offsets $reports/5_1_grt_trimmed_offsets.txt
 
 # timing repair against the global route
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+repair_hold_keeping_match_inputs -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt

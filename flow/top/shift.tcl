@@ -33,9 +33,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN
 # hold, with the kit's delay cells as in the tree stage
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
+repair_hold_keeping_match_inputs -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
 set_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
+repair_hold_keeping_match_inputs -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
 
 detailed_placement
 optimize_mirroring

@@ -56,8 +56,11 @@ their reasons and figures, are recorded in `runs/match_interface.rst`:
   for hold with LVT delay cells, nets are held to 40 loads at placement, and
   the tile's ECO splits long wires on failing paths.
 - The tile's match budgets count the derates on the top's part of both
-  clock paths: 670 ps and -30 ps in, 690 ps and -32 ps out (plan, *Timing
+  clock paths: 670 ps and -26 ps in, 690 ps and -32 ps out (plan, *Timing
   budgets*, and review cases R3-1 to R3-7).
+- The tile's views are written with the slews that the top delivers at the
+  tile's clk and match pins, and the top's hold repairs leave the match
+  input nets to the tile's own padding.
 - Flat timing fails on any driver of a net without parasitics. The 1,817
   drivers that it listed before are outputs without a net, and the tiles'
   port nets were annotated already.
@@ -126,7 +129,7 @@ in every own check (`runs/signoff_one_go.rst`).
 | clock cell supply | 1.0% bumps to tile pins, 0.6% in the tile, 1.6% summed, 1.6% at the top's own | 1.219%, 0.435%, **1.654%**, 1.118% | 0.884%, 0.281%, 1.166%, 1.123% | `make clock-supply`, `05d9935` and `64eaae6` |
 | repairs' added and moved cells | 0 and 0 at the top, at most 20 each in the tile (the plans) | | 0 and 0 at both | `mau_tile_ir_eco`, `mau_top_ir_eco` |
 | flat setup / hold | 0 ps or better | **-11.0 ps** at SS / +3.8 ps at FF | **-10.1 ps** at SS / +2.1 ps at FF | `make flat-timing`, `05d9935` and `64eaae6` |
-| tile clock offset from the spine | 0 to +20 ps at SS, ±20 ps at TT and FF | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | +9.8 to +14.9 ps at SS, -14.0 to +12.8 ps at FF | same |
+| tile clock offset from the spine | 0 to +20 ps at SS, ±20 ps at TT, -20 to +17 ps at FF | +9.0 to +14.0 ps at SS, -14.6 to +12.2 ps at FF | +9.8 to +14.9 ps at SS, -14.0 to +12.8 ps at FF | same |
 | skew across the block | at most 100 ps | 47.6 ps at SS, 65.8 ps at FF | 47.7 ps at SS, 64.8 ps at FF | `make skew`, same |
 | scan shift, 72 chains | every chain flushes | pass, 548 cycles | pass, 548 cycles | `make scan-sim-block`, same |
 | power, power virus | | tile 21.2 mW, top 189.4 mW | tile 21.25 mW, top 189.9 mW | traffic window of `+test=virus` |
