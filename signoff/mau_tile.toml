@@ -79,7 +79,15 @@ output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# every port in scan shift
+# the match inputs in scan shift, with their functional minimum
+[[timing.port]]
+name = ["mi_*"]
+modes = ["shift"]
+input_ns = [-0.026, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# every other port in scan shift
 [[timing.port]]
 name = "*"
 modes = ["shift"]
