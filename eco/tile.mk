@@ -200,7 +200,7 @@ $(TILE_IR)/8_ir.gds: $(TILE_IR_STAMPS)/gds.sha
 	mv $@.tmp $@
 
 # views, one corner a session, with the derates added as for the closed tile
-$(TILE_IR_STAMPS)/views.sha: $(TILE_IR)/8_ir.odb $(TILE_IR)/8_ir.spef $(TILE_VIEW_SDC) flow/tile/views.tcl \
+$(TILE_IR_STAMPS)/views.sha: $(TILE_IR)/8_ir.odb $(TILE_IR)/8_ir.spef $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/abstract.tcl \
   flow/tile/view_derate.tcl flow/tile/corners.tcl FORCE
 	$(call stamp,$(TILE_VIEW_SLEWS))
 

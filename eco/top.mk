@@ -212,7 +212,8 @@ $(TOP_IR)/tile_lef.txt: $(TOP_IR)/7_eco.odb $(top_ir_views)/mau_tile.lef eco/top
 # a LEF whose obstructions stop 0.48 um short fails
 top-ir-tile-lef-case: $(TOP_IR)/7_eco.odb
 	mkdir -p $(TOP_IR)/case
-	sed 's/RECT  0 0 96.336 60.48 ;/RECT  0 0 96.336 60.0 ;/' $(abspath $(TILE_ECO_VIEWS))/mau_tile.lef > $(TOP_IR)/case/mau_tile.lef
+	sed 's/RECT  0 0 \([0-9.]*\) 60.48 ;/RECT  0 0 \1 60.0 ;/' $(abspath $(TILE_ECO_VIEWS))/mau_tile.lef > $(TOP_IR)/case/mau_tile.lef
+	! cmp -s $(abspath $(TILE_ECO_VIEWS))/mau_tile.lef $(TOP_IR)/case/mau_tile.lef
 	if $(call top_ir_tile_lef,$<,$(TOP_IR)/case/mau_tile.lef) > $(TOP_IR)/case/tile_lef.out 2>&1; then \
 	  cat $(TOP_IR)/case/tile_lef.out; echo "CASE FAIL: a short obstruction passes"; exit 1; fi
 	tail -n 2 $(TOP_IR)/case/tile_lef.out

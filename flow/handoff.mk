@@ -88,7 +88,7 @@ $(HANDOFF_TOP)/mau_top_pins.txt: $(HANDOFF_STAMPS)/top_source.sha flow/handoff/p
 
 # tile timing views and abstract, one corner a session, by the tile's own script
 $(HANDOFF_STAMPS)/tile_views.sha: $(HANDOFF_STAMPS)/tile_source.sha $(HANDOFF_WORK)/mau_tile_views.sdc \
-  flow/tile/views.tcl flow/tile/view_derate.tcl flow/tile/corners.tcl FORCE
+  flow/tile/views.tcl flow/tile/abstract.tcl flow/tile/view_derate.tcl flow/tile/corners.tcl FORCE
 	$(call stamp,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(TILE_VIEW_SLEWS))
 
 # write_timing_model leaves the derates out; view_derate.tcl adds them
@@ -154,7 +154,7 @@ HANDOFF_TILE_VIEWS = $(addprefix $(HANDOFF_TILE)/,mau_tile.gds mau_tile.lef mau_
   $(foreach corner,$(HANDOFF_CORNERS),mau_tile_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),mau_tile_$(mode).sdc))
 HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/,mau_top.gds mau_top.lef mau_top.v mau_top.spef mau_top_pins.txt \
   $(foreach corner,$(HANDOFF_CORNERS),mau_top_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),mau_top_$(mode).sdc))
-HANDOFF_SCRIPTS := flow/handoff.mk flow/handoff flow/tile/views.tcl flow/tile/view_derate.tcl flow/tile/corners.tcl constraints
+HANDOFF_SCRIPTS := flow/handoff.mk flow/handoff flow/tile/views.tcl flow/tile/abstract.tcl flow/tile/view_derate.tcl flow/tile/corners.tcl constraints
 
 $(HANDOFF_TILE)/MANIFEST: $(HANDOFF_TILE_VIEWS) flow/handoff/manifest.py FORCE
 	$(PYTHON) flow/handoff/manifest.py $@ --block mau_tile --commit "$(HANDOFF_TILE_COMMIT)" \

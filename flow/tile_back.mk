@@ -96,7 +96,8 @@ $(TILE_VIEW_SDC): $(TILE_FUNC_SDC)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
 	! grep -q -e '^set_driving_cell' -e '^set_case_analysis' $@
 
-$(TILE_STAMPS)/views.sha: $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/corners.tcl FORCE
+$(TILE_STAMPS)/views.sha: $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/abstract.tcl \
+  flow/tile/corners.tcl FORCE
 	$(call stamp,$(TILE_VIEW_SLEWS))
 
 $(TILE)/mau_tile_ss.lib: $(TILE_STAMPS)/views.sha

@@ -67,7 +67,7 @@ $(TILE)/7_eco.gds: $(TILE_STAMPS)/eco_gds.sha
 # views, one corner a session
 # write_timing_model leaves the derates out, and the top's tree, ECO and
 # sign-off read these views, so view_derate.tcl adds them
-$(TILE_STAMPS)/eco_views.sha: $(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE_VIEW_SDC) flow/tile/views.tcl \
+$(TILE_STAMPS)/eco_views.sha: $(TILE)/7_eco.odb $(TILE)/7_eco.spef $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/abstract.tcl \
   flow/tile/view_derate.tcl flow/tile/corners.tcl FORCE
 	$(call stamp,$(TILE_VIEW_SLEWS))
 

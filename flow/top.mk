@@ -107,7 +107,7 @@ $(TOP)/1_synth.v: $(TOP_STAMPS)/synth.sha | $(TOP)/logs $(TOP)/reports
 	mv $@.tmp $@
 
 # tile views
-$(TOP_STAMPS)/views.sha: $(TOP_TILE_DB) flow/top/tile_views.tcl flow/top/tile_views.sdc FORCE
+$(TOP_STAMPS)/views.sha: $(TOP_TILE_DB) flow/top/tile_views.tcl flow/tile/abstract.tcl flow/top/tile_views.sdc FORCE
 	$(call stamp,$(TOP_VIEWS))
 
 $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) &: $(TOP_STAMPS)/views.sha | $(TOP)/logs

@@ -25,7 +25,8 @@ write_timing_model -library_name mau_tile_$corner -cell_name $::env(DESIGN_TOP) 
 set_input_transition 0 [all_inputs]
 
 if {[info exists ::env(OUT_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+  source [file dirname [info script]]/abstract.tcl
+  write_tile_abstract $::env(OUT_LEF)
 }
 
 # clock pin slew, which the specification holds to 60 ps at the typical corner

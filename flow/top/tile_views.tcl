@@ -12,5 +12,6 @@ estimate_parasitics -placement
 
 write_timing_model -library_name mau_tile_$::env(VIEW_CORNER) -cell_name mau_tile $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  source [file dirname [info script]]/../tile/abstract.tcl
+  write_tile_abstract $::env(VIEW_LEF)
 }
