@@ -387,3 +387,20 @@ Fixes, in one commit, for the next build of both levels:
    budgets*): the trim left every tile at +8.3 to +10.3 ps at FF, flat
    hold on the match inputs read +7.4 ps with the tile alone at +3.5 ps, and
    each picosecond of padding at FF costs about 2.5 at SS.
+
+Result of the three fixes
+-------------------------
+
+``make -j 4 signoff`` from a fresh clone of ``c4ae6f3`` built both levels
+with the three fixes (record *Make signoff from a fresh clone of c4ae6f3*).
+On its closed databases flat timing passes all six sessions: the match
+inputs by +14.5 ps of setup at SS and +4.7 ps of hold at FF, the match
+outputs by +65.5 ps and +70.6 ps, every tile at +4.5 to +6.3 ps at SS and
++6.1 to +8.7 ps at FF. The top's own sign-off with the views written with
+the top's slews reads the match inputs at +16.7 ps of setup at SS (its
+worst setup path) and +5.1 ps of hold at FF, where flat timing reads
++14.5 ps and +4.7 ps: the views now read 2.2 and 0.4 ps on the optimistic
+side, against 5.2 ps pessimistic with ideal edges and 14.4 ps optimistic
+without derates. The tile alone
+reads +6.6 ps at SS on its match inputs after its ECO (``mi_data[79]``),
+against +1.7 ps for the tile of ``270a58c``.

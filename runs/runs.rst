@@ -91,4 +91,16 @@ tile    3a4e2c3  cts      +2.6      0          -2.3 (FF)                        
 top     8220e03  cts      +2.5      0          +8.2 (FF)                         49,612        :doc:`match_interface`
 top     8220e03  grt      +6.1      0          -2.7 (FF)    0                    49,657        :doc:`match_interface`
 top     8220e03  route    +20.9     0          +0.7 (FF)    0          0         49,657        :doc:`match_interface`
+tile    c4ae6f3  place    -110.6    -1,401.5   -37.7                             3,084         :doc:`signoff_c4ae6f3`
+tile    c4ae6f3  cts      +2.4      0          -0.9 (FF)                         3,451         :doc:`signoff_c4ae6f3`
+tile    c4ae6f3  grt      +15.8     0          +2.0 (FF)    0                    3,467         :doc:`signoff_c4ae6f3`
+tile    c4ae6f3  route    +9.5      0          -4.6 (FF)    0          0         3,467         :doc:`signoff_c4ae6f3`
+tile    c4ae6f3  eco      +6.6      0          +4.8 (FF)    0                    3,496         :doc:`signoff_c4ae6f3`
+tile    6cca64e  signoff  +8.5      0          +3.4         0          0         3,474         :doc:`signoff_c4ae6f3`
+tile    c4ae6f3  ir eco   +6.1      0          +3.1 (FF)    0          0         3,474         :doc:`signoff_c4ae6f3`
+top     c4ae6f3  cts      +3.9      0          +8.8 (FF)                         49,617        :doc:`signoff_c4ae6f3`
+top     c4ae6f3  grt      +5.1      0          -0.7 (FF)    0                    49,657        :doc:`signoff_c4ae6f3`
+top     c4ae6f3  route    +12.3     0          +1.5 (FF)    0          0         49,657        :doc:`signoff_c4ae6f3`
+top     c4ae6f3  eco      +17.4     0          +5.5 (FF)                         49,657        :doc:`signoff_c4ae6f3`
+top     c4ae6f3  signoff  +16.7     0          +5.1         0          0         2,379 (own)   :doc:`signoff_c4ae6f3`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

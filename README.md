@@ -36,11 +36,21 @@ behaviour), `integration.rst` (the hand-off views and how to use them) and
 
 ## Status
 
-**Release 1.1 has not been made.** The design and flow at the head of
-`main` restate the match interface across the hierarchy, so that a tile
-that closes alone closes flat, but no `make -j 4 signoff` has run on them
-yet, and no figure in the tables below comes from them. The changes, with
-their reasons and figures, are recorded in `runs/match_interface.rst`:
+**Release 1.1 has not been made.** One `make -j 4 signoff` from a fresh
+clone of `c4ae6f3` (4 h 20 min, `runs/signoff_c4ae6f3.rst`) closed the
+match interface: its closed databases pass flat timing in all six
+sessions (match inputs +14.5 ps of setup at SS and +4.7 ps of hold at FF,
+every tile inside the offset window) and the top's own sign-off reads
++16.7 ps of setup and +5.1 ps of hold. The run still failed, on three faults
+of the project's own, each fixed since in a commit that no whole run has
+yet built: the tile's shift port entry (`6cca64e`, configuration only;
+`mau_tile` then passed on the same layout), the tile abstract with which
+the top is routed, whose obstructions stopped 35 nm short of the routed
+tile's (`1c4d2a7`; `mau_top` failed `macros` on it and the top's repair
+stopped), and the tile repair's goal of 0.30% drop, missed at 0.314% on
+the rebuilt tile. No figure in the tables below comes from that run. The
+changes since release 1.0, with their reasons and figures, are recorded in
+`runs/match_interface.rst`:
 
 - The tile views that the top's tree, ECO, repair and sign-off read carry
   the 5% derates, as the hand-off's do, and so do the top's own hand-off
@@ -164,34 +174,25 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 
 - **Release 1.1.** One `make -j 4 signoff` from a fresh clone of the head
   of `main`, started at the beginning of a session with nothing else on the
-  machine, is still to be run and recorded (6 h 10 min for release 1.0).
-- **Flat timing of the restated design.** A stage-by-stage build of these
-  changes (`runs/match_interface.rst`) was read flat with the top of
-  `8220e03` after its ECO:
-  - with a tile built before the fanout limit, the match inputs passed
-    setup at SS by 14.7 ps (release 1.0: -10.1 ps) and hold at FF by
-    2.5 ps, the match outputs by 92.4 and 70.1 ps, and every tile stood in
-    the window (+2.0 to +4.9 ps at SS, +9.3 to +11.4 ps at FF); the one
-    failure was that tile's own predicate path (-12.2 ps), which the fanout
-    limit at placement mended (+10.5 ps);
-  - with the last tile (`270a58c`), which pads its match inputs further for
-    its own hold at FF (+1.7 ps setup alone), five match inputs failed setup
-    at SS, worst -15.7 ps, on paths that carry a hold buffer of the top's
-    ECO as well as the tile's: that top was trimmed and padded against an
-    earlier tile's views. A top built against the last tile, as `make
-    signoff` builds it, was not run, and the top's hold margin at the
-    tiles' match pins may need to go.
-- **The tile's and the top's repairs and sign-off runs** were not run on the
-  restated design.
-- **The tile repair's DRT-1231 stop.** The cause is fixed in the plan, and a
-  repair route of release 1.0's tile ran past the point where it used to
-  stop; no repair has yet routed to the end in one process.
+  machine, is still to be run and recorded. The run of `c4ae6f3`
+  (`runs/signoff_c4ae6f3.rst`, 4 h 20 min) stopped on three faults of the
+  project's own; a run that passes would take about 6 h.
+- **The tile abstract fix** (`1c4d2a7`, obstructions widened to the whole
+  cell) has not been through a top build: it changes the top's routing over
+  the tiles' east margin, and `mau_top`'s `macros` check and the top's
+  repair are to be seen passing on it.
+- **The tile repair's goal** (0.30% drop after repair) was missed at 0.314%
+  on the rebuilt tile, whose drop before repair is 0.493% (release 1.0's
+  tile: 0.435%). The plan straps windows at 0.64 of the worst window's drop, which leaves about that share of it; a plan at 0.58 on the same tile is being tried.
+- **Flat timing within `make signoff`.** On the closed databases of the
+  `c4ae6f3` run it passes all six sessions; the step in `make signoff`
+  reads the repaired databases, which that run did not build.
 - **Mutant 19** is caught only by an extra bench, which a release run does
   not read; the main bench would need about 3 minutes more of RTL
   simulation, and eight netlist runs of it, to catch it.
 - **Hand-off repeatability** was shown on release 1.0's databases (two runs
   from scratch, identical views); the first run's different top views were
-  not seen again, and the rebuilt databases have not been handed off.
+  not seen again. Two hand-off runs on the closed top and the repaired tile of the `c4ae6f3` run are being compared.
 
 Known weaknesses beyond `signoff/pending`:
 
