@@ -129,5 +129,19 @@ Not done
 
 - ``runs/signoff.csv`` as the run recorded it is not committed: the
   record stays that of release 1.0 until a run passes.
-- The hand-off, the scan simulations of the top and the block, and
-  ``make cell-share`` of the top did not run on this build.
+- The scan simulations of the top and the block, and ``make cell-share``
+  of the top, did not run on this build.
+
+Hand-off, twice
+---------------
+
+After the run, ``make handoff`` ran twice in the clone, each time from an
+empty ``build/handoff``, on the repaired tile (``build/eco/tile/8_ir``)
+and, since the top's repair did not build, the closed top
+(``build/top/7_eco``), with the flow of ``6cca64e`` (before the abstract fix), 18 min each at 2 threads. Both ended::
+
+   HANDOFF-CHECK PASS: mau_tile, 10 files match the MANIFEST; ... (ss 1871 arcs, tt 1871 arcs, ff 1871 arcs)
+   HANDOFF-CHECK PASS: mau_top, 10 files match the MANIFEST; ... (ss 5883 arcs, tt 5883 arcs, ff 5883 arcs)
+
+and ``diff -r`` of the two folders, work files included, found no
+difference.

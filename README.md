@@ -190,9 +190,13 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 - **Mutant 19** is caught only by an extra bench, which a release run does
   not read; the main bench would need about 3 minutes more of RTL
   simulation, and eight netlist runs of it, to catch it.
-- **Hand-off repeatability** was shown on release 1.0's databases (two runs
-  from scratch, identical views); the first run's different top views were
-  not seen again. Two hand-off runs on the closed top and the repaired tile of the `c4ae6f3` run are being compared.
+- **Hand-off of the repaired top.** Two hand-off runs from scratch on the
+  rebuilt databases of the `c4ae6f3` run (the repaired tile and, since the
+  top's repair did not build, the closed top) wrote byte-identical
+  folders, views, manifests and work files alike, and both passed
+  HANDOFF-CHECK at both blocks; the first run of release 1.0 that wrote
+  other top views was not seen again. The repaired top has not been handed
+  off.
 
 Known weaknesses beyond `signoff/pending`:
 
