@@ -59,7 +59,11 @@ The three faults
    0.3)``. The rebuilt tile reads 0.493% before repair (release 1.0's tile
    0.435%), and the repair's plan straps the windows at 0.64 of the worst
    window's drop, which leaves about that share: 0.64 x 3.454 mV is
-   2.21 mV, 0.316%. Every other check passed (27).
+   2.21 mV, 0.316%. Every other check passed (27). A plan at 0.58 of the
+   worst window (2.003 mV, 50 windows of 234 instead of 33, 31 strap runs
+   a net), started on the same tile after the run in a build of its own,
+   was still rerouting with 20 router markers after 1 h 10 min, and was
+   stopped unmeasured; ``TILE_IR_HOT_SHARE`` stays 0.64 in the repository.
 
 Everything that reads the repaired top (its sign-off runs, the own checks
 and the supply at the clock cells) failed for want of it.

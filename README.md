@@ -183,7 +183,12 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
   repair are to be seen passing on it.
 - **The tile repair's goal** (0.30% drop after repair) was missed at 0.314%
   on the rebuilt tile, whose drop before repair is 0.493% (release 1.0's
-  tile: 0.435%). The plan straps windows at 0.64 of the worst window's drop, which leaves about that share of it; a plan at 0.58 on the same tile is being tried.
+  tile: 0.435%). The plan straps the windows at 0.64 of the worst window's drop, which
+  leaves about that share of it (2.21 mV, 0.316%). A plan at 0.58 on the
+  same tile (50 windows of 234 instead of 33, 31 strap runs a net) was
+  started after the run; its reroute still had 20 router markers 1 h
+  10 min in, and it was stopped unmeasured. The share, or the goal, is
+  still to be settled.
 - **Flat timing within `make signoff`.** On the closed databases of the
   `c4ae6f3` run it passes all six sessions; the step in `make signoff`
   reads the repaired databases, which that run did not build.
