@@ -18,7 +18,13 @@ TILE_IR_ENV = $(TILE_ENV) THREADS=$(TILE_IR_THREADS) REPORTS=$(TILE_IR_REPORTS) 
 # windows; 1.5 mV took 78 windows and 3,448 signal nets to reroute, 1.8 mV
 # 38 windows and 1,863. A share follows the map's shape: when the power
 # read by sign-off changed, a bar in mV chose another plan.
-TILE_IR_HOT_SHARE := 0.64
+# The windows left below the share keep about their drop, so the repaired
+# tile reads about the share of the worst window: in the make signoff run of
+# c4ae6f3 the rebuilt tile's worst window read 3.454 mV (0.493%), the plan at
+# 0.64 (33 windows) left 0.314% against the goal of 0.30%, and 0.64 x 3.454
+# mV is 0.316%. At 0.58 the plan takes 50 windows of 234 (2,340 nets to
+# reroute) and leaves about 2.00 mV, 0.286%.
+TILE_IR_HOT_SHARE := 0.58
 # both maps share one scale, so that their colours compare
 TILE_IR_SCALE_MV := 2.5
 # A negative slack after the reroute starts the flow's own timing ECO. A
