@@ -146,7 +146,7 @@ $(TILE_IR)/8_2_extract.odb: $(TILE_IR_STAMPS)/extract.sha
 	  OUT_NETLIST=$(TILE_IR)/8_2_extract.v OUT_SPEF=$(TILE_IR)/8_2_extract.spef OUT_DB=$@ \
 	  $(TILE_IR_OPENROAD) flow/tile/finish.tcl,$(TILE_IR_LOGS)/8_2_extract.log)
 
-$(TILE_IR)/8_2_extract.def $(TILE_IR)/8_2_extract.v $(TILE_IR)/8_2_extract.spef: $(TILE_IR)/8_2_extract.odb
+$(TILE_IR)/8_2_extract.def $(TILE_IR)/8_2_extract.v $(TILE_IR)/8_2_extract.spef: $(TILE_IR)/8_2_extract.odb ;
 
 $(TILE_IR_STAMPS)/timing_straps.sha: $(TILE_IR)/8_2_extract.odb $(TILE_IR)/8_2_extract.spef $(TILE_SHIFT_SDC) eco/tile/timing.tcl FORCE
 	$(call stamp,$(TILE_CORNERS))
@@ -185,7 +185,7 @@ $(TILE_IR)/8_ir.odb: $(TILE_IR_STAMPS)/final.sha
 	fi
 	cat $(TILE_IR_REPORTS)/8_ir/6_final_summary.txt
 
-$(TILE_IR)/8_ir.def $(TILE_IR)/8_ir.v $(TILE_IR)/8_ir.spef: $(TILE_IR)/8_ir.odb
+$(TILE_IR)/8_ir.def $(TILE_IR)/8_ir.v $(TILE_IR)/8_ir.spef: $(TILE_IR)/8_ir.odb ;
 
 # slack of the result; a negative one, or a loss over the tolerance, fails
 $(TILE_IR_STAMPS)/timing_final.sha: $(TILE_IR)/8_ir.odb $(TILE_IR)/8_ir.spef eco/tile/timing.tcl FORCE
@@ -220,7 +220,7 @@ $(TILE_IR_VIEWS)/mau_tile_ss.lib: $(TILE_IR_STAMPS)/views.sha | $(TILE_IR_VIEWS)
 	$(call tile_ir_view_derate,slow,$@.tmp,$(TILE_IR_LOGS)/8_ir_views_ss_derate.log,$(TILE_VIEW_SLEWS_ss))
 	mv $@.tmp $@
 
-$(TILE_IR_VIEWS)/mau_tile.lef: $(TILE_IR_VIEWS)/mau_tile_ss.lib
+$(TILE_IR_VIEWS)/mau_tile.lef: $(TILE_IR_VIEWS)/mau_tile_ss.lib ;
 
 $(TILE_IR_VIEWS)/mau_tile_tt.lib $(TILE_IR_VIEWS)/mau_tile_ff.lib: $(TILE_IR_VIEWS)/mau_tile_%.lib: $(TILE_IR_STAMPS)/views.sha | $(TILE_IR_VIEWS)
 	$(call logged,env $(TILE_IR_ENV) $(TILE_VIEW_SLEWS_$*) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE_IR)/8_ir.odb \

@@ -143,7 +143,7 @@ top_ir_finish = $(call logged,env $(TOP_IR_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" R
 $(TOP_IR)/8_2_straps.odb: $(TOP_IR)/8_1_straps.odb flow/top/finish.tcl
 	$(call top_ir_finish,$<,$(TOP_IR)/8_2_straps)
 
-$(TOP_IR)/8_2_straps.def $(TOP_IR)/8_2_straps.v $(TOP_IR)/8_2_straps.spef: $(TOP_IR)/8_2_straps.odb
+$(TOP_IR)/8_2_straps.def $(TOP_IR)/8_2_straps.v $(TOP_IR)/8_2_straps.spef: $(TOP_IR)/8_2_straps.odb ;
 
 # setup and hold of both modes at SS and FF from a stage's parasitics
 top_ir_timing = for mode in func shift; do \
@@ -185,7 +185,7 @@ $(TOP_IR)/8_3_timing.odb: $(TOP_IR)/8_2_timing.txt eco/top/timing_repair.tcl
 $(TOP_IR)/8_ir.odb: $(TOP_IR)/8_3_timing.odb flow/top/finish.tcl
 	$(call top_ir_finish,$<,$(TOP_IR)/8_ir)
 
-$(TOP_IR)/8_ir.def $(TOP_IR)/8_ir.v $(TOP_IR)/8_ir.spef: $(TOP_IR)/8_ir.odb
+$(TOP_IR)/8_ir.def $(TOP_IR)/8_ir.v $(TOP_IR)/8_ir.spef: $(TOP_IR)/8_ir.odb ;
 
 $(TOP_IR)/8_ir_timing.txt: $(TOP_IR)/8_ir.odb eco/top/timing_check.tcl constraints/mau_top_shift.sdc
 	$(call top_ir_timing,$(TOP_IR)/8_ir,$@.tmp)

@@ -105,7 +105,7 @@ $(HANDOFF_TILE)/mau_tile_ss.lib: $(HANDOFF_STAMPS)/tile_views.sha | $(HANDOFF_TI
 	mv $(HANDOFF_TILE)/mau_tile.lef.tmp $(HANDOFF_TILE)/mau_tile.lef
 	mv $@.tmp $@
 
-$(HANDOFF_TILE)/mau_tile.lef: $(HANDOFF_TILE)/mau_tile_ss.lib
+$(HANDOFF_TILE)/mau_tile.lef: $(HANDOFF_TILE)/mau_tile_ss.lib ;
 
 $(HANDOFF_TILE)/mau_tile_tt.lib $(HANDOFF_TILE)/mau_tile_ff.lib: $(HANDOFF_TILE)/mau_tile_%.lib: $(HANDOFF_STAMPS)/tile_views.sha \
   | $(HANDOFF_TILE) $(HANDOFF_LOGS) $(HANDOFF_WORK)/mau_tile_reports
@@ -133,7 +133,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mau_top_$(corner).lib): $(HAN
 	$(if $(filter ss,$*),mv $(HANDOFF_TOP)/mau_top.lef.tmp $(HANDOFF_TOP)/mau_top.lef)
 	mv $@.tmp $@
 
-$(HANDOFF_TOP)/mau_top.lef: $(HANDOFF_TOP)/mau_top_ss.lib
+$(HANDOFF_TOP)/mau_top.lef: $(HANDOFF_TOP)/mau_top_ss.lib ;
 
 # ports as the functional constraints time them, which the check reads
 $(HANDOFF_WORK)/mau_tile_ports.txt: $(HANDOFF_STAMPS)/tile_source.sha constraints/mau_tile_func.sdc flow/handoff/ports.tcl | $(HANDOFF_LOGS)

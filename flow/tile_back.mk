@@ -55,7 +55,7 @@ $(TILE)/6_final.odb: $(TILE_STAMPS)/final.sha
 	  $(OPENROAD) flow/tile/finish.tcl,$(TILE_LOGS)/6_final.log)
 	cat $(TILE_REPORTS)/6_final_summary.txt
 
-$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
 
 # layout
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -105,7 +105,7 @@ $(TILE)/mau_tile_ss.lib: $(TILE_STAMPS)/views.sha
 	  VIEW_SDC=$(TILE_VIEW_SDC) OUT_LIB=$@ OUT_LEF=$(TILE)/mau_tile.lef \
 	  $(OPENROAD) flow/tile/views.tcl,$(TILE_LOGS)/6_views_ss.log)
 
-$(TILE)/mau_tile.lef: $(TILE)/mau_tile_ss.lib
+$(TILE)/mau_tile.lef: $(TILE)/mau_tile_ss.lib ;
 
 $(TILE)/mau_tile_tt.lib $(TILE)/mau_tile_ff.lib: $(TILE)/mau_tile_%.lib: $(TILE_STAMPS)/views.sha
 	$(call logged,env $(TILE_ENV) $(TILE_VIEW_SLEWS_$*) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE)/6_final.odb \

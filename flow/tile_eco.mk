@@ -53,7 +53,7 @@ $(TILE)/7_eco.odb: $(TILE_STAMPS)/eco_final.sha | $(TILE_ECO_REPORTS)
 	  $(OPENROAD) flow/tile/finish.tcl,$(TILE_LOGS)/7_eco_final.log)
 	cat $(TILE_ECO_REPORTS)/6_final_summary.txt
 
-$(TILE)/7_eco.def $(TILE)/7_eco.v $(TILE)/7_eco.spef: $(TILE)/7_eco.odb
+$(TILE)/7_eco.def $(TILE)/7_eco.v $(TILE)/7_eco.spef: $(TILE)/7_eco.odb ;
 
 # layout
 $(TILE_STAMPS)/eco_gds.sha: $(TILE)/7_eco.def flow/tile/gds.py FORCE
@@ -81,7 +81,7 @@ $(TILE_ECO_VIEWS)/mau_tile_ss.lib: $(TILE_STAMPS)/eco_views.sha | $(TILE_ECO_VIE
 	$(call tile_view_derate,slow,$(TILE)/7_eco,$@.tmp,$(TILE_LOGS)/7_eco_views_ss_derate.log,$(TILE_VIEW_SLEWS_ss))
 	mv $@.tmp $@
 
-$(TILE_ECO_VIEWS)/mau_tile.lef: $(TILE_ECO_VIEWS)/mau_tile_ss.lib
+$(TILE_ECO_VIEWS)/mau_tile.lef: $(TILE_ECO_VIEWS)/mau_tile_ss.lib ;
 
 $(TILE_ECO_VIEWS)/mau_tile_tt.lib $(TILE_ECO_VIEWS)/mau_tile_ff.lib: $(TILE_ECO_VIEWS)/mau_tile_%.lib: $(TILE_STAMPS)/eco_views.sha | $(TILE_ECO_VIEWS)
 	$(call logged,env $(TILE_ENV) $(TILE_VIEW_SLEWS_$*) REPORTS=$(TILE_ECO_REPORTS) CORNERS=$(if $(filter tt,$*),typical,fast) IN_DB=$(TILE)/7_eco.odb \
@@ -91,9 +91,9 @@ $(TILE_ECO_VIEWS)/mau_tile_tt.lib $(TILE_ECO_VIEWS)/mau_tile_ff.lib: $(TILE_ECO_
 	mv $@.tmp $@
 
 # the clock latency reports that the top's tree reads, written by the views
-$(TILE_ECO_REPORTS)/6_views_slow_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_ss.lib
-$(TILE_ECO_REPORTS)/6_views_typical_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_tt.lib
-$(TILE_ECO_REPORTS)/6_views_fast_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_ff.lib
+$(TILE_ECO_REPORTS)/6_views_slow_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_ss.lib ;
+$(TILE_ECO_REPORTS)/6_views_typical_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_tt.lib ;
+$(TILE_ECO_REPORTS)/6_views_fast_latency.txt: $(TILE_ECO_VIEWS)/mau_tile_ff.lib ;
 
 # sign-off of the layout alone; the whole run is the release's
 tile-eco-signoff: tile-eco

@@ -78,7 +78,7 @@ $(TOP)/5_2_route.odb: $(TOP_STAMPS)/route.sha
 	  $(TOP_OPENROAD) flow/top/route.tcl,$(TOP_LOGS)/5_route.log)
 	cat $(TOP_REPORTS)/5_1_grt_summary.txt
 
-$(TOP)/5_1_grt.odb: $(TOP)/5_2_route.odb
+$(TOP)/5_1_grt.odb: $(TOP)/5_2_route.odb ;
 
 # fill, final database, netlist and parasitics
 # fill in each threshold voltage, since a gap takes the implant of its
@@ -99,7 +99,7 @@ $(TOP)/6_final.odb: $(TOP_STAMPS)/final.sha
 	  $(TOP_OPENROAD) flow/top/finish.tcl,$(TOP_LOGS)/6_final.log)
 	cat $(TOP_REPORTS)/6_final_summary.txt $(TOP_REPORTS)/6_final_offsets.txt
 
-$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 
 # layout, with the cells and the tile as instances
 TOP_KLAYOUT_PYTHON ?= $(PYTHON_EXE)

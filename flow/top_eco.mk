@@ -46,7 +46,7 @@ $(TOP)/7_eco.odb: $(TOP_STAMPS)/eco_final.sha | $(TOP_ECO_REPORTS)
 	  $(TOP_OPENROAD) flow/top/finish.tcl,$(TOP_LOGS)/7_eco_final.log)
 	cat $(TOP_ECO_REPORTS)/6_final_summary.txt $(TOP_ECO_REPORTS)/6_final_offsets.txt
 
-$(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef: $(TOP)/7_eco.odb
+$(TOP)/7_eco.def $(TOP)/7_eco.v $(TOP)/7_eco.spef: $(TOP)/7_eco.odb ;
 
 # layout, with the cells and the tile as instances
 $(TOP)/7_eco.gds: $(TOP)/7_eco.def $(TOP_BACK_LEF) $(TOP_TILE_GDS) flow/top/gds.py
