@@ -154,20 +154,41 @@ $(TILE_IR_STAMPS)/timing_straps.sha: $(TILE_IR)/8_2_extract.odb $(TILE_IR)/8_2_e
 $(TILE_IR_REPORTS)/8_2_timing.txt: $(TILE_IR_STAMPS)/timing_straps.sha $(TILE_IR)/before/timing.txt eco/tile/timing_gate.py
 	$(call tile_ir_timing,$(TILE_IR)/8_2_extract.odb,$(TILE_IR)/8_2_extract.spef,$@,timing_straps)
 	$(PYTHON) eco/tile/timing_gate.py $(TILE_IR)/before/timing.txt $@ --tolerance-ps $(TILE_IR_TIMING_TOLERANCE_PS) \
-	  --repair-on negative --decision $(TILE_IR_REPORTS)/8_2_decision.txt
+	  --repair-on negative --pad-hold --decision $(TILE_IR_REPORTS)/8_2_decision.txt
 
 # The flow's own timing ECO, with its margins, runs on the rerouted tile
-# only if a slack is negative; otherwise the extracted tile is the result.
+# only if a slack is negative. Where none is, but a hold slack fell by more
+# than the tolerance, the repair's own hold padding (eco/tile/hold.tcl) puts
+# a delay cell before each endpoint under the closed tile's worst fast-corner
+# hold less the tolerance, at most as many as the cells_added goal of
+# signoff/mau_tile_ir_eco.toml allows. Otherwise the extracted tile is the
+# result.
 TILE_IR_ECO_SETTINGS = SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(TILE_ECO_HOLD_MARGIN_PS) \
   PORT_BUFFER_CELL=$(TILE_ECO_PORT_BUFFER) SLEW_SPLIT_PS=$(TILE_ECO_SLEW_SPLIT_PS) SLVT_LIMIT_PCT=$(TILE_SLVT_LIMIT_PCT)
+TILE_IR_MAX_CELLS := 20
+tile_ir_hold_margin = awk -v tolerance=$(TILE_IR_TIMING_TOLERANCE_PS) '$$2 == "fast" && (worst == "" || $$6 < worst) { worst = $$6 } \
+  END { if (worst == "") exit 1; printf "%.1f", worst - tolerance }' $(TILE_IR)/before/timing.txt
 
-$(TILE_IR_STAMPS)/final.sha: $(TILE_IR_REPORTS)/8_2_timing.txt $(TILE_IR)/8_2_extract.odb flow/tile/eco.tcl \
-  flow/tile/finish.tcl flow/common/eco_common.tcl FORCE
-	$(call stamp,$(TILE_IR_ECO_SETTINGS) $(TILE_CORNERS) $(TILE_FILL_CELLS) $(TILE_RCX_RULES) $(DONT_USE) $(TILE_IR_THREADS))
+$(TILE_IR_STAMPS)/final.sha: $(TILE_IR_REPORTS)/8_2_timing.txt $(TILE_IR)/8_2_extract.odb $(TILE_IR)/before/timing.txt \
+  flow/tile/eco.tcl eco/tile/hold.tcl flow/tile/finish.tcl flow/common/eco_common.tcl FORCE
+	$(call stamp,$(TILE_IR_ECO_SETTINGS) $(TILE_CORNERS) $(TILE_FILL_CELLS) $(TILE_RCX_RULES) $(DONT_USE) $(TILE_IR_THREADS) \
+	  $(TILE_IR_TIMING_TOLERANCE_PS) $(TILE_IR_MAX_CELLS))
 
 $(TILE_IR)/8_ir.odb: $(TILE_IR_STAMPS)/final.sha
 	mkdir -p $(TILE_IR_REPORTS)/8_3 $(TILE_IR_REPORTS)/8_ir
-	if grep -qx repair $(TILE_IR_REPORTS)/8_2_decision.txt; then \
+	if grep -qx pad $(TILE_IR_REPORTS)/8_2_decision.txt; then \
+	  margin=$$($(tile_ir_hold_margin)) || { echo "no fast-corner hold in $(TILE_IR)/before/timing.txt"; exit 1; }; \
+	  $(call logged,env $(TILE_IR_ENV) REPORTS=$(TILE_IR_REPORTS)/8_3 CORNERS="$(TILE_CORNERS)" \
+	    SPEF_FILES="slow $(TILE_IR)/8_2_extract.spef fast $(TILE_IR)/8_2_extract.spef" \
+	    HOLD_MARGIN_PS=$$margin MAX_CELLS=$(TILE_IR_MAX_CELLS) IN_DB=$(TILE_IR)/8_1_straps.odb SDC_FILE=$(TILE_FUNC_SDC) \
+	    OUT_DB=$(TILE_IR)/8_3_timing.odb $(TILE_IR_OPENROAD) eco/tile/hold.tcl,$(TILE_IR_LOGS)/8_3_hold.log); \
+	  grep -e '^hold' $(TILE_IR_LOGS)/8_3_hold.log; \
+	  $(call logged,env $(TILE_IR_ENV) REPORTS=$(TILE_IR_REPORTS)/8_ir CORNERS="$(TILE_CORNERS)" FILL_CELLS="$(TILE_FILL_CELLS)" \
+	    RCX_RULES=$(TILE_RCX_RULES) IN_DB=$(TILE_IR)/8_3_timing.odb SDC_FILE=$(TILE_FUNC_SDC) OUT_DEF=$(TILE_IR)/8_ir.def \
+	    OUT_NETLIST=$(TILE_IR)/8_ir.v OUT_SPEF=$(TILE_IR)/8_ir.spef OUT_DB=$@.tmp \
+	    $(TILE_IR_OPENROAD) flow/tile/finish.tcl,$(TILE_IR_LOGS)/8_ir_final.log); \
+	  mv $@.tmp $@; \
+	elif grep -qx repair $(TILE_IR_REPORTS)/8_2_decision.txt; then \
 	  $(call logged,env $(TILE_IR_ENV) REPORTS=$(TILE_IR_REPORTS)/8_3 CORNERS="$(TILE_CORNERS)" \
 	    SPEF_FILES="slow $(TILE_IR)/8_2_extract.spef fast $(TILE_IR)/8_2_extract.spef" $(TILE_IR_ECO_SETTINGS) \
 	    IN_DB=$(TILE_IR)/8_1_straps.odb SDC_FILE=$(TILE_FUNC_SDC) OUT_DB=$(TILE_IR)/8_3_timing.odb \
@@ -259,7 +280,7 @@ tile_ir_expect_failure = if $(2) > $(TILE_IR_CASES)/$(1).log 2>&1; then \
     echo "case $(1): failed for another reason, see $(TILE_IR_CASES)/$(1).log"; exit 1; \
   fi
 
-tile-ir-cases: $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv
+tile-ir-cases: $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv $(TILE)/7_eco.spef
 	mkdir -p $(TILE_IR_CASES)/maps
 	head -n 1 $(TILE_IR_BEFORE_MAPS)/VDD.voltage.csv > $(TILE_IR_CASES)/maps/VDD.voltage.csv
 	echo "AAA,VDD,M1,1.0,oops,0.7" >> $(TILE_IR_CASES)/maps/VDD.voltage.csv
@@ -283,6 +304,12 @@ tile-ir-cases: $(TILE_IR)/7_eco.odb $(TILE_IR)/before/windows.csv
 	  $(TILE_IR)/7_eco.odb $(TILE_IR_CASES)/route_$(case).odb --script $(TILE_IR_CASES)/route_$(case).tcl \
 	  --work $(TILE_IR_CASES)/route_$(case) --logs $(TILE_IR_CASES)/route_$(case) --reports $(TILE_IR_CASES)/route_$(case) \
 	  --threads 1 --rounds 1 --restarts 1,$(route_case_$(case)));)
+	@# the hold padding, on the closed tile, with a margin that every
+	@# endpoint under 10 ps reaches and no cell allowed
+	@$(call tile_ir_expect_failure,hold_cells,env $(TILE_IR_ENV) THREADS=2 REPORTS=$(TILE_IR_CASES) CORNERS="$(TILE_CORNERS)" \
+	  SPEF_FILES="slow $(TILE)/7_eco.spef fast $(TILE)/7_eco.spef" HOLD_MARGIN_PS=10 MAX_CELLS=0 \
+	  IN_DB=$(TILE_IR)/7_eco.odb SDC_FILE=$(TILE_FUNC_SDC) OUT_DB=$(TILE_IR_CASES)/hold.odb \
+	  openroad -no_init -no_splash -threads 2 -exit eco/tile/hold.tcl,more than the 0 that the repair may add)
 route_case_markers := 5 router markers left after 2 passes
 route_case_access := 2 stops on pins without access
 route_case_line := unread result line
