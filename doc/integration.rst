@@ -459,9 +459,15 @@ The following were not done or not checked:
 * The derates shift the setup, hold and clock-to-output arcs only. The
   combinational arcs from ``test_mode`` to ``scan_out`` and the clock tree
   path arcs keep their values without derate. A clock-to-output arc is one
-  table for the late and the early delay alike, and it is shifted by the
-  late derate, so a hold check at the chip that reads it is optimistic by
-  about twice the shift (some 32 ps on ``mo_s<k>_*`` at SS).
+  table for the late and the early delay alike. In the slow and typical
+  views it takes the late reading, so a hold check at the chip that reads
+  it is optimistic by about twice the shift (some 32 ps on ``mo_s<k>_*`` at
+  SS). In the fast views it takes the early reading (the derated earliest
+  arrival at the pin), so that hold at FF, where it binds, is not read too
+  well; a setup check at FF that reads it is optimistic by as much. On the
+  tile of the ``f167f40`` run the top read the hold of ``core_rdata[27]``
+  at FF at +10.8 ps with the late table, -14.8 ps with the early one, and
+  flat timing read -6.7 ps (``runs/signoff_f167f40.rst``).
 * The tile views that the top's own back end and sign-off read are those of
   ``make tile-eco``, without derates, so the top's sign-off reads the match
   inputs some 14 ps better than the layout has them at SS. The project's flat

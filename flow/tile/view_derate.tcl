@@ -104,6 +104,11 @@ proc port_arcs {clocks inputs} {
         if {[string is double -strict $setup]} {
           dict set arcs [get_full_name $port] $related rising_edge $edge [expr {$period - $setup}]
         }
+        # with a zero output delay the hold slack is the early arrival
+        set hold [get_property $port slack_min_$edge]
+        if {[string is double -strict $hold]} {
+          dict set arcs [get_full_name $port] $related rising_edge_early $edge $hold
+        }
       }
     }
     unset_input_delay -clock $clock $inputs
@@ -114,6 +119,18 @@ proc port_arcs {clocks inputs} {
 set derated [port_arcs $clocks $data_inputs]
 unset_timing_derate
 set bare [port_arcs $clocks $data_inputs]
+
+# A Liberty arc has one table for the early and the late delay, and the
+# next level's hold check reads the same clock-to-output as its setup check.
+# Given the late reading, the fast view let the top read the hold of a
+# tile output about twice the derate too well: in a make signoff run of
+# f167f40 the top's sign-off read its func FF hold at +13 ps or more, and
+# flat timing failed it at core_rdata[27] by -6.7 ps (launched at
+# u_stage3/cfg_rdata[27], clock-to-output 181 ps with the early derate). The
+# fast view serves the top's hold, and its setup has some 150 ps to spare,
+# so its output arcs take the early reading (the derated earliest arrival
+# at the pin); the slow and typical views keep the late one.
+set early_outputs [expr {$corner eq "fast"}]
 
 # the view, arc by arc
 set handle [open $::env(OUT_LIB)]
@@ -154,6 +171,12 @@ foreach line $lines {
       error "$::env(OUT_LIB): no reading for $pin $related $type $edge"
     }
     set delta [expr {[dict get $derated $pin $related $type $edge] - [dict get $bare $pin $related $type $edge]}]
+    if {$type eq "rising_edge" && $early_outputs} {
+      if {![dict exists $derated $pin $related rising_edge_early $edge]} {
+        error "$::env(OUT_LIB): no early reading for $pin $related $edge"
+      }
+      set delta [expr {[dict get $derated $pin $related rising_edge_early $edge] - [dict get $bare $pin $related $type $edge]}]
+    }
     if {$type ne "rising_edge"} {
       set error [expr {abs($numbers - [dict get $bare $pin $related $type $edge])}]
       set worst [expr {max($worst, $error)}]
@@ -180,5 +203,5 @@ set handle [open $::env(OUT_LIB).tmp w]
 puts -nonewline $handle [join $out "\n"]
 close $handle
 file rename -force $::env(OUT_LIB).tmp $::env(OUT_LIB)
-puts [format "derates: %d arcs shifted, %d check arcs matched the view within %.2f ps, %d macros held at 1.0" \
-  $shifted $checked $worst [llength $macros]]
+puts [format "derates: %d arcs shifted, %d check arcs matched the view within %.2f ps, %d macros held at 1.0, output arcs %s" \
+  $shifted $checked $worst [llength $macros] [expr {$early_outputs ? "early" : "late"}]]
