@@ -103,4 +103,12 @@ top     c4ae6f3  grt      +5.1      0          -0.7 (FF)    0                   
 top     c4ae6f3  route    +12.3     0          +1.5 (FF)    0          0         49,657        :doc:`signoff_c4ae6f3`
 top     c4ae6f3  eco      +17.4     0          +5.5 (FF)                         49,657        :doc:`signoff_c4ae6f3`
 top     c4ae6f3  signoff  +16.7     0          +5.1         0          0         2,379 (own)   :doc:`signoff_c4ae6f3`
+tile    f167f40  ir eco   +5.7      0          +1.3 (FF)    0          0         3,474         :doc:`signoff_f167f40`
+tile    116af4e  ir eco   +5.7      0          +3.9 (FF)    0          0         3,474         :doc:`signoff_f167f40`
+tile    116af4e  signoff  +7.3      0          +3.3         0          0         3,474         :doc:`signoff_f167f40`
+top     f167f40  cts      +3.4      0          +9.0 (FF)                         49,616        :doc:`signoff_f167f40`
+top     f167f40  grt      +9.7      0          +3.4 (FF)    0                    49,666        :doc:`signoff_f167f40`
+top     f167f40  route    +19.1     0          +4.1 (FF)    0          0         49,666        :doc:`signoff_f167f40`
+top     f167f40  eco      +19.1     0          +5.7 (FF)                         49,666        :doc:`signoff_f167f40`
+top     f167f40  signoff  +17.9     0          +4.2         0          0         2,388 (own)   :doc:`signoff_f167f40`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

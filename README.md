@@ -38,18 +38,19 @@ behaviour), `integration.rst` (the hand-off views and how to use them) and
 
 **Release 1.1 has not been made.** One `make -j 4 signoff` from a fresh
 clone of `c4ae6f3` (4 h 20 min, `runs/signoff_c4ae6f3.rst`) closed the
-match interface: its closed databases pass flat timing in all six
-sessions (match inputs +14.5 ps of setup at SS and +4.7 ps of hold at FF,
-every tile inside the offset window) and the top's own sign-off reads
-+16.7 ps of setup and +5.1 ps of hold. The run still failed, on three faults
-of the project's own, each fixed since in a commit that no whole run has
-yet built: the tile's shift port entry (`6cca64e`, configuration only;
-`mau_tile` then passed on the same layout), the tile abstract with which
-the top is routed, whose obstructions stopped 35 nm short of the routed
-tile's (`1c4d2a7`; `mau_top` failed `macros` on it and the top's repair
-stopped), and the tile repair's goal of 0.30% drop, missed at 0.314% on
-the rebuilt tile. No figure in the tables below comes from that run. The
-changes since release 1.0, with their reasons and figures, are recorded in
+match interface on its closed databases and failed on three faults of the
+project's own. A second `make -j 4 signoff`, of `f167f40` on that run's
+build (`runs/signoff_f167f40.rst`, a rehearsal, not a release), saw two of
+them cured (`mau_tile` and `mau_top`'s `macros`, the top repair's abstract
+check) and found three more, each fixed since: the tile repair's final
+slack check failed on a 3.5 ps loss of hold (hold padding of its own,
+`116af4e`; the repaired tile then reads 0.289% drop against the 0.30%
+goal), make kept the previous top's GDS (`bd72860`), and flat timing
+missed hold at FF by 6.7 ps at `core_rdata[27]`, a top register fed from
+a tile, which the top read 17.5 ps too well through the tile's fast view
+(the fast views' output arcs now take the early reading). No figure in the
+tables below comes from either run. The changes since release 1.0, with
+their reasons and figures, are recorded in
 `runs/match_interface.rst`:
 
 - The tile views that the top's tree, ECO, repair and sign-off read carry
@@ -75,7 +76,12 @@ changes since release 1.0, with their reasons and figures, are recorded in
   drivers that it listed before are outputs without a net, and the tiles'
   port nets were annotated already.
 - The tile repair's plan clears the nets whose stored wires caused the
-  DRT-1231 stop.
+  DRT-1231 stop; it straps the windows at 0.58 of the worst window's drop
+  (0.64 before), and pads hold of its own where its reroute costs more than
+  1 ps of hold.
+- The fast Liberty views' clock-to-output arcs take the early reading.
+- Every side output of a stage has an empty recipe, so that make reads its
+  new date.
 - A bench test drives a single-error count into saturation through the
   configuration port. Run as an extra bench of `mau_top`, it catches mutant
   19, which a release run, reading the main bench alone, still leaves.
@@ -174,34 +180,36 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 
 - **Release 1.1.** One `make -j 4 signoff` from a fresh clone of the head
   of `main`, started at the beginning of a session with nothing else on the
-  machine, is still to be run and recorded. The run of `c4ae6f3`
-  (`runs/signoff_c4ae6f3.rst`, 4 h 20 min) stopped on three faults of the
-  project's own; a run that passes would take about 6 h.
-- **The tile abstract fix** (`1c4d2a7`, obstructions widened to the whole
-  cell) has not been through a top build: it changes the top's routing over
-  the tiles' east margin, and `mau_top`'s `macros` check and the top's
-  repair are to be seen passing on it.
-- **The tile repair's goal** (0.30% drop after repair) was missed at 0.314%
-  on the rebuilt tile, whose drop before repair is 0.493% (release 1.0's
-  tile: 0.435%). The plan straps the windows at 0.64 of the worst window's drop, which
-  leaves about that share of it (2.21 mV, 0.316%). A plan at 0.58 on the
-  same tile (50 windows of 234 instead of 33, 31 strap runs a net) was
-  started after the run; its reroute still had 20 router markers 1 h
-  10 min in, and it was stopped unmeasured. The share, or the goal, is
-  still to be settled.
-- **Flat timing within `make signoff`.** On the closed databases of the
-  `c4ae6f3` run it passes all six sessions; the step in `make signoff`
-  reads the repaired databases, which that run did not build.
+  machine, is still to be run and recorded; a run that passes would take
+  about 6 h. The runs of `c4ae6f3` and `f167f40` found the faults named
+  under *Status*.
+- **The fast views' early output arcs** (`flow/tile/view_derate.tcl`) have
+  been through no whole top build. On the closed top of the `f167f40` run
+  the top then read `core_rdata[27]` at -14.8 ps of hold at FF where flat
+  timing reads -6.7 ps, and the top's ECO placed 53 delay cells, 4 of them
+  on `core_rdata`; `runs/signoff_f167f40.rst` gives what was measured of
+  that trial.
+- **The tile repair at 0.58** and its hold padding were built and signed
+  off in a build of their own beside the `f167f40` run (0.289% drop, 8
+  cells added), not within `make signoff`, and the top's repair has not
+  been built with that repaired tile.
+- **Flat timing within `make signoff`** has not passed: in the `f167f40`
+  run it failed at FF on the hold named under *Status*; every other
+  session passed, and the match interface with them (+15.8 ps of setup at
+  SS, +3.3 ps of hold at FF).
 - **Mutant 19** is caught only by an extra bench, which a release run does
-  not read; the main bench would need about 3 minutes more of RTL
-  simulation, and eight netlist runs of it, to catch it.
+  not read. Its run (`+test=saturation`) drives 65,535 single errors
+  through the configuration port, about 100 ns each, and takes 162 s in
+  the RTL bench, against sign-off's 40 s for all runs of the main bench,
+  which gate-level simulation repeats eight times. The count cannot be
+  preloaded from the bench, since sign-off's bench may not reach inside the
+  design.
 - **Hand-off of the repaired top.** Two hand-off runs from scratch on the
-  rebuilt databases of the `c4ae6f3` run (the repaired tile and, since the
-  top's repair did not build, the closed top) wrote byte-identical
-  folders, views, manifests and work files alike, and both passed
-  HANDOFF-CHECK at both blocks; the first run of release 1.0 that wrote
-  other top views was not seen again. The repaired top has not been handed
-  off.
+  rebuilt databases of the `c4ae6f3` run (the repaired tile and the closed
+  top) wrote byte-identical folders and passed HANDOFF-CHECK at both
+  blocks. In the `f167f40` run the hand-off of the repaired top, with the
+  closed tile, passed HANDOFF-CHECK at both blocks. The repaired top with
+  the repaired tile has not been handed off.
 
 Known weaknesses beyond `signoff/pending`:
 
@@ -210,10 +218,12 @@ Known weaknesses beyond `signoff/pending`:
   that the tile sees in the block.
 - The top's repair partly works on sign-off's model, which draws each
   tile's current at the midpoint of its supply pins.
-- The views' clock-to-output tables carry the late derate, and a hold check
-  at the next level reads the same table as the early delay, so it is
-  optimistic by about twice the derate (`doc/integration.rst`). Flat timing
-  does not use the views.
+- A view's clock-to-output table serves the early and the late delay
+  alike. The slow and typical views carry the late reading, so a hold check
+  at the next level that reads them is optimistic by about twice the
+  derate; the fast views carry the early reading, so a setup check at FF
+  is optimistic by as much (`doc/integration.rst`). Flat timing does not
+  use the views.
 - OpenSTA gives no common-path credit between a port budget's reference
   register and the register at the other end, so the 5% derates are paid on
   both whole clock insertions at every port.
