@@ -30,12 +30,17 @@ tile repair                stopped on its final slack check (below)
 ``mau_tile_ir_eco``        not run in the make run (the repair did not build)
 top repair                 built with the closed tile; TILE-LEF PASS (1,174 pins,
                            12 obstructions)
-``mau_top_ir_eco``         SIGNOFF PASS, 30 checks with ``--record`` (closed tile),
-                           drop 1.147%
+``mau_top_ir_eco``         SIGNOFF PASS with the closed tile: 30 checks with
+                           ``--record``, then 31 with ``--release``; drop 1.147%
 own checks                 PASS but ``flat-timing`` (below): xcheck, scan at the
                            tile (8 chains), the top (8) and the block (72),
                            skew (block 72.7 ps at FF), cell share at both levels,
-                           hand-off (HANDOFF-CHECK PASS at both blocks)
+                           hand-off (HANDOFF-CHECK PASS at both blocks), supply
+                           at the clock cells (1.276% at a tile's, 1.147% at the
+                           top's, within 1.6%)
+whole run                  4 h 36 min (``real 4:36:03``), 4 steps failed:
+                           ``mau_top``, the tile repair and its sign-off,
+                           ``flat_timing``
 ========================== ==================================================
 
 Tile repair at 0.58
@@ -138,9 +143,16 @@ With it, the top's ECO on this run's ``6_final`` placed 53 delay cells: 4 on
 ``core_rdata[24,26,27,30]`` (HB2 on the three that flat timing fails, with
 about 300 ps of setup slack) and 49 on ``hv_out_data`` and hop registers
 whose fast hold fell under the 5 ps margin (about 680 ps of setup slack).
-The flat reading of that trial is under *Trial* below.
+That trial is described under *Trial* below; it ended unmeasured.
 
 Trial
 -----
 
-See the table of runs for the result of the trial, where one was reached.
+The trial ran the top's ECO stage (``flow/top/eco.tcl``, unchanged, its 5 ps
+hold margin) on this run's ``6_final`` with the tile's fast view written
+with the early output arcs, in a folder of its own. Its detailed route of
+the 108 changed nets read 47 markers after the first iteration and 2 after
+the second, then 21 to 22 again in the third, 50 min after its start; the
+route, its extraction and the flat reading had not ended when this record
+was written, so the trial gives no flat figure. What stands is the placement
+of the cells named above and the reading of the views, not a closed top.

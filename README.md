@@ -187,8 +187,8 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
   been through no whole top build. On the closed top of the `f167f40` run
   the top then read `core_rdata[27]` at -14.8 ps of hold at FF where flat
   timing reads -6.7 ps, and the top's ECO placed 53 delay cells, 4 of them
-  on `core_rdata`; `runs/signoff_f167f40.rst` gives what was measured of
-  that trial.
+  on `core_rdata`; that trial's route had not ended at the time of
+  writing, so it has no flat figure (`runs/signoff_f167f40.rst`).
 - **The tile repair at 0.58** and its hold padding were built and signed
   off in a build of their own beside the `f167f40` run (0.289% drop, 8
   cells added), not within `make signoff`, and the top's repair has not
