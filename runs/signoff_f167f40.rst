@@ -126,13 +126,13 @@ from ``clkbuf_1_1_1_clk_regs`` at x = 285 um to leaves down to x = 128 um:
 the tile through its fast view, whose clock-to-output arcs carry the late
 derate. Read by the top's own scripts on the closed top at FF:
 
-=========================================== ===============
-tile view at FF                              core_rdata[27] hold
-=========================================== ===============
+================================================ ===================
+tile view at FF                                  core_rdata[27] hold
+================================================ ===================
 as written (output arcs from the late reading)   +10.8 ps
 output arcs from the early reading               -14.8 ps
 flat timing (tile netlists and parasitics)       -6.7 ps
-=========================================== ===============
+================================================ ===================
 
 The late view read this hold 17.5 ps too well; the early one reads it 8.1
 ps too poorly (the early table of ``cfg_rdata[27]`` is 27 ps under the late
