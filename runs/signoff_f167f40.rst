@@ -151,8 +151,10 @@ Trial
 The trial ran the top's ECO stage (``flow/top/eco.tcl``, unchanged, its 5 ps
 hold margin) on this run's ``6_final`` with the tile's fast view written
 with the early output arcs, in a folder of its own. Its detailed route of
-the 108 changed nets read 47 markers after the first iteration and 2 after
-the second, then 21 to 22 again in the third, 50 min after its start; the
-route, its extraction and the flat reading had not ended when this record
-was written, so the trial gives no flat figure. What stands is the placement
+the 108 changed nets read 47 markers after the first iteration, 2 after
+the second and 49 after the third, 65 min after its start, where the same
+stage of the run itself had ended in 40 min; the route, its extraction and
+the flat reading had not ended when this record was written, so the trial
+gives no flat figure, and a route that does not settle is a risk for the
+next whole run. What stands is the placement
 of the cells named above and the reading of the views, not a closed top.
