@@ -30,12 +30,24 @@ report_check_types -max_slew -max_capacitance -violators > $reports/4_1_shift_el
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_UM)
 
-# hold, with the kit's delay cells as in the tree stage
+# hold, with the kit's delay cells as in the tree stage, on the paths that
+# shift alone has. A scan flop captures SI in shift, and the path to its D
+# pin is a functional path with the same clocks, which the functional
+# stages repair at their own margin and sign-off reads in func mode. With
+# the tile's fast view reading the early clock-to-output, 697 such D pins
+# (tile outputs into the hop registers, +11 to +15 ps after the tree) came
+# within this stage's 15 ps margin, and their padding overran the 5% cap
+# (RSZ-0060 after 872 buffers), where 204 endpoints had needed it before.
+# So the D pins of scan flops are left out of this stage's repair only; the
+# exception is removed again before the stage's reports.
+set scan_d_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+set_false_path -hold -to $scan_d_pins
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_hold_keeping_match_inputs -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
 set_dont_use $delay_cells
 repair_hold_keeping_match_inputs -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
+reset_path -hold -to $scan_d_pins
 
 detailed_placement
 optimize_mirroring
