@@ -47,7 +47,7 @@ unset_dont_use $delay_cells
 repair_hold_keeping_match_inputs -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
 set_dont_use $delay_cells
 repair_hold_keeping_match_inputs -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
-reset_path -hold -to $scan_d_pins
+unset_path_exceptions -hold -to $scan_d_pins
 
 detailed_placement
 optimize_mirroring
