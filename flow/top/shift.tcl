@@ -38,8 +38,13 @@ repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN
 # (tile outputs into the hop registers, +11 to +15 ps after the tree) came
 # within this stage's 15 ps margin, and their padding overran the 5% cap
 # (RSZ-0060 after 872 buffers), where 204 endpoints had needed it before.
-# So the D pins of scan flops are left out of this stage's repair only; the
-# exception is removed again before the stage's reports.
+# So the D pins of scan flops are left out of this stage's repair. The
+# exception stays for the stage's reports, which therefore read shift's own
+# paths: unset_path_exceptions -hold -to these pins also took off the
+# constraints' hold false paths between cfg_clk and clk to the same pins
+# (the reports then read -349.7 ps of hold at SS on clock crossings). The
+# database carries no constraint, so the later stages and sign-off read
+# the D pins as the constraints give them.
 set scan_d_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
 set_false_path -hold -to $scan_d_pins
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}]
@@ -47,7 +52,6 @@ unset_dont_use $delay_cells
 repair_hold_keeping_match_inputs -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
 set_dont_use $delay_cells
 repair_hold_keeping_match_inputs -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
-unset_path_exceptions -hold -to $scan_d_pins
 
 detailed_placement
 optimize_mirroring
