@@ -111,4 +111,15 @@ top     f167f40  grt      +9.7      0          +3.4 (FF)    0                   
 top     f167f40  route    +19.1     0          +4.1 (FF)    0          0         49,666        :doc:`signoff_f167f40`
 top     f167f40  eco      +19.1     0          +5.7 (FF)                         49,666        :doc:`signoff_f167f40`
 top     f167f40  signoff  +17.9     0          +4.2         0          0         2,388 (own)   :doc:`signoff_f167f40`
+tile    0bfc312  cts      +2.4      0          -0.9 (FF)                         3,451         :doc:`signoff_0bfc312`
+tile    0bfc312  grt      +15.8     0          +2.0 (FF)    0                    3,467         :doc:`signoff_0bfc312`
+tile    0bfc312  route    +9.4      0          -4.2 (FF)    0          0         3,467         :doc:`signoff_0bfc312`
+tile    0bfc312  eco      +3.1      0          +3.3 (FF)                         3,499         :doc:`signoff_0bfc312`
+tile    0bfc312  signoff  +4.6      0          +2.5         0          0         3,477         :doc:`signoff_0bfc312`
+top     0bfc312  cts      +2.3      0          +5.9 (FF)                         49,728        :doc:`signoff_0bfc312`
+top     0bfc312  shift                                                           stopped       :doc:`signoff_0bfc312`
+tile    1c82b1c  ir eco   +2.8      0          +2.4 (FF)    0          0                       :doc:`signoff_0bfc312`
+top     1c82b1c  grt      -1.1      -1.1       -19.2 (FF)   0                    49,797        :doc:`signoff_0bfc312`
+top     1c82b1c  route    +0.4      0          -18.8 (FF)   0          0         49,797        :doc:`signoff_0bfc312`
+top     1c82b1c  eco      +10.0     0          +1.9 (FF)               0         49,801        :doc:`signoff_0bfc312`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

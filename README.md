@@ -36,8 +36,19 @@ behaviour), `integration.rst` (the hand-off views and how to use them) and
 
 ## Status
 
-**Release 1.1 has not been made.** One `make -j 4 signoff` from a fresh
-clone of `c4ae6f3` (4 h 20 min, `runs/signoff_c4ae6f3.rst`) closed the
+**Release 1.1 has not been made.** Its run, one `make -j 4 signoff` from
+a fresh clone of `0bfc312` with an empty `build/` and the locked limits
+beside it, stopped after 1 h 58 min in the top's shift stage
+(`runs/signoff_0bfc312.rst`): `mau_tile` had passed sign-off (27 checks),
+and the stage's hold repair ran out of its 5% cap, since the tile's early
+fast view put 697 functional D pins of scan flops within its margin. The
+stage now leaves those pins to the functional stages. Rerun in the same
+clone as a rehearsal, the top then routed, and its ECO placed 54 delay
+cells and routed in one pass, but flat timing of the closed databases
+failed hold at FF by 0.4 ps on seven match inputs of `u_stage7`, and the
+routed top's spine registers spread over 102.6 ps at SS; both are
+described under *What is open*. Before it, one `make -j 4 signoff` from a
+fresh clone of `c4ae6f3` (4 h 20 min, `runs/signoff_c4ae6f3.rst`) closed the
 match interface on its closed databases and failed on three faults of the
 project's own. A second `make -j 4 signoff`, of `f167f40` on that run's
 build (`runs/signoff_f167f40.rst`, a rehearsal, not a release), saw two of
@@ -80,6 +91,8 @@ their reasons and figures, are recorded in
   (0.64 before), and pads hold of its own where its reroute costs more than
   1 ps of hold.
 - The fast Liberty views' clock-to-output arcs take the early reading.
+- The top's shift stage repairs hold only on the paths that shift alone
+  has, and leaves the D pins of scan flops to the functional stages.
 - Every side output of a stage has an empty recipe, so that make reads its
   new date.
 - A bench test drives a single-error count into saturation through the
@@ -181,18 +194,36 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 - **Release 1.1.** One `make -j 4 signoff` from a fresh clone of the head
   of `main`, started at the beginning of a session with nothing else on the
   machine, is still to be run and recorded; a run that passes would take
-  about 6 h. The runs of `c4ae6f3` and `f167f40` found the faults named
-  under *Status*.
-- **The fast views' early output arcs** (`flow/tile/view_derate.tcl`) have
-  been through no whole top build. On the closed top of the `f167f40` run
-  the top then read `core_rdata[27]` at -14.8 ps of hold at FF where flat
-  timing reads -6.7 ps, and the top's ECO placed 53 delay cells, 4 of them
-  on `core_rdata`; that trial's route had not ended at the time of
-  writing, so it has no flat figure (`runs/signoff_f167f40.rst`).
+  about 6 h. The runs of `c4ae6f3`, `f167f40` and `0bfc312` found the
+  faults named under *Status*.
+- **Flat hold at FF on the east tiles' match inputs.** With the fast
+  views' early output arcs through a whole top build (the rehearsal after
+  the `0bfc312` run), `core_rdata` no longer fails, but the four tiles of
+  the east half (stages 4 to 7) are clocked 13.5 to 14.3 ps after the
+  spine's mean at FF, against 6.5 to 7.2 ps for the west half, while at SS
+  all eight lie within 3 ps. Flat timing then reads their match inputs'
+  hold at -0.4 to +0.5 ps at FF (seven inputs of `u_stage7` negative), and
+  the top, through the tile's early fast view, 2 to 5 ps better. The top
+  ECO's trim, aiming at 8 ps at both corners, stopped 7.1 ps from its
+  target: the east lines carry three BUFx2 delay cells and the west lines
+  two, and the trim's threshold voltage swaps (the east line in SLVT)
+  balance them at SS but leave the east pins 7.5 ps late at FF. The
+  lines need equal depth; no change has been made for it yet.
+- **Spine skew.** In the same build the routed top's spine registers
+  spread over 102.6 ps at SS (74.1 ps in the `f167f40` run): the three
+  latest hang behind a leaf delay cell at the far end of
+  `clknet_1_0_1_clk_regs`, a register-tree net of 26 loads over 135 um
+  (275 um of wire), whose delay rose from 96.3 to 113.6 ps at SS with the
+  slew at that end. The net on the other side, `clknet_1_1_1_clk_regs`,
+  caused the `core_rdata` hold miss of the `f167f40` run. `make skew`
+  judges the block against 100 ps; it was not run on this build.
 - **The tile repair at 0.58** and its hold padding were built and signed
   off in a build of their own beside the `f167f40` run (0.289% drop, 8
-  cells added), not within `make signoff`, and the top's repair has not
-  been built with that repaired tile.
+  cells added). Within `make signoff`, in the rehearsal after the `0bfc312`
+  run, the repair routed 2,405 nets in one process to 0 markers and needed
+  no padding (+2.8 ps setup, +2.4 ps hold at FF); its sign-off had not
+  ended when that record was written, and the top's repair has not been
+  built with a repaired tile in this design state.
 - **Flat timing within `make signoff`** has not passed: in the `f167f40`
   run it failed at FF on the hold named under *Status*; every other
   session passed, and the match interface with them (+15.8 ps of setup at
