@@ -167,7 +167,30 @@ east pins 7.5 ps late. A threshold voltage
 trim alone cannot balance lines of unequal depth at both corners; the
 east lines need the same number of delay cells as the west.
 
-SESSIONS_REST
+The func session at SS failed setup, and the one at TT passed::
+
+   func ss: setup_wns_ps -15.1, setup_tns_ps -22.3, hold_wns_ps 16.0,
+            match_input_setup_ps 11.0, match_input_hold_ps 40.0: FAIL
+            u_stage7/u_cfg_store.bus_wdata[19]$_DFF_P_/D   -15.1
+            u_stage6/u_cfg_store.bus_wdata[19]$_DFF_P_/D    -4.8
+            u_hop0.u_gate.u_icg/ENA                         -2.5
+   func tt: setup_wns_ps 104.2, hold_wns_ps 9.8,
+            match_input_setup_ps 104.2, match_input_hold_ps 18.1: PASS
+
+The worst path launches at the top's ``bus_wdata[19]`` register, whose
+clock reaches it at 557.8 ps at SS, 86 ps after the spine's mean: the
+leaf buffer ``clkbuf_leaf_3_clk_regs``, at the far west end of
+``clknet_1_0_1_clk_regs``, takes 142.4 ps from the slew at the end of that
+net. The same net puts the three latest spine registers 22 ps after the
+rest (above), and its twin ``clknet_1_1_1_clk_regs`` made the late capture
+of ``core_rdata`` in the ``f167f40`` run. Each of the two level-1 nets of
+the top's register tree drives 26 loads spread over 135 um from one
+BUFx16f; the tree stage's leaf and sibling repairs work below them. That
+net, not the tile or its budgets, is what the rebuilt top must change:
+more level-1 drivers, each over a shorter span, so that no leaf sits at
+the end of a 275 um clock wire.
+
+The shift sessions were still running when this record was written.
 
 Not run
 -------

@@ -46,7 +46,8 @@ stage now leaves those pins to the functional stages. Rerun in the same
 clone as a rehearsal, the top then routed, and its ECO placed 54 delay
 cells and routed in one pass, but flat timing of the closed databases
 failed hold at FF by 0.4 ps on seven match inputs of `u_stage7`, and the
-routed top's spine registers spread over 102.6 ps at SS; both are
+routed top's spine registers spread over 102.6 ps at SS, which also
+failed flat setup at SS by 15.1 ps on a configuration input; both are
 described under *What is open*. Before it, one `make -j 4 signoff` from a
 fresh clone of `c4ae6f3` (4 h 20 min, `runs/signoff_c4ae6f3.rst`) closed the
 match interface on its closed databases and failed on three faults of the
@@ -216,7 +217,13 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
   (275 um of wire), whose delay rose from 96.3 to 113.6 ps at SS with the
   slew at that end. The net on the other side, `clknet_1_1_1_clk_regs`,
   caused the `core_rdata` hold miss of the `f167f40` run. `make skew`
-  judges the block against 100 ps; it was not run on this build.
+  judges the block against 100 ps; it was not run on this build. The same
+  net launches `bus_wdata[19]` 86 ps after the spine's mean at SS (its far
+  leaf buffer takes 142.4 ps), and flat timing at SS failed setup by
+  15.1 ps at `u_stage7/u_cfg_store.bus_wdata[19]`. Each of the register
+  tree's two level-1 nets drives 26 loads over 135 um from one BUFx16f;
+  the tree needs more level-1 drivers over shorter spans. No change has
+  been made for it yet.
 - **The tile repair at 0.58** and its hold padding were built and signed
   off in a build of their own beside the `f167f40` run (0.289% drop, 8
   cells added). Within `make signoff`, in the rehearsal after the `0bfc312`
