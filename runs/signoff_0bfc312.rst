@@ -24,6 +24,8 @@ tile flow                  closed: after the ECO +3.1 ps setup at SS, +3.3 ps
                            hold at FF
 ``mau_tile``               SIGNOFF PASS, 27 checks (``--record``); setup
                            +4.6 ps, hold +2.5 ps, 21.545 mW
+``mau_tile_ir_eco``        in the rehearsal: SIGNOFF PASS, 28 checks with
+                           ``--record``
 top shift stage            stopped on RSZ-0060 (below); fixed in ``eab59a3``,
                            ``1c82b1c`` and ``631d595``
 everything after it        not run in the release attempt
@@ -190,7 +192,8 @@ net, not the tile or its budgets, is what the rebuilt top must change:
 more level-1 drivers, each over a shorter span, so that no leaf sits at
 the end of a 275 um clock wire.
 
-The shift sessions were still running when this record was written.
+The shift sessions passed at SS, TT and FF (hold +16.0, +9.8 and +3.3
+ps), and ``make flat-timing`` ended ``FLAT-TIMING FAIL: 2 of 6 sessions``.
 
 Not run
 -------
