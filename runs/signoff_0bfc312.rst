@@ -25,7 +25,10 @@ tile flow                  closed: after the ECO +3.1 ps setup at SS, +3.3 ps
 ``mau_tile``               SIGNOFF PASS, 27 checks (``--record``); setup
                            +4.6 ps, hold +2.5 ps, 21.545 mW
 ``mau_tile_ir_eco``        in the rehearsal: SIGNOFF PASS, 28 checks with
-                           ``--record``
+                           ``--record``, then 29 with ``--release``; setup
+                           +5.1 ps, hold +2.4 ps, 21.598 mW
+``mau_top``                in the rehearsal: had not ended when this record
+                           was written, 51 min in
 top shift stage            stopped on RSZ-0060 (below); fixed in ``eab59a3``,
                            ``1c82b1c`` and ``631d595``
 everything after it        not run in the release attempt

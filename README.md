@@ -227,9 +227,9 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 - **The tile repair at 0.58** and its hold padding were built and signed
   off in a build of their own beside the `f167f40` run (0.289% drop, 8
   cells added). Within `make signoff`, in the rehearsal after the `0bfc312`
-  run, the repair routed 2,405 nets in one process to 0 markers and needed
-  no padding (+2.8 ps setup, +2.4 ps hold at FF); its sign-off had not
-  ended when that record was written, and the top's repair has not been
+  run, the repair routed 2,405 nets in one process to 0 markers, needed
+  no padding, and passed sign-off with `--record` and then `--release`
+  (29 checks; +5.1 ps setup, +2.4 ps hold); the top's repair has not been
   built with a repaired tile in this design state.
 - **Flat timing within `make signoff`** has not passed: in the `f167f40`
   run it failed at FF on the hold named under *Status*; every other
