@@ -123,7 +123,7 @@ follows.
    * - item
      - decision
    * - shift-mode relation of the two tester clocks
-     - Timed as asynchronous, as in ``func``.
+     - The tester drives both in one phase, with their rising edges within 4 ns of each other at the pins, and they are timed together. The lockup latch on the top's chain takes up the offset.
    * - scan-port budgets in ``func``
      - Scan ports are held constant by ``test_mode`` and ``scan_en`` case analysis, and carry only shift budgets.
    * - chain order around synchronizers

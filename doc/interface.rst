@@ -11,7 +11,9 @@ Clocks and resets
 
 ``clk`` runs every pipeline, the configuration words, the scrubbers, the error
 collection and the core side of the configuration bridge. ``cfg_clk`` runs the
-host side of the configuration port. The two clocks are asynchronous.
+host side of the configuration port. The two clocks are asynchronous. Both
+run at their rated periods, which the reset lengths and the crossing windows
+below assume.
 
 ``rst_n`` is the core reset and ``cfg_rst_n`` the configuration reset. Both are
 active low and asynchronous at the top's pins. Each passes through a two-flop
@@ -47,16 +49,17 @@ but still reaches the core is stretched on its way to the host side (see
 `Core reset against a transfer`_), so it is never missed there.
 
 While the core is in reset, or the host side has seen it in reset, no
-configuration access is accepted. From the third ``cfg_clk`` edge after
-``cfg_rst_n`` falls until the host side leaves reset, ``cfg_ack`` is low. An
-access whose ``cfg_ack`` was due within those three edges may still be
-acknowledged. Vectors in flight when the core reset starts are lost, and no
-``hv_out_valid`` or ``mo_s<k>_valid`` is high while the core is in reset. A
-vector on ``hv_in_*`` at the fifth ``clk`` edge after ``rst_n`` rises, or at
-any later edge, is accepted. One at an earlier edge may be dropped. A vector
-is dropped or kept whole. Header data and operand registers have no
-reset, so ``hv_out_data`` is undefined until the first valid vector leaves the
-block.
+configuration access is accepted. From the third or fourth ``cfg_clk`` edge
+after ``cfg_rst_n`` falls until the host side leaves reset, ``cfg_ack``,
+``cfg_rdata`` and ``cfg_err`` are low. An access whose ``cfg_ack`` was due
+before then may still be acknowledged. Vectors in flight when the core reset
+starts are lost. ``hv_out_valid`` and every ``mo_s<k>_valid`` are low from
+the fourth or fifth ``clk`` edge after ``rst_n`` falls, and stay low while the
+core is in reset. A vector on ``hv_in_*`` at the fifth ``clk`` edge after
+``rst_n`` rises, or at any later edge, is accepted. One at an earlier edge may
+be dropped. A vector is dropped or kept whole. Header data and operand
+registers have no reset, so ``hv_out_data`` is undefined until the first valid
+vector leaves the block.
 
 Top ports
 ---------
@@ -263,11 +266,12 @@ Inside, the host side captures the address, data and direction into
 into ``clk``. The core side performs the access, holds the read data and
 raises an internal acknowledge, which is synchronized back. The host side
 captures the read data when the synchronized acknowledge rises, lowers the
-internal request, and raises ``cfg_ack`` one cycle later. An access takes
-5 ``cfg_clk`` edges from ``cfg_req`` to ``cfg_ack`` when the core side is
+internal request, and raises ``cfg_ack`` one cycle later. An access to
+``STATUS`` is answered by the host side alone, in 2 ``cfg_clk`` edges from
+``cfg_req`` to ``cfg_ack``, and any other access takes 5 when the core side is
 idle. ``cfg_rdata`` is loaded a cycle before ``cfg_ack`` rises and is valid
-while ``cfg_ack`` is high. It is 0 for a write, and 0 between accesses. ``cfg_err`` passes a two-flop synchronizer
-into ``cfg_clk``.
+while ``cfg_ack`` is high. It is 0 for a write, and 0 between accesses.
+``cfg_err`` passes a two-flop synchronizer into ``cfg_clk``.
 
 After a core reset, the core side accepts a request only once it has seen the
 internal request low. A request left high across a core reset is therefore
@@ -300,12 +304,16 @@ acknowledge for an access that it has not requested. The host can read
 are released together, ``STATUS.core_reset`` is set within three ``cfg_clk``
 cycles of the host side leaving reset, because the host side still sees the
 stretched indication, and a read of ``STATUS`` in those cycles may return 0.
-The bit stays clear only if ``cfg_rst_n`` is released more than 32 ``clk``
-cycles plus three ``cfg_clk`` cycles after the core has left reset.
+The bit is set if ``cfg_rst_n`` is released less than 32 ``clk`` cycles minus
+four ``cfg_clk`` cycles after the core has left reset, and stays clear if it
+is released more than 33 ``clk`` cycles minus two ``cfg_clk`` cycles after.
 
 A configuration reset in the middle of a transfer abandons it. ``cfg_ack``
-does not rise, and whether a write was performed is not defined. The host
-side accepts the next request once the internal acknowledge is low.
+does not rise for it, and whether a write was performed is not defined. The
+host side accepts the next request once the internal acknowledge is low. A
+request raised while the host side is in reset is taken once it leaves reset.
+A request held high through a configuration reset is taken as a new access
+once the host side leaves reset, so a write may be performed twice.
 
 Address map
 -----------
@@ -387,8 +395,8 @@ index    name             access description
                                  saturating at 0xFFFF; any write clears it
 ======== ================ ====== ================================================
 
-Other indices read 0 and ignore writes. RW1C bits are cleared by writing 1
-and unchanged by writing 0.
+Other indices read 0 and ignore writes. Bits that the table does not name
+read 0. RW1C bits are cleared by writing 1 and unchanged by writing 0.
 
 ``INJECT`` holds two bit positions of a codeword:
 

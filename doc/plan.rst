@@ -116,13 +116,14 @@ Top
 * Header retime: one bank of 385 flops on each of the nine hops (port to
   stage 0, between stages, stage 7 to port). Valid bits are reset and
   clocked every cycle, data bits are gated by the incoming valid.
-* Configuration port: a four-phase handshake in ``cfg_clk``. The request is
-  synchronized into ``clk``. Address and data are held in ``cfg_clk``
-  registers and taken by the core side as a qualified crossing. The core side
-  performs one tile or top register access, holds the read data and raises
-  an acknowledge, which is synchronized back. The host side captures the
-  read data when the synchronized acknowledge rises and raises ``cfg_ack`` a
-  cycle later. Every output of the port leaves a ``cfg_clk`` flop.
+* Configuration port: a four-phase handshake in ``cfg_clk``. The host side
+  holds ``STATUS`` and answers an access to it alone. For any other address
+  the request is synchronized into ``clk``. Address and data are held in
+  ``cfg_clk`` registers and taken by the core side as a qualified crossing.
+  The core side performs one tile or top register access, holds the read
+  data and raises an acknowledge, which is synchronized back. The host side
+  captures the read data when the synchronized acknowledge rises and raises
+  ``cfg_ack`` a cycle later. Every output of the port leaves a ``cfg_clk`` flop.
 * Configuration bus: registered address, write data, ``INJECT`` pattern and
   per-tile write and read strobes from the bridge to every tile. Read data
   returns along a chain from tile to tile, each stage ORing in its own, so
@@ -139,26 +140,29 @@ Top
 Clocks, modes and scan
 ----------------------
 
-======== ========== ========== ==================================================
+======== ========== ========== =========================================================
 clock    func       shift      source
-======== ========== ========== ==================================================
+======== ========== ========== =========================================================
 clk      943 ps     10 ns      ``clk`` pin, core tree
-cfg_clk  8 ns       10 ns      ``cfg_clk`` pin, top only, asynchronous to ``clk``
-======== ========== ========== ==================================================
+cfg_clk  8 ns       10 ns      ``cfg_clk`` pin, top only, asynchronous to ``clk`` in func
+======== ========== ========== =========================================================
 
 Uncertainty is 28 ps for setup and 8 ps for hold. Cells and nets carry 5% OCV
-derates, early and late. In ``shift`` both clocks come from the tester at
-10 ns. They are timed as asynchronous in ``shift`` as in ``func``, since the
-tester does not fix their phase. Scan capture is not a separate sign-off
+derates, early and late. In ``shift`` the tester drives both clocks at 10 ns
+in one phase, with their rising edges within 4 ns of each other at the pins,
+and the two are timed together. Scan capture is not a separate sign-off
 mode.
 
 Every flop is a scan flop (``SDFH*``). The flow swaps them in with an
 OpenDB script, since ``scan_replace`` fails on ASAP7, and stitches them by
 location into eight balanced chains in each tile and eight in the top. The
 top's ``cfg_clk`` flops lie at the head of one chain, with a ``DLLx1``
-lockup latch before the first ``clk`` flop. No chain ends on the first stage
-of a synchronizer. Scan outputs are gated by ``test_mode``. The clock gates
-take ``scan_en`` as their test enable.
+lockup latch before the first ``clk`` flop. The latch is open while
+``cfg_clk`` is low, so the first ``clk`` flop takes the right bit while its
+edge lies within about half a shift period of the ``cfg_clk`` edge (about
+4.5 ns either way at the pins, after the insertion delay of both trees). No
+chain ends on the first stage of a synchronizer. Scan outputs are gated by
+``test_mode``. The clock gates take ``scan_en`` as their test enable.
 
 The top's clock tree drives the tile ``clk`` pins and the spine flops, and is
 balanced against the insertion delay that the tile's timing view gives. A
