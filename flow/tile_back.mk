@@ -1,7 +1,11 @@
 # clock tree
 # setup is repaired at the slow corner and hold at the fast one, both loaded
+# Hold is repaired to a margin that the stage must meet at the fast corner.
+# Each ps of padding at FF costs a match input about 2.2 ps of setup at SS:
+# at 5 ps mi_data[69] read -8.5 ps of setup at the stage's end, at 4 ps every
+# match input still met it.
 TILE_CORNERS := slow fast
-TILE_HOLD_MARGIN_PS := 10
+TILE_HOLD_MARGIN_PS := 4
 
 .PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-back tile-signoff-layout
 tile-cts: $(TILE)/4_cts.odb

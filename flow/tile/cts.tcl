@@ -113,13 +113,21 @@ set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 set other_vt [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
 set_dont_use $other_vt
 unset_dont_use $delay_cells
-repair_timing -hold -max_buffer_percent 40
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 set_dont_use $delay_cells
-repair_timing -hold -max_buffer_percent 40
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 unset_dont_use $other_vt
 
 detailed_placement
 optimize_mirroring
+
+# Legalizing moves the padding and takes a picosecond or so of hold from it,
+# so the endpoints that it took below the margin are repaired once more.
+estimate_parasitics -placement
+set_dont_use $other_vt
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+unset_dont_use $other_vt
+detailed_placement
 check_placement -verbose
 global_connect
 
@@ -128,4 +136,16 @@ report_corners $reports/4_cts
 report_latency_spread $reports/4_cts_latency.txt
 summarize $reports/4_cts_summary.txt
 
+# hold margin at the fast corner after the repair, to the summary's 0.1 ps
+set fast_hold [expr {round([sta::worst_slack -corner fast -min] * 10) / 10.0}]
+set summary [open $reports/4_cts_summary.txt a]
+puts $summary [format "hold_margin_ps %.1f fast_hold_after_repair_ps %.1f" $::env(HOLD_MARGIN_PS) $fast_hold]
+close $summary
+
 write_db $::env(OUT_DB)
+
+if {$fast_hold < $::env(HOLD_MARGIN_PS)} {
+  report_checks -path_delay min -corner fast -group_path_count 5 -format end
+  error [format "hold at the fast corner is %.1f ps after the repair, below the %.1f ps margin" \
+    $fast_hold $::env(HOLD_MARGIN_PS)]
+}
