@@ -343,10 +343,9 @@ the chip keeps 613 ps of the cycle for the commit vector, 470 ps for
 
 In functional operation ``scan_en`` and ``test_mode`` must be 0. The
 functional constraints then hold ``scan_in`` and ``scan_out`` at 0 as well,
-so the scan ports are timed in shift only. Sign-off of ``7_eco`` of
-``3cdfa8c`` read the worst setup slack at +3.2 ps (func, SS) and the worst
-hold at +8.9 ps (FF), through tile views without derates (see `Limits of the
-views`_).
+so the scan ports are timed in shift only. The top's sign-off reads the
+tiles through their views, which carry the constraints' derates (see
+`Limits of the views`_).
 
 Match memory clusters
 ---------------------
@@ -378,35 +377,31 @@ the words, and enables the gateway last.
 Power
 -----
 
-The block takes VDD and VSS from a bump array over the whole die, 16 um pads
-at 50 um per rail, the VSS array offset from the VDD array by 25 um in x and
-y. The positions are those of ``build/top/reports/2_2_bumps.csv``, written by
+The block takes VDD and VSS from one bump array over the whole die, 16 um
+pads at 50 um pitch, VDD and VSS on alternating sites, so that each bump's
+nearest neighbours, 50 um away, are of the other rail. The positions are
+those of ``build/top/reports/2_2_bumps.csv``, written by
 ``flow/top/pdn.tcl``:
 
-===== ====== ================================== ==========================
-rail  bumps  pad centers, x (um)                pad centers, y (um)
-===== ====== ================================== ==========================
-VDD   27     19.024 + 50 i, i = 0 to 8          17.150, 67.150, 117.150
-VSS   24     44.024 + 50 i, i = 0 to 7          42.150, 92.150, 142.150
-===== ====== ================================== ==========================
+===== ====== ================================= ================================
+rail  bumps  x (um) at y = 29.650 and 129.650  x (um) at y = 79.650
+===== ====== ================================= ================================
+VDD   14     19.024 + 100 i, i = 0 to 4        69.024 + 100 i, i = 0 to 3
+VSS   13     69.024 + 100 i, i = 0 to 3        19.024 + 100 i, i = 0 to 4
+===== ====== ================================= ================================
 
 Under each pad lie three M9 straps of its rail. M8 and M9 carry a VDD and
 VSS pair every 5 um, 1.5 um wide, and feed M7 pairs every 5.4 um, which
 reach the tiles' M6 pins and the spine's grid. Sign-off feeds each bump at
-up to seven points 2.5 um apart along each of its three straps, 567 VDD and
-504 VSS points in all (``[power]`` of ``signoff/mau_top.toml``), and takes
+up to seven points 2.5 um apart along each of its three straps, 294 VDD and
+273 VSS points in all (``[power]`` of ``signoff/mau_top.toml``), and takes
 each point as an ideal source. Drop ahead of the bumps, in the bumps and the
 package, is outside the block's budget.
 
 The static drop limit is 3% at 1.25 times the power-virus power, which is
 2.4% at the measured power, shared as 0.8% inside the tile and 1.6% from the
-bumps to the tile pins (:doc:`plan`, section *Power*). Sign-off of
-``7_eco`` of ``3cdfa8c`` read 1.219% (8.53 mV at ``u_stage5``'s pins) at the
-power-virus power of 189.4 mW over the traffic window, and the top's supply
-repair (14 M7 straps over the tiles' pins) read 1.123% at 189.9 mW with the
-repaired tile. The tile's sign-off of ``c00024c`` read 0.435% at 21.2 mW, and
-its repair (38 M5 pairs a rail in its hot windows) 0.281% at 21.25 mW. The block uses
-M8 and M9 over its whole area, so the chip must not route signals on them
+bumps to the tile pins (:doc:`plan`, section *Power*). The block uses M8
+and M9 over its whole area, so the chip must not route signals on them
 over the block.
 
 Scan
@@ -469,21 +464,15 @@ The following were not done or not checked:
   at FF at +10.8 ps with the late table, -14.8 ps with the early one, and
   flat timing read -6.7 ps (``runs/signoff_f167f40.rst``).
 * The tile views that the top's own back end and sign-off read are those of
-  ``make tile-eco``, without derates, so the top's sign-off reads the match
-  inputs some 14 ps better than the layout has them at SS. The project's flat
-  timing (``make flat-timing``), which reads the tile netlists, fails there:
-  setup -11.0 ps at SS on 207 match-input endpoints, worst from
-  ``mi_s6_instr[96]`` into ``u_stage6``, and -10.1 ps on 175 endpoints on
-  both repaired databases. Every tile clock offset lies in the
-  plan's window (``runs/top_closure.rst``, *Flat timing from the spine's
-  reference*). The views were not compared against flat timing otherwise.
-* ``make clock-supply`` fails on the closed databases at the traffic
-  window's power: the drop from the bumps to the tile pins at the clock
-  buffers reads 1.219% at ``u_stage5`` against 1.0%, and 1.654% summed
-  against 1.6%. On the top's repair with the closed tile it passes
-  (0.882%, 1.317%), as ``runs/ir_eco_top.rst`` records, and on both repaired
-  databases it passes with 0.884% to the tile pins, 0.281% in the tile and
-  1.166% summed.
+  ``make tile-eco``, and for the repaired top those of the tile's repair.
+  They carry the constraints' 5% derates, added by ``view_derate.tcl`` as
+  in the hand-off views, and their fast views' clock-to-output arcs take the
+  early reading. The eight tile instances are held at a derate of 1.0 in
+  the top's sessions. Flat timing (``make flat-timing``), which reads the
+  tile netlists and parasitics, is the check of the views in context.
+* ``make clock-supply`` sums the drop from the bumps to the tile pins and
+  from the tile pins to the tile's clock buffers, against 1.6%. It has not
+  run on a layout of the present bump array.
 * The delivered views of both repaired databases passed the hand-off check
   (pins, arcs and MANIFEST of both blocks), as did those of the top's repair
   with the closed tile.

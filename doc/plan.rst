@@ -361,9 +361,10 @@ top          M1 and M2 rails and M5 straps in the spine. M7 straps over the whol
              edges, and two more that split the spine in three, join the spine M5 to
              M7, since M5 and M7 both run vertically. With the edge pairs alone the
              second whole run read 2.72% in the spine's middle against 1.6%.
-             M8 and M9 from a VDD and VSS bump array at 50 um per rail (16 um pads,
-             VSS offset by 25 um in x and y), each pad feeding its two M9 straps at
-             seven points 2.5 um apart in sign-off.
+             M8 and M9 pairs every 5 um, 1.5 um wide, from one bump array at 50 um
+             pitch, VDD and VSS on alternating sites (16 um pads), each pad
+             feeding the three M9 straps of its rail under it, at seven points
+             2.5 um apart along each in sign-off.
 ============ ============================================================================
 
 The static drop limit is 3% at 1.25 times the power-virus power. Static drop

@@ -74,7 +74,7 @@ TOP_ENV = \
   MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLOCK_LAYER)
 
-.PHONY: top top-synth top-views top-floorplan top-pdn top-pins top-scan top-place
+.PHONY: top top-synth top-views top-floorplan top-pdn top-pins top-scan top-place top-grid-cases
 top: $(TOP)/3_place.odb
 top-synth: $(TOP)/1_synth.v
 top-views: $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_VIEWS)/mau_tile_tt.lib $(TOP_VIEWS)/mau_tile_ff.lib
@@ -133,7 +133,7 @@ $(TOP)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	  TAP_CELL_NAME=$(TAP_CELL) MACRO_ROWS_HALO_X=0 MACRO_ROWS_HALO_Y=0 OUT_DB=$@ \
 	  $(TOP_OPENROAD) flow/top/floorplan.tcl,$(TOP_LOGS)/2_1_floorplan.log)
 
-$(TOP_STAMPS)/pdn.sha: $(TOP)/2_1_floorplan.odb flow/top/pdn.tcl FORCE
+$(TOP_STAMPS)/pdn.sha: $(TOP)/2_1_floorplan.odb flow/top/pdn.tcl flow/top/bumps.tcl FORCE
 	$(call stamp,$(TOP_KEEPOUT_UM))
 
 # the bump points in the sign-off configuration must be the grid's
@@ -142,6 +142,17 @@ $(TOP)/2_2_pdn.odb: $(TOP_STAMPS)/pdn.sha
 	  $(TOP_OPENROAD) flow/top/pdn.tcl,$(TOP_LOGS)/2_2_pdn.log)
 	$(PYTHON) flow/top/power_sources.py $(TOP_REPORTS)/2_2_power_sources.toml signoff/mau_top.toml --check
 	mv $@.tmp $@
+
+# the grid's bump rule, seen to fail on a plan with VSS offset by 25 um
+top-grid-cases:
+	mkdir -p $(TOP)/cases
+	@if tclsh tests/cases/top_bumps_25um.tcl > $(TOP)/cases/bumps_25um.log 2>&1; then \
+	  echo "case bumps_25um: the check passed"; exit 1; \
+	elif grep -q '^array: 27 bumps' $(TOP)/cases/bumps_25um.log && grep -q 'closer than the 50.0 um pitch' $(TOP)/cases/bumps_25um.log; then \
+	  echo "case bumps_25um: the array passes, the earlier plan fails as it should ($$(grep -o 'stand [0-9.]* um apart' $(TOP)/cases/bumps_25um.log))"; \
+	else \
+	  echo "case bumps_25um: failed for another reason, see $(TOP)/cases/bumps_25um.log"; exit 1; \
+	fi
 
 $(TOP_STAMPS)/pins.sha: $(TOP)/2_2_pdn.odb flow/top/place_pins.py FORCE
 	$(call stamp)

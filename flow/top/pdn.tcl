@@ -167,21 +167,23 @@ foreach middle $m6_lines {
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7 -starts_with POWER
 
 # bumps
-# A VDD bump every 50 um each way, and a VSS bump offset by 25 um in x and y,
-# centered on the die with each 16 um pad inside it.
-set bump_pitch 25.0
+# One array at 50 um pitch over the whole die, VDD and VSS on alternating
+# sites, each 16 um pad inside the die.
+source [file join [file dirname [info script]] bumps.tcl]
+set bump_pitch 50.0
 set pad 16.0
-set columns [expr {int(floor(($die_width - $pad) / $bump_pitch))}]
-set rows [expr {int(floor(($die_height - $pad) / $bump_pitch))}]
-set bump_x0 [expr {($die_width - $columns * $bump_pitch) / 2}]
-set bump_y0 [expr {($die_height - $rows * $bump_pitch) / 2}]
+set bumps [bump_sites $die_width $die_height $bump_pitch $pad]
+set closest [check_bump_pitch $bumps $bump_pitch]
+lassign [lindex $bumps 0] - bump_x0 bump_y0
+puts [format "bumps: %d VDD and %d VSS at %.1f um pitch, closest pair %.1f um apart" \
+  [llength [lsearch -all -index 0 $bumps VDD]] [llength [lsearch -all -index 0 $bumps VSS]] $bump_pitch $closest]
 
 # M8 and M9 straps
 # A pair every 5 um, 1.5 um wide: the deck wants 1 um between wires of 1 um
 # and more, so 1.5 um is the widest at this pitch. The clean build's pairs of
 # 1.6 um every 10 um covered a third of the die and read 1.92% of drop on VSS
 # against 1.6%, all of the die some 8 mV down, which the thin M9 (0.4 ohm a
-# square in sign-off) sets. The pairs stand 1.25 um off the bump grid, so
+# square in sign-off) sets. The pairs stand 1.25 um off the bump array, so
 # that each 16 um pad covers three straps of its own net, at -6.25, -1.25
 # and +3.75 um from a VDD bump's center and -3.75, +1.25 and +6.25 um from a
 # VSS bump's.
@@ -234,50 +236,44 @@ foreach net {VDD VSS} {
   }
 }
 set half [expr {$pad / 2}]
-set bumps [open $::env(REPORTS)/2_2_bumps.csv w]
-puts $bumps "net,x_um,y_um,pad_um,straps,points"
+set bumps_file [open $::env(REPORTS)/2_2_bumps.csv w]
+puts $bumps_file "net,x_um,y_um,pad_um,straps,points"
 set sources [open $::env(REPORTS)/2_2_power_sources.toml w]
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
   set points {}
-  for {set row 0} {$row <= $rows} {incr row} {
-    for {set column 0} {$column <= $columns} {incr column} {
-      if {($row % 2) != ($column % 2) || (($row % 2 == 0) != ($net eq "VDD"))} {
+  foreach bump [lsearch -all -inline -index 0 $bumps $net] {
+    lassign $bump - x y
+    # points every 2.5 um along each strap of the net whose width lies
+    # under the pad, where the strap is
+    set fed 0
+    set count 0
+    foreach box [dict get $straps $net] {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $x - $half || $x1 > $x + $half || $y1 < $y - $half || $y0 > $y + $half} {
         continue
       }
-      set x [expr {$bump_x0 + $column * $bump_pitch}]
-      set y [expr {$bump_y0 + $row * $bump_pitch}]
-      # points every 2.5 um along each strap of the net whose width lies
-      # under the pad, where the strap is
-      set fed 0
-      set count 0
-      foreach box [dict get $straps $net] {
-        lassign $box x0 y0 x1 y1
-        if {$x0 < $x - $half || $x1 > $x + $half || $y1 < $y - $half || $y0 > $y + $half} {
-          continue
-        }
-        set strap_points 0
-        foreach dy {-7.5 -5 -2.5 0 2.5 5 7.5} {
-          set py [expr {$y + $dy}]
-          if {$py >= $y0 && $py <= $y1} {
-            lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $py]
-            incr strap_points
-          }
-        }
-        if {$strap_points > 0} {
-          incr fed
-          incr count $strap_points
+      set strap_points 0
+      foreach dy {-7.5 -5 -2.5 0 2.5 5 7.5} {
+        set py [expr {$y + $dy}]
+        if {$py >= $y0 && $py <= $y1} {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $py]
+          incr strap_points
         }
       }
-      if {$fed < 3} {
-        error [format "the %s bump at %.3f %.3f um covers %d of its straps, not 3" $net $x $y $fed]
+      if {$strap_points > 0} {
+        incr fed
+        incr count $strap_points
       }
-      puts $bumps [format "%s,%.3f,%.3f,%.1f,%d,%d" $net $x $y $pad $fed $count]
     }
+    if {$fed < 3} {
+      error [format "the %s bump at %.3f %.3f um covers %d of its straps, not 3" $net $x $y $fed]
+    }
+    puts $bumps_file [format "%s,%.3f,%.3f,%.1f,%d,%d" $net $x $y $pad $fed $count]
   }
   puts $sources "sources.$net = \[[join $points {, }]\]"
 }
-close $bumps
+close $bumps_file
 close $sources
 
 write_db $::env(OUT_DB)
