@@ -56,10 +56,10 @@ help:
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-signoff ci-early-top
-ci: ci-model ci-signoff ci-flow ci-early-top
-	@echo "ci: model, bench and mutants at both levels, tile flow and checks, early sign-off at both levels"
-	@echo "4 passed, 0 failed"
+.PHONY: ci ci-model ci-signoff ci-early-top top-check-settings top-grid-cases
+ci: ci-model ci-signoff ci-flow ci-early-top top-check-settings top-grid-cases
+	@echo "ci: model, bench and mutants at both levels, tile flow and checks, early sign-off at both levels, top floorplan settings, the grid's bump rule"
+	@echo "6 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
@@ -94,7 +94,8 @@ signoff_tile_stage = if $(signoff_tile_repaired); then tile_stage=$(CHECKS_BUILD
   tile_maps=$(BUILD)/signoff/mau_tile/ir; echo "the tile's repair did not build: the top's repair and the own checks read the closed tile"; fi
 SIGNOFF_CHECKS_TILE = FLAT_TILE_NETLIST=$$tile_stage.v FLAT_TILE_SPEF=$$tile_stage.spef
 
-# the own checks on the repaired databases, one status file each
+# the own checks on the repaired databases, one status file each; the
+# top's floorplan and chains are checked on the closed top as well
 SIGNOFF_CHECK_STEPS := \
   "xcheck|$(MAKE) xcheck" \
   "scan_tile|$(MAKE) scan-sim LEVEL=tile NETLIST=$$tile_stage.v" \
@@ -104,11 +105,13 @@ SIGNOFF_CHECK_STEPS := \
   "skew|$(MAKE) skew CHECKS_DESIGN=repaired $(SIGNOFF_CHECKS_TILE)" \
   "cell_share_tile|$(MAKE) cell-share LEVEL=tile CHECKS_DESIGN=repaired CELL_SHARE_DB=$$tile_stage.odb" \
   "cell_share_top|$(MAKE) cell-share LEVEL=top CHECKS_DESIGN=repaired" \
-  "handoff|$(MAKE) handoff HANDOFF_TILE_SOURCE=$$tile_stage HANDOFF_TILE_COMMIT=$$(git rev-parse HEAD) HANDOFF_TOP_COMMIT=$$(git rev-parse HEAD)"
+  "handoff|$(MAKE) handoff HANDOFF_TILE_SOURCE=$$tile_stage HANDOFF_TILE_COMMIT=$$(git rev-parse HEAD) HANDOFF_TOP_COMMIT=$$(git rev-parse HEAD)" \
+  "top_floorplan|$(TOP_CHECK_FLOORPLAN) $(TOP)/7_eco.odb | tee $(TOP_REPORTS)/check_floorplan_7_eco.txt && \
+    $(TOP_CHECK_FLOORPLAN) $(BUILD)/eco/top/8_ir.odb | tee $(BUILD)/eco/top/reports/check_floorplan_8_ir.txt"
 
 # every status that the run must end with at 0
 SIGNOFF_VERDICTS := mau_tile mau_top tile_ir_build mau_tile_ir_eco top_maps top_ir_build mau_top_ir_eco \
-  xcheck scan_tile scan_top scan_block flat_timing skew cell_share_tile cell_share_top handoff clock_supply
+  xcheck scan_tile scan_top scan_block flat_timing skew cell_share_tile cell_share_top handoff top_floorplan clock_supply
 
 .PHONY: signoff signoff-tile signoff-top signoff-tile-ir-build signoff-tile-ir signoff-top-maps \
   signoff-top-ir-build signoff-top-ir signoff-checks signoff-clock-supply

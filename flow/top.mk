@@ -203,23 +203,65 @@ $(TOP)/3_place.odb: $(TOP_STAMPS)/place.sha
 	cat $(TOP_REPORTS)/3_place_summary.txt
 
 # checks
-TOP_CHECK_FLOORPLAN = $(TOP_ODB_PYTHON) flow/top/check_floorplan.py --stages 8 --channel 12 --spine 28 32 \
-  --keepout 1.0 --max-layer $(TOP_MAX_LAYER) --max-supply-layer M9 --chains $(TOP_SCAN_CHAINS) \
-  --first-bit $(TOP_SCAN_FIRST_BIT) --sync-first-stage '$(TOP_SYNC_FIRST_STAGE)'
-TOP_CASES = $(TOP)/cases
+# the floorplan's limits, for the check of a database and for the settings
+TOP_MAX_CHANNEL_UM := 12
+TOP_SPINE_RANGE_UM := 28 32
+TOP_MIN_KEEPOUT_UM := 1.0
+TOP_MAX_SUPPLY_LAYER := M9
 
-.PHONY: top-check top-early top-check-cases
+TOP_CHECK_FLOORPLAN = $(TOP_ODB_PYTHON) flow/top/check_floorplan.py --stages 8 --channel $(TOP_MAX_CHANNEL_UM) \
+  --spine $(TOP_SPINE_RANGE_UM) --keepout $(TOP_MIN_KEEPOUT_UM) --max-layer $(TOP_MAX_LAYER) \
+  --max-supply-layer $(TOP_MAX_SUPPLY_LAYER) --chains $(TOP_SCAN_CHAINS) \
+  --first-bit $(TOP_SCAN_FIRST_BIT) --sync-first-stage '$(TOP_SYNC_FIRST_STAGE)'
+# the settings go quoted, so that an empty one fails its own check
+TOP_CHECK_SETTINGS = $(TOP_ODB_PYTHON) flow/top/check_settings.py --netlist $(TOP)/1_synth.v --design $(TOP_DESIGN) \
+  --channel '$(TOP_CHANNEL_UM)' --max-channel $(TOP_MAX_CHANNEL_UM) \
+  --spine '$(TOP_SPINE_UM)' --spine-range $(TOP_SPINE_RANGE_UM) \
+  --keepout '$(TOP_KEEPOUT_UM)' --min-keepout $(TOP_MIN_KEEPOUT_UM) \
+  --min-layer '$(TOP_MIN_LAYER)' --max-layer '$(TOP_MAX_LAYER)' --max-supply-layer $(TOP_MAX_SUPPLY_LAYER) \
+  --place-pins flow/top/place_pins.py --check-floorplan flow/top/check_floorplan.py \
+  --limits signoff/mau_top.limits.toml --pdn flow/top/pdn.tcl
+TOP_CASES = $(TOP)/cases
+TOP_IR_CHECKED = $(BUILD)/eco/top
+
+top_expect_pass = if $(2) > $(TOP_CASES)/$(1).log 2>&1; then \
+    echo "case $(1): passes as it should"; \
+  else \
+    echo "case $(1): the check failed, see $(TOP_CASES)/$(1).log"; exit 1; \
+  fi
+top_expect_failure = if $(2) > $(TOP_CASES)/$(1).log 2>&1; then \
+    echo "case $(1): the check passed"; exit 1; \
+  elif grep -q '$(3)' $(TOP_CASES)/$(1).log; then \
+    echo "case $(1): fails as it should ($(3))"; \
+  else \
+    echo "case $(1): failed for another reason, see $(TOP_CASES)/$(1).log"; exit 1; \
+  fi
+
+.PHONY: top-check top-check-eco top-check-ir top-early top-check-cases top-check-settings top-check-settings-cases
 top-check: $(TOP)/3_place.odb
 	$(TOP_CHECK_FLOORPLAN) $(TOP)/3_place.odb | tee $(TOP_REPORTS)/check_floorplan.txt
+
+# the routed databases, after the ECO and after the supply repair
+top-check-eco: $(TOP)/7_eco.odb
+	$(TOP_CHECK_FLOORPLAN) $(TOP)/7_eco.odb | tee $(TOP_REPORTS)/check_floorplan_7_eco.txt
+
+top-check-ir: $(TOP_IR_CHECKED)/8_ir.odb
+	mkdir -p $(TOP_IR_CHECKED)/reports
+	$(TOP_CHECK_FLOORPLAN) $(TOP_IR_CHECKED)/8_ir.odb | tee $(TOP_IR_CHECKED)/reports/check_floorplan_8_ir.txt
 
 top-early: $(TOP)/3_place.odb $(TOP_VIEWS)/mau_tile_tt.lib $(TOP_VIEWS)/mau_tile_ff.lib
 	signoff validate signoff/mau_top.toml
 	signoff run signoff/mau_top.toml -j $(TOP_THREADS) -D tile_views=$(TOP_VIEWS) --early $(TOP)/3_place.odb \
 	  --out $(TOP)/signoff_early
 
-# the floorplan check, seen to fail on a tile turned the wrong way
+# The floorplan check must pass on the placed top, also with buffers in its
+# chains as the later stages put them in, before its failing case counts.
 top-check-cases: $(TOP)/3_place.odb
 	mkdir -p $(TOP_CASES)
+	@$(call top_expect_pass,placed,$(TOP_CHECK_FLOORPLAN) $(TOP)/3_place.odb)
+	$(TOP_ODB_PYTHON) tests/cases/top_buffered_chain.py $(TOP)/3_place.odb $(TOP_CASES)/buffered_chain.odb \
+	  > $(TOP_CASES)/buffered_chain.damage.log 2>&1
+	@$(call top_expect_pass,buffered_chain,$(TOP_CHECK_FLOORPLAN) $(TOP_CASES)/buffered_chain.odb)
 	$(TOP_ODB_PYTHON) tests/cases/top_flipped_tile.py $(TOP)/3_place.odb $(TOP_CASES)/flipped_tile.odb \
 	  > $(TOP_CASES)/flipped_tile.damage.log 2>&1
 	@if $(TOP_CHECK_FLOORPLAN) $(TOP_CASES)/flipped_tile.odb > $(TOP_CASES)/flipped_tile.log 2>&1; then \
@@ -229,3 +271,16 @@ top-check-cases: $(TOP)/3_place.odb
 	else \
 	  echo "case flipped_tile: failed for another reason, see $(TOP_CASES)/flipped_tile.log"; exit 1; \
 	fi
+
+# the floorplan settings, for CI, where the top is not placed
+top-check-settings: $(TOP)/1_synth.v | $(TOP)/reports
+	$(TOP_CHECK_SETTINGS) | tee $(TOP_REPORTS)/check_settings.txt
+
+top-check-settings-cases: $(TOP)/1_synth.v
+	mkdir -p $(TOP_CASES)
+	@$(call top_expect_pass,settings,$(TOP_CHECK_SETTINGS))
+	@$(call top_expect_failure,settings_channel,$(TOP_CHECK_SETTINGS) --channel 13,FAIL channel: channel 13.0 um)
+	@$(call top_expect_failure,settings_max_layer,$(TOP_CHECK_SETTINGS) --max-layer M8,FAIL signal layers: TOP_MAX_LAYER M8)
+	sed 's/(hv_in_|cfg_|/(hv_in_|hv_out_|cfg_|/' flow/top/place_pins.py > $(TOP_CASES)/place_pins_hv_out_west.py
+	@$(call top_expect_failure,settings_pin_side,$(TOP_CHECK_SETTINGS) \
+	  --place-pins $(TOP_CASES)/place_pins_hv_out_west.py,FAIL pins: .*hv_out_.* to W)

@@ -14,6 +14,14 @@ SIDES = [
 ]
 
 
+def wanted_side(name):
+    """The die edge that a port must be on: W, E, N or S, and ? for a port that no rule takes."""
+    match = re.match(r"m[io]_s(\d+)_", name)
+    if match:
+        return "N" if int(match.group(1)) % 2 == 0 else "S"
+    return next((side for pattern, side in SIDES if re.fullmatch(pattern, name)), "?")
+
+
 class Checks:
     def __init__(self):
         self.failed = 0
@@ -152,19 +160,71 @@ def check_spine(checks, block, found, low_um, high_um, keepout_um):
     checks.report("spine", faults, f"{height:.2f} um, {len(banks)} bank cells")
 
 
+# buffer and delay cell pins by master name
+BUFFERS = {}
+
+
+def buffer_pins(inst):
+    """Input and output pin names of a buffer or delay cell, else None.
+
+    Clock tree, hold and repair stages put in cells of one signal input and one
+    output (BUF*, HB* and the like). Inverters take the same form, so they are
+    told apart by name.
+    """
+    master = inst.getMaster()
+    name = master.getName()
+    if name not in BUFFERS:
+        signals = [mterm for mterm in master.getMTerms() if mterm.getSigType() == "SIGNAL"]
+        inputs = [mterm.getName() for mterm in signals if mterm.getIoType() == "INPUT"]
+        outputs = [mterm.getName() for mterm in signals if mterm.getIoType() == "OUTPUT"]
+        single = len(inputs) == 1 and len(outputs) == 1 and len(signals) == 2
+        BUFFERS[name] = (inputs[0], outputs[0]) if single and not master.isBlock() and "INV" not in name else None
+    return BUFFERS[name]
+
+
+def forward(net):
+    """The nets that a net drives through buffers, itself first, and the other loads on them."""
+    nets = [net]
+    seen = {net.getId()}
+    loads = []
+    for current in nets:
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            pins = buffer_pins(iterm.getInst())
+            if pins is None:
+                loads.append(iterm)
+                continue
+            after = iterm.getInst().findITerm(pins[1]).getNet()
+            if after is not None and after.getId() not in seen:
+                seen.add(after.getId())
+                nets.append(after)
+    return nets, loads
+
+
+def backward(net):
+    """The nets that lead to a net back through buffers, itself first, and the driver of the last."""
+    nets = [net]
+    seen = {net.getId()}
+    while True:
+        driver = next((i for i in nets[-1].getITerms() if i.isOutputSignal()), None)
+        pins = buffer_pins(driver.getInst()) if driver is not None else None
+        if pins is None:
+            return nets, driver
+        before = driver.getInst().findITerm(pins[0]).getNet()
+        if before is None or before.getId() in seen:
+            return nets, driver
+        seen.add(before.getId())
+        nets.append(before)
+
+
 def tile_pin_through_buffer(net):
-    """The tile pin that a port's net reaches, directly or through one port buffer."""
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        if inst.getMaster().isBlock():
-            return iterm
-        if inst.getMaster().getName().startswith("BUF"):
-            other = next((i for i in inst.getITerms() if i.getSigType() == "SIGNAL" and i.getNet() not in (None, net)), None)
-            if other is not None:
-                found = next((i for i in other.getNet().getITerms() if i.getInst().getMaster().isBlock()), None)
-                if found is not None:
-                    return found
-    return None
+    """The tile pin that a port's net reaches, directly or through buffers."""
+    _, driver = backward(net)
+    if driver is not None and driver.getInst().getMaster().isBlock():
+        return driver
+    _, loads = forward(net)
+    return next((iterm for iterm in loads if iterm.getInst().getMaster().isBlock()), None)
 
 
 def check_pins(checks, block, align_um):
@@ -183,9 +243,9 @@ def check_pins(checks, block, align_um):
         count += 1
         box = bpins[0].getBoxes()[0]
         side = side_of(block, box)
+        want = wanted_side(name)
         match = re.match(r"m[io]_s(\d+)_", name)
         if match:
-            want = "N" if int(match.group(1)) % 2 == 0 else "S"
             tile_pin = tile_pin_through_buffer(bterm.getNet())
             if tile_pin is None or tile_pin.getInst().getName() != f"u_stage{match.group(1)}":
                 faults.append(f"{name} reaches no pin of u_stage{match.group(1)}")
@@ -193,8 +253,6 @@ def check_pins(checks, block, align_um):
                 pin_box = tile_pin.getBBox()
                 if abs((pin_box.xMin() + pin_box.xMax()) // 2 - (box.xMin() + box.xMax()) // 2) > align:
                     faults.append(f"{name} is not in line with {tile_pin.getInst().getName()}/{tile_pin.getMTerm().getName()}")
-        else:
-            want = next((s for pattern, s in SIDES if re.fullmatch(pattern, name)), "?")
         if side != want:
             faults.append(f"{name} on side {side}, not {want}")
     checks.report("pins", faults, f"{count} pins")
@@ -227,27 +285,20 @@ def check_layers(checks, block, max_signal, max_supply):
 
 
 def next_in_chain(net):
-    """The scan input, lockup latch or output gate that a chain net feeds."""
-    for iterm in net.getITerms():
+    """The scan inputs, lockup latches and output gates that a chain net feeds, directly or through buffers."""
+    found = {}
+    for iterm in forward(net)[1]:
         pin = iterm.getMTerm().getName()
         inst = iterm.getInst()
-        if pin == "SI" or (inst.getMaster().getName().startswith("DLL") and pin == "D"):
-            return inst
-        if inst.getName().startswith("scan_out_gate"):
-            return inst
-    return None
+        if pin == "SI" or (inst.getMaster().getName().startswith("DLL") and pin == "D") \
+                or inst.getName().startswith("scan_out_gate"):
+            found[inst.getName()] = inst
+    return [found[name] for name in sorted(found)]
 
 
 def from_port(net, name):
     """True when the net is the port's own or reaches it back through buffers."""
-    for _ in range(32):
-        if any(bterm.getName() == name for bterm in net.getBTerms()):
-            return True
-        driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
-        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
-            return False
-        net = driver.getInst().findITerm("A").getNet()
-    return False
+    return any(bterm.getName() == name for each in backward(net)[0] for bterm in each.getBTerms())
 
 
 def check_chains(checks, block, count, first_bit, sync_first_stage):
@@ -256,25 +307,23 @@ def check_chains(checks, block, count, first_bit, sync_first_stage):
     seen = set()
     for bit in range(first_bit, first_bit + count):
         net = block.findBTerm(f"scan_in[{bit}]").getNet()
-        # through the port buffer
-        buffered = [i for i in net.getITerms() if i.getInst().getMaster().getName().startswith("BUF")]
-        if len(net.getITerms()) == 1 and buffered:
-            net = buffered[0].getInst().findITerm("Y").getNet()
         length = 0
         last = None
         while True:
-            inst = next_in_chain(net)
-            if inst is None:
+            successors = next_in_chain(net)
+            if not successors:
                 faults.append(f"chain {bit} stops at {net.getName()}")
                 break
+            if len(successors) > 1:
+                names = ", ".join(inst.getName() for inst in successors)
+                faults.append(f"chain {bit} forks at {net.getName()} to {names}")
+                break
+            inst = successors[0]
             if inst.getName().startswith("scan_out_gate"):
                 if not from_port(inst.findITerm("B").getNet(), "test_mode"):
                     faults.append(f"chain {bit} output is not gated by test_mode")
-                reached = inst.findITerm("Y").getNet()
-                names = {b.getName() for b in reached.getBTerms()}
-                for iterm in reached.getITerms():
-                    if iterm.getInst().getMaster().getName().startswith("BUF") and iterm.isInputSignal():
-                        names |= {b.getName() for b in iterm.getInst().findITerm("Y").getNet().getBTerms()}
+                reached, _ = forward(inst.findITerm("Y").getNet())
+                names = {bterm.getName() for each in reached for bterm in each.getBTerms()}
                 if f"scan_out[{bit}]" not in names:
                     faults.append(f"chain {bit} leaves on {sorted(names)}")
                 break

@@ -50,6 +50,23 @@ def port_order(name):
     return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
+def match_stage(name):
+    match = re.match(r"m[io]_s(\d+)_", name)
+    return int(match.group(1)) if match else None
+
+
+def port_side(name):
+    """West, east, or north and south for the match ports of even and odd stages; None for no edge."""
+    if re.match(r"(hv_in_|cfg_|scan_in|scan_en$|test_mode$|clk$|rst_n$)", name):
+        return "west"
+    if re.match(r"(hv_out_|scan_out)", name):
+        return "east"
+    stage = match_stage(name)
+    if stage is not None:
+        return "north" if stage % 2 == 0 else "south"
+    return None
+
+
 def scan_stage(name):
     match = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
     return int(match.group(1)) // 8 if match else None
@@ -137,17 +154,17 @@ def place_match_pins(block, layer_name):
     used = set()
     count = 0
     for bterm in block.getBTerms():
-        match = re.match(r"m[io]_s(\d+)_", bterm.getName())
-        if not match:
+        side = port_side(bterm.getName())
+        if side not in ("north", "south"):
             continue
-        stage = int(match.group(1))
+        stage = match_stage(bterm.getName())
         iterm = tile_pin(bterm)
         if iterm is None or iterm.getInst().getName() != f"u_stage{stage}":
             raise SystemExit(f"{bterm.getName()} reaches no pin of u_stage{stage}")
         box = iterm.getBBox()
         center = (box.xMin() + box.xMax()) // 2
         x = min(tracks, key=lambda track: abs(track - center))
-        north = stage % 2 == 0
+        north = side == "north"
         if (north, x) in used:
             raise SystemExit(f"{bterm.getName()}: track at {x} taken twice")
         used.add((north, x))
@@ -186,8 +203,8 @@ def main():
     center = (south_top + north_bottom) // 2
 
     names = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
-    west = [name for name in names if re.match(r"(hv_in_|cfg_|scan_in|scan_en$|test_mode$|clk$|rst_n$)", name)]
-    east = [name for name in names if re.match(r"(hv_out_|scan_out)", name)]
+    west = [name for name in names if port_side(name) == "west"]
+    east = [name for name in names if port_side(name) == "east"]
     layers = args.side_layers.split()
     spacing = [int(step) for step in args.side_spacing.split()]
     place_side(block, side_groups(west, "west"), "west", layers, spacing, center, args.side_pitch)
