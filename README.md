@@ -274,21 +274,22 @@ Known weaknesses beyond `signoff/pending`:
 
 Checks that the project writes (`checks/`, `eco/`, `flow/`) stand beside
 sign-off, and each is seen to fail on its case (`make checks-cases
-signoff-checks-cases check-cases top-check-cases tile-ir-cases
-top-ir-maps-case top-ir-timing-case handoff-case pictures-case`).
+signoff-checks-cases check-cases top-check-cases top-check-settings-cases
+top-grid-cases tile-ir-cases top-ir-maps-case top-ir-timing-case
+handoff-case pictures-case`).
 
 ## Building
 
 The tools are the installed ones: the `signoff` command (the project's
 sign-off), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5,
-Icarus Verilog 13, KLayout with its Python module, GNU make, Python 3.11
-with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
+Icarus Verilog 13, KLayout with its Python module, GNU make, Tcl 8.6
+(`tclsh`), Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`. `build/` holds every result and can be a
 link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants at both levels, the tile through placement with its floorplan checks, early sign-off at both levels |
+| `make ci` | the test command: model tests, `signoff` lock, design, bench, coverage and mutants at both levels, the tile through placement with its floorplan checks, early sign-off at both levels, the top's floorplan settings (`make top-check-settings`) and the grid's bump rule on its case (`make top-grid-cases`) |
 | `make sim`, `make sim TEST=workload` | the testbench on the RTL with Verilator |
 | `make sim-tables` | the bench at 3, 4 and 5 tables |
 | `make tile`, `make top` | each level through detailed placement |
@@ -297,12 +298,12 @@ link to a cache folder.
 | `make tile-ir-eco`, `make top-ir-eco` | the supply hot-spot repair on a copy of each closed database, with `make *-ir-eco-signoff` and the drop maps |
 | `make virus`, `make virus-activity` | the bench's power-virus run, and its gate-level SAIF of both netlists |
 | `make handoff` | the hand-off views of both blocks, with their check |
-| `make -j 4 signoff` | every level to GDS with both repairs, `signoff` on the closed and repaired databases (the repaired ones with `--record` and then `--release`), the own checks on the repaired databases and the hand-off, then one line a step with its verdict; when the tile's repair does not build, the top's repair and the checks read the closed tile, and the target fails |
+| `make -j 4 signoff` | every level to GDS with both repairs, `signoff` on the closed and repaired databases (the repaired ones with `--record` and then `--release`), the own checks on the repaired databases, the top's floorplan and chain check on the closed and the repaired top, and the hand-off, then one line a step with its verdict; when the tile's repair does not build, the top's repair and the checks read the closed tile, and the target fails |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make skew`, `make clock-supply`, `make cell-share` | the own checks across the hierarchy (`CHECKS_DESIGN=repaired` reads the repaired databases) |
 | `make scan-sim LEVEL=tile NETLIST=...`, `make scan-sim-block TILE_NETLIST=... NETLIST=...` | a pattern through every scan chain of a level, or all 72 chains of the block |
 | `make tile-units-picture`, `make top-repaired-picture` | the two pictures above |
-| `make check-cases`, `make top-check-cases`, `make checks-cases`, `make signoff-checks-cases` | each own check on an input that must fail |
+| `make check-cases`, `make top-check-cases`, `make top-check-settings-cases`, `make top-grid-cases`, `make checks-cases`, `make signoff-checks-cases` | each own check on an input that must fail; the top's cases first require the undamaged input to pass |
 
 `.ci/run` installs what these use and runs `make ci`.
 
