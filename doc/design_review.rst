@@ -131,6 +131,6 @@ follows.
    * - setup in T1 at five tables
      - T1 work does not grow with the table count, because each table's gateway and operand selects are separate.
    * - bump array origin against the die outline
-     - Bumps are placed from the die's lower left corner at half a pitch by the top's grid script.
+     - The top's grid script centres one array at 50 um pitch on the die, VDD and VSS on alternating sites, each 16 um pad inside the die, and stops when two bumps stand closer than the pitch (``make top-grid-cases``).
    * - commit network congestion under denser tile straps
      - Judged at the tile's global route.
