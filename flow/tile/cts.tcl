@@ -97,7 +97,10 @@ read_constraints $::env(SDC_FILE)
 set reports $::env(REPORTS)
 estimate_parasitics -placement
 report_latency_spread $reports/4_cts_tree_latency.txt
+# scan controls released for repair_design, as in placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
 # Every input port misses hold by 70 to 100 ps, since its budget counts from

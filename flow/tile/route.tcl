@@ -21,7 +21,12 @@ summarize $reports/5_1_grt_before_repair.txt
 # margin still stands, hold moved by 2 ps or less from here to the extracted
 # layout, and each extra buffer on a match input costs it the setup slack it
 # has. Hold buffers are LVT, as in the tree stage.
+# The scan controls are released for repair_design, as in placement, since
+# it leaves a net under case analysis alone: held, the scan enable's nets of
+# 40 loads reached 382 ps of slew here against 320 ps, 1,793 pins in all.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
