@@ -122,4 +122,9 @@ tile    1c82b1c  ir eco   +2.8      0          +2.4 (FF)    0          0        
 top     1c82b1c  grt      -1.1      -1.1       -19.2 (FF)   0                    49,797        :doc:`signoff_0bfc312`
 top     1c82b1c  route    +0.4      0          -18.8 (FF)   0          0         49,797        :doc:`signoff_0bfc312`
 top     1c82b1c  eco      +10.0     0          +1.9 (FF)               0         49,801        :doc:`signoff_0bfc312`
+tile    e947417  cts      -1.4      -1.4       +4.0 (FF)                         3,472         :doc:`tile_tree_margin`
+tile    c3ca7a8  cts      -1.4      -1.4       +4.0 (FF)                         3,472         :doc:`signoff_c3ca7a8`
+tile    c3ca7a8  grt      +14.8     0          -0.1 (FF)    0                    3,485         :doc:`signoff_c3ca7a8`
+tile    c3ca7a8  route    +13.9     0          -4.5 (FF)    0          0         3,485         :doc:`signoff_c3ca7a8`
+tile    c3ca7a8  eco      +13.9     0          +3.9 (FF)               92        3,505         :doc:`signoff_c3ca7a8`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================
