@@ -128,11 +128,15 @@ def check_channels(checks, block, found, most_um):
 
 
 def bank_cells(block):
-    """The retime banks' cells by name, and the data flops that their clock gates drive."""
+    """The retime banks' cells by name, and the data flops that their clock gates drive, through the clock tree's buffers."""
     cells = [inst for inst in block.getInsts() if inst.getName().startswith("u_hop")]
+    names = {inst.getName() for inst in cells}
     for gate in [inst for inst in cells if inst.getMaster().getName().startswith("ICG")]:
-        cells += [iterm.getInst() for iterm in gate.findITerm("GCLK").getNet().getITerms()
-                  if iterm.getMTerm().getName() == "CLK" and iterm.getInst() not in cells]
+        _, loads = forward(gate.findITerm("GCLK").getNet())
+        for iterm in loads:
+            if iterm.getMTerm().getName() == "CLK" and iterm.getInst().getName() not in names:
+                names.add(iterm.getInst().getName())
+                cells.append(iterm.getInst())
     return cells
 
 
