@@ -127,4 +127,14 @@ tile    c3ca7a8  cts      -1.4      -1.4       +4.0 (FF)                        
 tile    c3ca7a8  grt      +14.8     0          -0.1 (FF)    0                    3,485         :doc:`signoff_c3ca7a8`
 tile    c3ca7a8  route    +13.9     0          -4.5 (FF)    0          0         3,485         :doc:`signoff_c3ca7a8`
 tile    c3ca7a8  eco      +13.9     0          +3.9 (FF)               92        3,505         :doc:`signoff_c3ca7a8`
+tile    502bec1  cts      -1.4      -1.4       +4.0 (FF)                         3,475         :doc:`signoff_502bec1`
+tile    502bec1  grt      +15.3     0          +0.1 (FF)    0                    3,512         :doc:`signoff_502bec1`
+tile    502bec1  route    +18.8     0          -5.6 (FF)    0          0         3,512         :doc:`signoff_502bec1`
+tile    502bec1  eco      +9.8      0          +4.9 (FF)               0         3,531         :doc:`signoff_502bec1`
+tile    502bec1  signoff  +14.5     0          +1.9         0          0         3,508         :doc:`signoff_502bec1`
+tile    502bec1  ir eco   +12.0     0          +1.7         0          0         3,509         :doc:`signoff_502bec1`
+top     502bec1  cts      +6.7      0          +4.3 (FF)                         49,690        :doc:`signoff_502bec1`
+top     502bec1  grt      +16.7     0          -31.6 (FF)   0                    49,795        :doc:`signoff_502bec1`
+top     502bec1  route    +8.7      0          -32.2 (FF)   0          0         49,795        :doc:`signoff_502bec1`
+top     502bec1  signoff  +11.4     0          +4.9         0          0         2,520 (own)   :doc:`signoff_502bec1`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

@@ -36,34 +36,46 @@ behaviour), `integration.rst` (the hand-off views and how to use them) and
 
 ## Status
 
-**Release 1.1 has not been made.** Its run, one `make -j 4 signoff` from
-a fresh clone of `0bfc312` with an empty `build/` and the locked limits
-beside it, stopped after 1 h 58 min in the top's shift stage
-(`runs/signoff_0bfc312.rst`): `mau_tile` had passed sign-off (27 checks),
-and the stage's hold repair ran out of its 5% cap, since the tile's early
-fast view put 697 functional D pins of scan flops within its margin. The
-stage now leaves those pins to the functional stages. Rerun in the same
-clone as a rehearsal, the top then routed, and its ECO placed 54 delay
-cells and routed in one pass, but flat timing of the closed databases
-failed hold at FF by 0.4 ps on seven match inputs of `u_stage7`, and the
-routed top's spine registers spread over 102.6 ps at SS, which also
-failed flat setup at SS by 15.1 ps on a configuration input; both are
-described under *What is open*. Before it, one `make -j 4 signoff` from a
-fresh clone of `c4ae6f3` (4 h 20 min, `runs/signoff_c4ae6f3.rst`) closed the
-match interface on its closed databases and failed on three faults of the
-project's own. A second `make -j 4 signoff`, of `f167f40` on that run's
-build (`runs/signoff_f167f40.rst`, a rehearsal, not a release), saw two of
-them cured (`mau_tile` and `mau_top`'s `macros`, the top repair's abstract
-check) and found three more, each fixed since: the tile repair's final
-slack check failed on a 3.5 ps loss of hold (hold padding of its own,
-`116af4e`; the repaired tile then reads 0.289% drop against the 0.30%
-goal), make kept the previous top's GDS (`bd72860`), and flat timing
-missed hold at FF by 6.7 ps at `core_rdata[27]`, a top register fed from
-a tile, which the top read 17.5 ps too well through the tile's fast view
-(the fast views' output arcs now take the early reading). No figure in the
-tables below comes from either run. The changes since release 1.0, with
-their reasons and figures, are recorded in
-`runs/match_interface.rst`:
+**Release 1.1 has not been made, and the design is not signed off.** The
+head of `main` changes the layout of both levels against every build that
+the tables below come from:
+
+- The supply bumps form one array at 50 um pitch, VDD and VSS on
+  alternating sites (14 and 13 bumps), and the grid script stops when two
+  bumps stand closer than the pitch (`runs/bump_array.rst`).
+- The tile's tree stage repairs hold to its 4 ps margin, repairs again what
+  legalizing takes, and stops when hold at FF ends below the margin
+  (`runs/tile_tree_margin.rst`).
+- The tile's tree and routing stages buffer the scan enable's nets, which
+  `repair_design` had left under case analysis (`runs/signoff_c3ca7a8.rst`).
+- `make signoff` checks the top's floorplan and chains on the closed and
+  the repaired top as a step of its own, and CI checks the top's floorplan
+  settings.
+
+One `make -j 4 signoff` of `c3ca7a8` from a fresh clone stopped after
+1 h 17 min in the tile's ECO, whose route kept 92 markers after splitting
+50 scan-enable nets (`runs/signoff_c3ca7a8.rst`). A rehearsal of `502bec1`
+in the working tree (`runs/signoff_502bec1.rst`, not a release, not ended
+when recorded) then gave:
+
+| configuration | verdict |
+|---|---|
+| `mau_tile` | SIGNOFF PASS, 27 checks; setup +14.5 ps, hold +1.9 ps, drop 0.49% |
+| `mau_tile_ir_eco` | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`; drop 0.28% |
+| `mau_top` | **SIGNOFF FAIL**, 27 checks passed: drop **1.804%** on VDD at `u_stage1`'s pins against 1.6%, and port skew **54.3 ps** at TT and **58.8 ps** at FF at `u_hop0.out_valid` against 47.15 ps; setup +11.4 ps, hold +4.9 ps |
+
+With the bump array at 50 um pitch every tile's pins read 1.65% to 1.80%
+on VDD on the closed top, against 1.219% at worst with the earlier plan.
+The top's repair and its sign-off, the own checks and `make clock-supply`
+had not ended when the rehearsal was recorded.
+
+No figure in the tables below comes from a layout of the head of `main`.
+They are release 1.0's, built with the earlier bump plan (a VSS array
+offset by 25 um from the VDD array, 27 VDD and 24 VSS bumps).
+
+The earlier changes since release 1.0, with their reasons and figures, are
+recorded in `runs/match_interface.rst` and in the records of the runs of
+`c4ae6f3`, `f167f40` and `0bfc312`:
 
 - The tile views that the top's tree, ECO, repair and sign-off read carry
   the 5% derates, as the hand-off's do, and so do the top's own hand-off
@@ -100,8 +112,6 @@ their reasons and figures, are recorded in
   configuration port. Run as an extra bench of `mau_top`, it catches mutant
   19, which a release run, reading the main bench alone, still leaves.
 
-The stage-by-stage build of these changes made so far is described under
-*What is open*.
 
 **Release 1.0** is the design, flow and databases of `5819bd7`, as built
 by one `make -j 4 signoff` from a fresh clone of that commit with an empty
@@ -194,9 +204,29 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 
 - **Release 1.1.** One `make -j 4 signoff` from a fresh clone of the head
   of `main`, started at the beginning of a session with nothing else on the
-  machine, is still to be run and recorded; a run that passes would take
-  about 6 h. The runs of `c4ae6f3`, `f167f40` and `0bfc312` found the
-  faults named under *Status*.
+  machine, is still to be run and recorded, and with it the README's
+  tables, the integration notes' figures and the review rows that quote
+  drop, timing and check figures of release 1.0. The runs of `c4ae6f3`,
+  `f167f40`, `0bfc312` and `c3ca7a8` found the faults named in their
+  records.
+- **The drop with the bump array at 50 um pitch.** The closed top of the
+  rehearsal reads 1.804% against the top's 1.6% share (`signoff/pending`).
+  The top's supply repair puts M7 straps over the tiles' supply pins, which
+  took 0.33% off the tile pins' drop with the earlier plan; whether that
+  meets 1.6%, and the clock cells' 1.0% split from the bumps to the tile
+  pins, is not yet known. The M8 and M9 straps are 1.5 um every 2.5 um, and
+  the deck's 2 um widest wire would take only about a tenth off their
+  resistance (`runs/bump_array.rst`).
+- **Port skew at the input bank.** The rehearsal's closed top fails
+  sign-off's port skew at `u_hop0.out_valid` (`signoff/pending`); the
+  register tree's level-1 nets, named under *Spine skew* below, are
+  unchanged.
+- **The top's floorplan step in `make signoff`** has not run within a
+  whole `make signoff`. Run by hand, the check passed the placed top, a
+  copy of it with buffers and delay cells put in its chains
+  (`make top-check-cases`), and the working tree's top after its shift
+  stage and after its global route (`502bec1`), with the hold cells that
+  those stages put in the chains.
 - **Flat hold at FF on the east tiles' match inputs.** With the fast
   views' early output arcs through a whole top build (the rehearsal after
   the `0bfc312` run), `core_rdata` no longer fails, but the four tiles of
