@@ -9,12 +9,11 @@ that held the placed tile and top of the same scripts (the tile's
 placement and the top's front end do not change from ``c3ca7a8`` on). It
 is a rehearsal, not a release: it started from a built placement, and the
 tree took commits of documents and of the floorplan check
-(``bcb70be``) while it ran. It was started 3 h 50 min before the session's
-landing limit and had not ended when this record was written; the figures
-below are those of the steps that had ended.
+(``bcb70be``, which the floorplan step read) while it ran. It took
+2 h 59 min (``real 178m56.454s``) and ended with 4 of 18 steps failed.
 
-Verdicts so far
----------------
+Verdicts
+--------
 
 ========================== =======================================================
 step                       result
@@ -32,8 +31,28 @@ tile repair                built: 51 of 234 windows, 0 markers after one
 ``mau_top``                **SIGNOFF FAIL**, 27 checks passed, ``ir`` and
                            ``clocks`` failed (below); setup +11.4 ps, hold
                            +4.9 ps, 191.4 mW
-top repair, checks         running when this record was written
+top repair                 **failed** at its final timing gate (below)
+``mau_top_ir_eco``         not run, since the repair did not build
+``make xcheck``            PASS
+``make scan-sim``          PASS: tile 8 chains (418 cycles), top 8 chains
+                           (548 cycles)
+``make scan-sim-block``    PASS: 72 chains, 548 cycles
+``make flat-timing``       PASS, 6 sessions (below)
+``make skew``              PASS: block 79.9 ps at FF against 100 ps, tiles
+                           23.4 ps against 80 ps
+``make cell-share``        PASS at both levels
+``make handoff``           HANDOFF-CHECK PASS at both blocks
+top floorplan step         PASS on the closed top (``7_eco``) and on the
+                           top's ``8_ir``: 8 tiles, 6 channels of 10.80 um,
+                           spine 30.22 um with 3,473 bank cells, 3,360 pins,
+                           signals M2 to M7, supplies to M9, 8 chains of 483
+                           to 484 flops
+``make clock-supply``      **failed**: no map of the repaired top
 ========================== =======================================================
+
+The own checks read the repaired tile and the top's ``8_ir`` database,
+which the repair had written before its timing gate stopped it: the top's
+straps and no timing change. That database is not a delivered one.
 
 Tile stages
 -----------
@@ -98,7 +117,7 @@ Drop. With the bump array at 50 um pitch every tile's pins read 1.65% to
 The own estimate on the placed grid had put the array at about 1.7%
 (``runs/bump_array.rst``). The top's repair planned straps over all eight
 tiles (8 VDD, 6 VSS; two VSS straps already lay within 0.3 um of the pins'
-midpoint); its sign-off had not run.
+midpoint).
 
 Port skew. ``u_hop0.out_valid``, the valid flop of the input bank at the
 spine's west end, is clocked 54.3 ps after the port registers' mean at TT
@@ -107,3 +126,42 @@ spine's latest registers behind the far end of the register tree's
 level-1 net on the west side, whose span also caused a flat setup miss
 (``runs/signoff_0bfc312.rst``). The register tree is unchanged since;
 which leaf drives ``u_hop0.out_valid`` in this build was not traced.
+
+The top's repair
+----------------
+
+``build/eco/top/8_ir_timing.txt`` (and ``8_2_timing.txt`` before it, on
+the straps alone)::
+
+   func slow setup_wns_ps 14.9      func fast hold_wns_ps 5.1
+   shift slow hold_wns_ps 12.3      shift fast hold_wns_ps -24.1
+   top-ir-eco: timing missed after repair
+
+The misses are the scan outputs of the two east tiles at the top's ports,
+``scan_out[60]`` from ``u_stage7`` at -24.1 ps and ``scan_out[48]`` to
+``[61]`` between -24.1 and -12.7 ps, read through the repaired tile's fast
+view. The repair's timing stage (``eco/top/timing_repair.tcl``) placed no
+delay cell (``hold: 0 delay cells``, ``shift hold: 0 delay cells``), so it
+does not take these port endpoints, and the gate stopped the build. The
+closed top, read through the closed tile's views, met hold in both modes
+in sign-off (+4.9 ps). Flat timing of the same two databases, which reads
+the tile netlist and parasitics instead of the view, read shift hold at FF
+at +3.7 ps. Why the repaired tile's view reads these arcs 24 ps early has
+not been traced.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the repaired tile and the top's ``8_ir``::
+
+   func ss:  setup_wns_ps 11.4, hold_wns_ps 12.3, match_input_setup_ps 16.4, match_input_hold_ps 36.7: PASS
+   func tt:  setup_wns_ps 105.3, hold_wns_ps 8.8: PASS
+   func ff:  setup_wns_ps 152.1, hold_wns_ps 3.6, match_input_hold_ps 3.6: PASS
+   shift ss, tt, ff: hold_wns_ps 12.3, 8.8, 3.7: PASS
+   FLAT-TIMING PASS: 6 sessions
+
+The tiles' clocks come 5.6 to 8.3 ps after the spine's mean at FF, the
+east and west halves within 2.7 ps of each other. This is the first build
+in which flat timing passed within ``make signoff``; the run after
+``0bfc312`` failed 2 of 6 sessions (-15.1 ps setup at SS, -0.4 ps hold at
+FF).

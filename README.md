@@ -55,19 +55,21 @@ the tables below come from:
 One `make -j 4 signoff` of `c3ca7a8` from a fresh clone stopped after
 1 h 17 min in the tile's ECO, whose route kept 92 markers after splitting
 50 scan-enable nets (`runs/signoff_c3ca7a8.rst`). A rehearsal of `502bec1`
-in the working tree (`runs/signoff_502bec1.rst`, not a release, not ended
-when recorded) then gave:
+in the working tree (`runs/signoff_502bec1.rst`, 2 h 59 min from a built
+placement, not a release) failed 4 of its 18 steps:
 
-| configuration | verdict |
+| step | result |
 |---|---|
 | `mau_tile` | SIGNOFF PASS, 27 checks; setup +14.5 ps, hold +1.9 ps, drop 0.49% |
 | `mau_tile_ir_eco` | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`; drop 0.28% |
 | `mau_top` | **SIGNOFF FAIL**, 27 checks passed: drop **1.804%** on VDD at `u_stage1`'s pins against 1.6%, and port skew **54.3 ps** at TT and **58.8 ps** at FF at `u_hop0.out_valid` against 47.15 ps; setup +11.4 ps, hold +4.9 ps |
+| top repair | **stopped** at its timing gate: shift hold **-24.1 ps** at FF at `scan_out[60]`, read through the repaired tile's fast view, which its timing repair did not pad; `mau_top_ir_eco` and `make clock-supply` therefore did not run |
+| `make flat-timing` | PASS in all 6 sessions (func: +11.4 ps setup at SS, +3.6 ps hold at FF), on the repaired tile and the top's straps |
+| `make skew`, `scan-sim`, `scan-sim-block`, `xcheck`, `cell-share`, `handoff` | PASS |
+| top floorplan step | PASS on the closed top and on the top's straps |
 
 With the bump array at 50 um pitch every tile's pins read 1.65% to 1.80%
 on VDD on the closed top, against 1.219% at worst with the earlier plan.
-The top's repair and its sign-off, the own checks and `make clock-supply`
-had not ended when the rehearsal was recorded.
 
 No figure in the tables below comes from a layout of the head of `main`.
 They are release 1.0's, built with the earlier bump plan (a VSS array
@@ -212,9 +214,15 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
 - **The drop with the bump array at 50 um pitch.** The closed top of the
   rehearsal reads 1.804% against the top's 1.6% share (`signoff/pending`).
   The top's supply repair puts M7 straps over the tiles' supply pins, which
-  took 0.33% off the tile pins' drop with the earlier plan; whether that
-  meets 1.6%, and the clock cells' 1.0% split from the bumps to the tile
-  pins, is not yet known. The M8 and M9 straps are 1.5 um every 2.5 um, and
+  took 0.33% off the tile pins' drop with the earlier plan; its build
+  stopped at its timing gate (next item), so whether it meets 1.6%, and
+  the clock cells' 1.0% split from the bumps to the tile pins, is not yet
+  known.
+- **The top repair's timing gate.** After the straps, the gate reads shift
+  hold at FF at -24.1 ps on the east tiles' scan outputs at the top's
+  `scan_out` ports, through the repaired tile's fast view, and the repair's
+  timing stage pads no port endpoint; flat timing reads the same paths at
+  +3.7 ps. Neither cause is mended yet (`signoff/pending`). The M8 and M9 straps are 1.5 um every 2.5 um, and
   the deck's 2 um widest wire would take only about a tenth off their
   resistance (`runs/bump_array.rst`).
 - **Port skew at the input bank.** The rehearsal's closed top fails
@@ -227,44 +235,22 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
   (`make top-check-cases`), and the working tree's top after its shift
   stage and after its global route (`502bec1`), with the hold cells that
   those stages put in the chains.
-- **Flat hold at FF on the east tiles' match inputs.** With the fast
-  views' early output arcs through a whole top build (the rehearsal after
-  the `0bfc312` run), `core_rdata` no longer fails, but the four tiles of
-  the east half (stages 4 to 7) are clocked 13.5 to 14.3 ps after the
-  spine's mean at FF, against 6.5 to 7.2 ps for the west half, while at SS
-  all eight lie within 3 ps. Flat timing then reads their match inputs'
-  hold at -0.4 to +0.5 ps at FF (seven inputs of `u_stage7` negative), and
-  the top, through the tile's early fast view, 2 to 5 ps better. The top
-  ECO's trim, aiming at 8 ps at both corners, stopped 7.1 ps from its
-  target: the east lines carry three BUFx2 delay cells and the west lines
-  two, and the trim's threshold voltage swaps (the east line in SLVT)
-  balance them at SS but leave the east pins 7.5 ps late at FF. The
-  lines need equal depth; no change has been made for it yet.
-- **Spine skew.** In the same build the routed top's spine registers
-  spread over 102.6 ps at SS (74.1 ps in the `f167f40` run): the three
-  latest hang behind a leaf delay cell at the far end of
-  `clknet_1_0_1_clk_regs`, a register-tree net of 26 loads over 135 um
-  (275 um of wire), whose delay rose from 96.3 to 113.6 ps at SS with the
-  slew at that end. The net on the other side, `clknet_1_1_1_clk_regs`,
-  caused the `core_rdata` hold miss of the `f167f40` run. `make skew`
-  judges the block against 100 ps; it was not run on this build. The same
-  net launches `bus_wdata[19]` 86 ps after the spine's mean at SS (its far
-  leaf buffer takes 142.4 ps), and flat timing at SS failed setup by
-  15.1 ps at `u_stage7/u_cfg_store.bus_wdata[19]`. Each of the register
-  tree's two level-1 nets drives 26 loads over 135 um from one BUFx16f;
-  the tree needs more level-1 drivers over shorter spans. No change has
-  been made for it yet.
-- **The tile repair at 0.58** and its hold padding were built and signed
-  off in a build of their own beside the `f167f40` run (0.289% drop, 8
-  cells added). Within `make signoff`, in the rehearsal after the `0bfc312`
-  run, the repair routed 2,405 nets in one process to 0 markers, needed
-  no padding, and passed sign-off with `--record` and then `--release`
-  (29 checks; +5.1 ps setup, +2.4 ps hold); the top's repair has not been
-  built with a repaired tile in this design state.
-- **Flat timing within `make signoff`** has not passed: in the `f167f40`
-  run it failed at FF on the hold named under *Status*; every other
-  session passed, and the match interface with them (+15.8 ps of setup at
-  SS, +3.3 ps of hold at FF).
+- **East and west tile clock lines.** In the run after `0bfc312` the east
+  tiles' clocks came 7.5 ps later at FF than the west's, since the east
+  lines carry three BUFx2 delay cells and the west two, and flat hold at FF
+  failed by 0.4 ps. In the rehearsal of `502bec1` the top ECO's trim
+  brought all eight within 2.7 ps of its target at both corners and flat
+  timing passed; the lines' depth was not changed, so the balance rests on
+  the trim of each build.
+- **Spine skew and the register tree.** Each of the register tree's two
+  level-1 nets drives 26 loads over 135 um from one BUFx16f. In the run
+  after `0bfc312` the spine's latest registers hung behind the far end of
+  the west one (102.6 ps of spine skew at SS, flat setup -15.1 ps at SS).
+  In the rehearsal `make skew` passed (79.9 ps at FF) but sign-off's port
+  skew failed at `u_hop0.out_valid` (above). The tree needs more level-1
+  drivers over shorter spans; no change has been made for it yet.
+- **Flat timing within `make signoff`** passed in all six sessions in the
+  rehearsal of `502bec1`, which is not a release.
 - **Mutant 19** is caught only by an extra bench, which a release run does
   not read. Its run (`+test=saturation`) drives 65,535 single errors
   through the configuration port, about 100 ns each, and takes 162 s in
