@@ -139,15 +139,16 @@ the straps alone)::
 
 The misses are the scan outputs of the two east tiles at the top's ports,
 ``scan_out[60]`` from ``u_stage7`` at -24.1 ps and ``scan_out[48]`` to
-``[61]`` between -24.1 and -12.7 ps, read through the repaired tile's fast
-view. The repair's timing stage (``eco/top/timing_repair.tcl``) placed no
-delay cell (``hold: 0 delay cells``, ``shift hold: 0 delay cells``), so it
-does not take these port endpoints, and the gate stopped the build. The
-closed top, read through the closed tile's views, met hold in both modes
-in sign-off (+4.9 ps). Flat timing of the same two databases, which reads
-the tile netlist and parasitics instead of the view, read shift hold at FF
-at +3.7 ps. Why the repaired tile's view reads these arcs 24 ps early has
-not been traced.
+``[61]`` between -24.1 and -12.7 ps. The repair's timing stage
+(``eco/top/timing_repair.tcl``) placed no delay cell (``hold: 0 delay
+cells``, ``shift hold: 0 delay cells``), so it does not take these port
+endpoints, and the gate stopped the build. The closed top met shift hold
+at FF at +5.5 ps in its own ECO's report (``7_1_eco_shift.txt``) and
++4.9 ps over both modes in sign-off. The two tile views do not explain the
+difference: their ``scan_out[4]`` clock-to-output arcs at FF agree to
+0.01 ps (54.2 ps at the smallest load), and their fast latency reports by
+1 ps. Flat timing of the same two databases read shift hold at FF at
++3.7 ps. The cause has not been traced.
 
 Flat timing
 -----------

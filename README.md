@@ -63,7 +63,7 @@ placement, not a release) failed 4 of its 18 steps:
 | `mau_tile` | SIGNOFF PASS, 27 checks; setup +14.5 ps, hold +1.9 ps, drop 0.49% |
 | `mau_tile_ir_eco` | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release`; drop 0.28% |
 | `mau_top` | **SIGNOFF FAIL**, 27 checks passed: drop **1.804%** on VDD at `u_stage1`'s pins against 1.6%, and port skew **54.3 ps** at TT and **58.8 ps** at FF at `u_hop0.out_valid` against 47.15 ps; setup +11.4 ps, hold +4.9 ps |
-| top repair | **stopped** at its timing gate: shift hold **-24.1 ps** at FF at `scan_out[60]`, read through the repaired tile's fast view, which its timing repair did not pad; `mau_top_ir_eco` and `make clock-supply` therefore did not run |
+| top repair | **stopped** at its timing gate: shift hold **-24.1 ps** at FF at `scan_out[60]`, which its timing repair did not pad (cause not traced); `mau_top_ir_eco` and `make clock-supply` therefore did not run |
 | `make flat-timing` | PASS in all 6 sessions (func: +11.4 ps setup at SS, +3.6 ps hold at FF), on the repaired tile and the top's straps |
 | `make skew`, `scan-sim`, `scan-sim-block`, `xcheck`, `cell-share`, `handoff` | PASS |
 | top floorplan step | PASS on the closed top and on the top's straps |
@@ -220,9 +220,10 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
   known.
 - **The top repair's timing gate.** After the straps, the gate reads shift
   hold at FF at -24.1 ps on the east tiles' scan outputs at the top's
-  `scan_out` ports, through the repaired tile's fast view, and the repair's
-  timing stage pads no port endpoint; flat timing reads the same paths at
-  +3.7 ps. Neither cause is mended yet (`signoff/pending`). The M8 and M9 straps are 1.5 um every 2.5 um, and
+  `scan_out` ports, where the closed top read +5.5 ps, and the repair's
+  timing stage pads no port endpoint; flat timing reads shift hold at FF
+  at +3.7 ps. The two tiles' views agree on those arcs, and the cause has
+  not been traced (`signoff/pending`). The M8 and M9 straps are 1.5 um every 2.5 um, and
   the deck's 2 um widest wire would take only about a tenth off their
   resistance (`runs/bump_array.rst`).
 - **Port skew at the input bank.** The rehearsal's closed top fails
