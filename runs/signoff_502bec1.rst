@@ -148,7 +148,24 @@ at FF at +5.5 ps in its own ECO's report (``7_1_eco_shift.txt``) and
 difference: their ``scan_out[4]`` clock-to-output arcs at FF agree to
 0.01 ps (54.2 ps at the smallest load), and their fast latency reports by
 1 ps. Flat timing of the same two databases read shift hold at FF at
-+3.7 ps. The cause has not been traced.
++3.7 ps.
+
+The gate's own script reads the same miss on the closed top: run by hand
+on ``build/top/7_eco`` with its parasitics and the closed tile's views
+(``eco/top/timing_check.tcl``, shift mode), it gave shift hold at FF of
+-24.1 ps at ``scan_out[60]``. The path there::
+
+   u_stage7/clk (mau_tile)                   179.1 ps
+   u_stage7/scan_out[4] (mau_tile)     67.3  246.4 ps
+   scan_out[60] (out)                         304.4 ps   data arrival
+   clock uncertainty                    8.0   328.5 ps   data required (output external delay 0)
+
+So the miss is not the straps' and not the repaired tile's: the repair's
+timing check and the top ECO's shift report read one database 29.6 ps
+apart, the ECO's and sign-off's readings agree, and the check's reference
+for the port (320.5 ps at FF, against a spine mean of 306.6 ps) and the
+tile's clock-to-output arc (67.3 ps, without the tile's 116 ps of clock
+insertion at FF) are where to look next. This was not traced further.
 
 Flat timing
 -----------

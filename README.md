@@ -222,8 +222,9 @@ The VDD maps are beside them in `runs/pictures/ir/`, with the records in
   hold at FF at -24.1 ps on the east tiles' scan outputs at the top's
   `scan_out` ports, where the closed top read +5.5 ps, and the repair's
   timing stage pads no port endpoint; flat timing reads shift hold at FF
-  at +3.7 ps. The two tiles' views agree on those arcs, and the cause has
-  not been traced (`signoff/pending`). The M8 and M9 straps are 1.5 um every 2.5 um, and
+  at +3.7 ps. The gate's script reads the same -24.1 ps on the closed top,
+  so it and the ECO's report time one database 29.6 ps apart; the cause has
+  not been traced (`runs/signoff_502bec1.rst`, `signoff/pending`). The M8 and M9 straps are 1.5 um every 2.5 um, and
   the deck's 2 um widest wire would take only about a tenth off their
   resistance (`runs/bump_array.rst`).
 - **Port skew at the input bank.** The rehearsal's closed top fails
