@@ -65,9 +65,9 @@ and +4.0 ps of hold at FF.
 
 Flat timing had read the match inputs of the east tiles at -0.4 ps of hold
 at FF and +11.0 ps of setup at SS (``runs/signoff_0bfc312.rst``), with the
-tiles' inputs padded to 0 ps here and to 5 ps by the ECO. Padding to
-5 ps or more at this stage costs the match inputs their setup in the tile's
-own timing; the FF hold of the east tiles in context depends mostly on the
-top's clock lines, whose east side arrives 7.5 ps later at FF than at SS
-would have it. Flat timing of a build with this margin is in the record of
-that build.
+tiles' inputs padded to 0 ps here and to 5 ps by the ECO; the east tiles'
+clocks then came 7.5 ps later at FF than the west's. Padding to 5 ps or
+more at this stage costs the match inputs their setup in the tile's own
+timing. In the rehearsal of ``502bec1`` (``runs/signoff_502bec1.rst``),
+with this margin, flat timing read the match inputs at +3.6 ps of hold at
+FF and +16.4 ps of setup at SS, and passed all six sessions.
