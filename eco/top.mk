@@ -50,7 +50,7 @@ TOP_IR_ENV = \
   SDC_FILE=$(TOP_FUNC_SDC)
 
 .PHONY: top-ir-before-maps top-ir-maps top-ir-eco top-ir-eco-signoff top-ir-maps-after top-ir-closed-tile top-ir-grid-judge \
-  top-ir-estimate top-ir-maps-case top-ir-timing-case top-ir-tile-lef-case
+  top-ir-estimate top-ir-maps-case top-ir-timing-case top-ir-tile-lef-case top-ir-gate-liberty-case
 
 $(TOP_IR) $(TOP_IR_STAMPS) $(TOP_IR_REPORTS) $(TOP_IR_LOGS) $(TOP_IR)/before $(TOP_IR)/after:
 	mkdir -p $@
@@ -145,14 +145,48 @@ $(TOP_IR)/8_2_straps.odb: $(TOP_IR)/8_1_straps.odb flow/top/finish.tcl
 
 $(TOP_IR)/8_2_straps.def $(TOP_IR)/8_2_straps.v $(TOP_IR)/8_2_straps.spef: $(TOP_IR)/8_2_straps.odb ;
 
+# The timing gate's clock gate views
+# The kit's clock gates time CLK to GCLK's fall under the condition
+# (ENA) + (!ENA * SE). With scan_en held at 1 by the shift constraints,
+# OpenSTA then passes no clock through the gates, so that the gate's shift
+# session timed only the 320 registers of the ungated tree and set the port
+# budgets against their mean clock arrival, 13.4 ps after the mean of all
+# 3,877 registers at FF that sign-off reads: on the closed top of 502bec1 it
+# read hold in shift at -24.1 ps at scan_out[60] where sign-off read
+# +12.9 ps. The gate reads copies of the kit's SEQ views, generated here,
+# without that condition, as sign-off's timing reads them; each copy must
+# lose exactly one condition a clock gate cell.
+TOP_IR_LIBERTY := $(TOP_IR)/liberty
+top_ir_gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(TOP_IR_LIBERTY)/$(notdir $(lib)),$(lib)))
+TOP_IR_GATE_LIBS_SS := $(call top_ir_gate_libs,$(LIBS_SS))
+TOP_IR_GATE_LIBS_FF := $(call top_ir_gate_libs,$(LIBS_FF))
+TOP_IR_GATE_SEQ := $(filter $(TOP_IR_LIBERTY)/%,$(TOP_IR_GATE_LIBS_SS) $(TOP_IR_GATE_LIBS_FF))
+
+$(TOP_IR_LIBERTY):
+	mkdir -p $@
+
+$(TOP_IR_LIBERTY)/%.lib: $(LIB_DIR)/%.lib eco/top/gate_liberty.awk | $(TOP_IR_LIBERTY)
+	awk -f eco/top/gate_liberty.awk $< > $@.tmp
+	mv $@.tmp $@
+
+# the copy passes the kit's view and stops on a view whose clock gates have
+# already lost the condition
+top-ir-gate-liberty-case: | $(TOP_IR)
+	mkdir -p $(TOP_IR)/case
+	awk -f eco/top/gate_liberty.awk $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib > $(TOP_IR)/case/gate.lib
+	if awk -f eco/top/gate_liberty.awk $(TOP_IR)/case/gate.lib > /dev/null; then \
+	  echo "CASE FAIL: a view without the condition was copied"; exit 1; fi
+	@echo "CASE PASS: the gate's view copy stops on a clock gate without the condition"
+
 # setup and hold of both modes at SS and FF from a stage's parasitics
 top_ir_timing = for mode in func shift; do \
-    $(call logged,env $(TOP_IR_ENV) IN_DB=$(1).odb SPEF=$(1).spef MODE=$$mode STAGE=$(notdir $(1)) \
+    $(call logged,env $(TOP_IR_ENV) LIBS_SS="$(TOP_IR_GATE_LIBS_SS)" LIBS_FF="$(TOP_IR_GATE_LIBS_FF)" \
+      IN_DB=$(1).odb SPEF=$(1).spef MODE=$$mode STAGE=$(notdir $(1)) \
       SDC_FILE=constraints/mau_top_$$mode.sdc $(TOP_IR_OPENROAD) eco/top/timing_check.tcl,$(TOP_IR_LOGS)/$(notdir $(1))_$$mode.log) || exit 1; \
   done; \
   cat $(TOP_IR_REPORTS)/$(notdir $(1))_func.txt $(TOP_IR_REPORTS)/$(notdir $(1))_shift.txt > $(2)
 
-$(TOP_IR)/8_2_timing.txt: $(TOP_IR)/8_2_straps.odb eco/top/timing_check.tcl constraints/mau_top_shift.sdc
+$(TOP_IR)/8_2_timing.txt: $(TOP_IR)/8_2_straps.odb eco/top/timing_check.tcl constraints/mau_top_shift.sdc $(TOP_IR_GATE_SEQ)
 	$(call top_ir_timing,$(TOP_IR)/8_2_straps,$@.tmp)
 	mv $@.tmp $@
 
@@ -187,7 +221,7 @@ $(TOP_IR)/8_ir.odb: $(TOP_IR)/8_3_timing.odb flow/top/finish.tcl
 
 $(TOP_IR)/8_ir.def $(TOP_IR)/8_ir.v $(TOP_IR)/8_ir.spef: $(TOP_IR)/8_ir.odb ;
 
-$(TOP_IR)/8_ir_timing.txt: $(TOP_IR)/8_ir.odb eco/top/timing_check.tcl constraints/mau_top_shift.sdc
+$(TOP_IR)/8_ir_timing.txt: $(TOP_IR)/8_ir.odb eco/top/timing_check.tcl constraints/mau_top_shift.sdc $(TOP_IR_GATE_SEQ)
 	$(call top_ir_timing,$(TOP_IR)/8_ir,$@.tmp)
 	cat $@.tmp
 	if $(call top_ir_missed,$@.tmp); then \
