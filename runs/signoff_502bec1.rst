@@ -124,8 +124,9 @@ spine's west end, is clocked 54.3 ps after the port registers' mean at TT
 and 58.8 ps at FF, against 47.15 ps. The run after ``0bfc312`` found the
 spine's latest registers behind the far end of the register tree's
 level-1 net on the west side, whose span also caused a flat setup miss
-(``runs/signoff_0bfc312.rst``). The register tree is unchanged since;
-which leaf drives ``u_hop0.out_valid`` in this build was not traced.
+(``runs/signoff_0bfc312.rst``). The register tree is unchanged since.
+Traced after the run (``runs/top_repair_gate.rst``): a sibling driver fed
+from the far end of the 112 um level-1 net ``clknet_1_0_1_clk_regs``.
 
 The top's repair
 ----------------
@@ -165,7 +166,10 @@ timing check and the top ECO's shift report read one database 29.6 ps
 apart, the ECO's and sign-off's readings agree, and the check's reference
 for the port (320.5 ps at FF, against a spine mean of 306.6 ps) and the
 tile's clock-to-output arc (67.3 ps, without the tile's 116 ps of clock
-insertion at FF) are where to look next. This was not traced further.
+insertion at FF) are where to look next. Traced after the run
+(``runs/top_repair_gate.rst``): the gate's shift session passed no clock
+through the clock gates, and counted the budgets from the ungated
+registers alone.
 
 Flat timing
 -----------
