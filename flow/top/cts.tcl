@@ -33,6 +33,57 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 10 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# branch drivers among their loads
+# The builder places its branch buffers on its H-tree's geometry, not at
+# their loads. In the spine, a strip some 30 um wide, that left
+# clkbuf_1_0_1_clk_regs (BUFx16f) at x = 123 um driving 26 leaves from
+# x = 10 to 145 um: 85.5 ps of wire at FF to its far end, where the input
+# bank's registers sat, and sign-off of 502bec1 read port skew at
+# u_hop0.out_valid at 58.8 ps against 47.15 ps (runs/top_repair_gate.rst).
+# Each clock net of at least 4 loads whose driver stands more than 20 um
+# from the median of its loads' places has its driver moved there; in a
+# trial on the same placement the latest register came from +70.7 to
+# +29.9 ps after the mean at FF at the global route
+# (runs/top_register_tree.rst).
+proc centre_branch_drivers {} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$driver eq "" || [llength $xs] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set x [lindex $xs [expr {[llength $xs] / 2}]]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) <= 20 * $::dbu} {
+      continue
+    }
+    puts [format "branch driver: %s (%s, %d loads from x = %.1f to %.1f um) from x = %.1f to %.1f um" \
+      [$driver getName] [$net getName] [llength $xs] [expr {[lindex $xs 0] / double($::dbu)}] \
+      [expr {[lindex $xs end] / double($::dbu)}] [expr {$driver_x / double($::dbu)}] [expr {$x / double($::dbu)}]]
+    $driver setLocation $x $y
+    incr moved
+  }
+  puts "branch drivers moved: $moved"
+}
+centre_branch_drivers
 detailed_placement
 
 # clock pin slew
