@@ -171,7 +171,9 @@ middle of the spine to a split at the midpoint of the four column channels.
 From the split an H-tree of equal wire reaches a tap in each channel, and
 each tap drives one buffer per tile at the spine's edge beside the tile's
 ``clk`` pin. The register tree hangs from the same split, with its balancing
-delay behind it. Every tile therefore sees the same cells and wire from the
+delay behind it; the spine is a long strip, and each of the tree's branch
+buffers stands at the median of its loads rather than where the tree
+builder's H-tree puts it. Every tile therefore sees the same cells and wire from the
 split, so the tiles keep the same offset against the spine from SS to FF.
 The targets are 80 ps of skew inside a tile and 100 ps across the block, and
 each tile's mean clock arrival inside the window that the timing budgets

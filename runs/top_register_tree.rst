@@ -12,7 +12,6 @@ one step added after ``clock_tree_synthesis`` that moves each clock net's
 driver to the median of its loads' places where it stands more than 20 um
 from it and the net has at least 4 loads. Figures are placement estimates,
 clock arrival against the mean of the top's 3,776 registers of ``clk``.
-Nothing was committed to the flow.
 
 Results
 -------
@@ -38,7 +37,26 @@ and made the tree later at 25 um. With the drivers centred,
 offsets move by 1 to 2 ps, and the stage placed 100 leaf padding buffers
 and 41 sibling drivers where it placed 83 and 23.
 
+Through the shift stage and the global route
+---------------------------------------------
+
+The stage with the centring step, then the shift stage and the routing
+stage as far as its global route (``flow/top/shift.tcl`` and
+``flow/top/route.tcl`` of ``308ffbc``), 4 threads, against the same stages
+of the rehearsal:
+
+==================== ================= =================
+global route         as committed      drivers centred
+==================== ================= =================
+spine skew SS / FF   90.0 / 81.5 ps    41.9 / 41.5 ps
+latest at FF         +70.7 ps          +29.9 ps
+block skew FF        81.5 ps           41.5 ps
+worst tile offset    +5.4 / +8.4 ps    +5.6 / +10.3 ps
+setup SS             +16.7 ps          +9.0 ps
+hold SS / FF         -3.1 / -31.6 ps   +22.9 / -0.7 ps
+==================== ================= =================
+
 Sign-off reads port skew after routing, where the closed top of
-``502bec1`` read 58.8 ps at FF against 48.1 ps here; the routed effect of
-centring was not measured. The step is a candidate for the tree stage,
-not part of the release of ``985be90``.
+``502bec1`` read 58.8 ps at FF. The step entered the tree stage in
+``bcd283f``; the flow's stage, stopped at the same point, moved the same
+five drivers and read the same figures as the trial.
