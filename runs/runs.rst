@@ -138,5 +138,6 @@ top     502bec1  grt      +16.7     0          -31.6 (FF)   0                   
 top     502bec1  route    +8.7      0          -32.2 (FF)   0          0         49,795        :doc:`signoff_502bec1`
 top     502bec1  signoff  +11.4     0          +4.9         0          0         2,520 (own)   :doc:`signoff_502bec1`
 top     985be90  ir gate  +14.9     0          +5.1 (FF)                                       :doc:`top_repair_gate`
-top     308ffbc  cts                                                                           :doc:`top_register_tree`
+top     308ffbc  cts      +0.5      0          +9.0 (FF)                         49,728        :doc:`top_register_tree`
+top     308ffbc  grt      +9.0      0          -0.7 (FF)    0                    49,804        :doc:`top_register_tree`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================
