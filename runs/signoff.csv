@@ -35,33 +35,33 @@ mau_top,bench_latency_cycles,41
 mau_top,bench_throughput_gvps,1.0604
 mau_top,bench_workload_end_ns,22423.4
 mau_top,bench_workload_start_ns,3527.8
-mau_top,cell_area_um2,2519.5
+mau_top,cell_area_um2,2526.16
 mau_top,core_area_um2,69544.5
 mau_top,die_area_um2,69781
 mau_top,excepted_endpoints,337
 mau_top,exceptions,20
-mau_top,hold_slack_ns,0.004856
+mau_top,hold_slack_ns,0.002095
 mau_top,max_delays_ns,10.943
 mau_top,period_ns,0.943
-mau_top,power_mw,191.396
-mau_top,setup_slack_ns,0.011356
+mau_top,power_mw,191.468
+mau_top,setup_slack_ns,0.014041
 mau_top,synth_cells,8927
 mau_top,timed_endpoints,27822
-mau_top,wire_length_um,417381
+mau_top,wire_length_um,417428
 mau_top_ir_eco,bench_latency_cycles,41
 mau_top_ir_eco,bench_throughput_gvps,1.0604
 mau_top_ir_eco,bench_workload_end_ns,22423.4
 mau_top_ir_eco,bench_workload_start_ns,3527.8
-mau_top_ir_eco,cell_area_um2,2593.04
+mau_top_ir_eco,cell_area_um2,2526.16
 mau_top_ir_eco,core_area_um2,69544.5
 mau_top_ir_eco,die_area_um2,69781
 mau_top_ir_eco,excepted_endpoints,337
 mau_top_ir_eco,exceptions,20
-mau_top_ir_eco,hold_slack_ns,0.008944
+mau_top_ir_eco,hold_slack_ns,0.001293
 mau_top_ir_eco,max_delays_ns,10.943
 mau_top_ir_eco,period_ns,0.943
-mau_top_ir_eco,power_mw,189.865
-mau_top_ir_eco,setup_slack_ns,0.004297
+mau_top_ir_eco,power_mw,191.939
+mau_top_ir_eco,setup_slack_ns,0.01555
 mau_top_ir_eco,synth_cells,8927
 mau_top_ir_eco,timed_endpoints,27822
-mau_top_ir_eco,wire_length_um,417638
+mau_top_ir_eco,wire_length_um,417428
