@@ -33,7 +33,7 @@ are recorded under ``runs/``.
      - high
      - The drop shares allow 3% at a clock buffer against 2%.
      - The locked static shares stay. Clock buffers get 1.0% from the bumps to any tile pin and 0.6% inside the tile, at the measured power.
-     - Own script ``checks/clock_supply.py`` (``make clock-supply``), per rail, on the routed levels with the drop maps of the whole sign-off runs, at the power virus's traffic window (tile 21.2 mW, block 189.4 mW). On the closed tile of ``c00024c`` and top of ``3cdfa8c`` it fails: the drop from the bumps to the tile pins reads 1.219% at u_stage5 against 1.0%, and 1.654% summed at the tiles' clock cells against 1.6%. On the top's supply repair (``make top-ir-eco``, 14 M7 straps over the tiles' supply pins, ``runs/ir_eco_top.rst``) with the closed tile it passes at ``05d9935``: 0.882% to the tile pins, 0.435% in the tile, 1.317% summed and 1.123% at the top's own clock cells, so the finding's case is met on the repaired top. On both repaired levels (the tile's repair of ``eb48a00``, 38 M5 pairs a rail, and the top's repair with the repaired tile's views and maps, ``64eaae6``) it passes: 0.884% to the tile pins, 0.281% in the tile, 1.166% summed and 1.123% at the top's own clock cells. The one ``make -j 4 signoff`` run from a fresh clone of ``5819bd7`` (release 1.0, ``runs/signoff_one_go.rst``) read the same figures.
+     - Own script ``checks/clock_supply.py`` (``make clock-supply``), per rail, on the routed levels with the drop maps of the whole sign-off runs, at the power virus's traffic window. In release 1.1's run (``bcd283f``, ``runs/signoff_bcd283f.rst``), with the bump array at 50 um pitch and both supply repairs (tile 21.56 mW, block 191.94 mW), it fails: 1.407% from the bumps to ``u_stage1``'s pins against 1.0%, 0.284% in the tile, 1.625% summed against 1.6% and 1.313% at the top's own clock cells. The finding's case is not met, and stands in ``signoff/pending``. With release 1.0's bump plan, whose neighbouring bumps stood 35.4 um apart, it passed at 0.884% and 1.166% summed (``runs/signoff_one_go.rst``).
    * - 4
      - high
      - No port gives the cluster the header that it looks up. A stage 1 table keyed on a container that stage 0 writes cannot be looked up in time.
@@ -68,7 +68,7 @@ are recorded under ``runs/``.
      - medium
      - Tile input hold has no margin for the offset between the tile's and the spine's clock means.
      - Tile input hold is closed against -30 ps, and -26 ps at the match inputs. The top keeps each tile's mean clock from 0 to +20 ps of the spine's at SS, within 20 ps either way at TT and from -20 to +17 ps at FF, a window derived in the plan (section *Timing budgets*) in place of the first 10 ps. Views are written one corner per session.
-     - Own flat timing script (``make flat-timing``) at SS, TT and FF in both modes on both routed netlists and their parasitics, reporting hold on every tile input and each tile's clock offset. On the tile of ``c00024c`` and the top of ``3cdfa8c`` (``runs/top_closure.rst``, *Flat timing from the spine's reference*) every offset lies in the window, hold is at least +3.8 ps and tile input hold at least +9.0 ps (u_stage7 at FF), so the finding's case is met. Setup at SS on the match inputs fails at -11.0 ps, which is open. On both repaired levels (tile repair of ``eb48a00``, top repair with its views, ``64eaae6``, ``runs/ir_eco_tile.rst``) the offsets lie in the window (+9.8 to +14.9 ps at SS, -14.0 to +12.8 ps at FF), hold is at least +2.1 ps and tile input hold at least +7.2 ps (u_stage7 at FF), so the finding's case stays met; setup at SS fails at -10.1 ps. The one ``make -j 4 signoff`` run from a fresh clone of ``5819bd7`` (``runs/signoff_one_go.rst``) rebuilt the same databases byte for byte and read the same figures.
+     - Own flat timing script (``make flat-timing``) at SS, TT and FF in both modes on both routed netlists and their parasitics, reporting hold on every tile input and each tile's clock offset. In release 1.1's run (``bcd283f``, both repaired levels, ``runs/signoff_bcd283f.rst``) every offset lies in the window (+2.3 to +8.6 ps at SS, +7.4 to +9.6 ps at TT, +8.3 to +12.6 ps at FF), tile input hold is at least +0.4 ps (``u_stage0/mi_data[88]`` at FF) and setup at SS at least +7.3 ps, so the finding's case is met, by 0.4 ps at its narrowest.
    * - R2-1
      - high
      - A short core reset in the handshake repeats an access and falsely acknowledges the next one. A reset under 8 ns can clear the configuration unseen by ``cfg_clk``.

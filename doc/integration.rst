@@ -12,15 +12,15 @@ needs in order to place, route, time and supply the block, and what the
 delivered views are and are not.
 
 Figures below name the run or file that they come from. The delivered
-views are those of the supply repairs of both levels: the tile's ``8_ir``
-stage, made by ``make tile-ir-eco`` at commit ``eb48a00`` from the closed tile
-(``7_eco`` of ``c00024c``), and the top's ``8_ir`` stage, made by ``make
-top-ir-eco`` at ``eb48a00`` from the closed top (``7_eco`` of ``3cdfa8c``)
-with the repaired tile's views. The one ``make -j 4 signoff`` run from a
-fresh clone of ``5819bd7`` (release 1.0) rebuilt both byte for byte and wrote
-the views with ``HANDOFF_*_COMMIT`` set to that commit. Both are signed off with ``signoff run ...
---record`` and then ``--release`` (``signoff/mau_tile_ir_eco.toml`` and
-``signoff/mau_top_ir_eco.toml``, reports in ``build/signoff/*_ir_eco/report.json``).
+views are those of release 1.1: the supply repairs of both levels, the
+tile's ``8_ir`` stage (``make tile-ir-eco``) and the top's ``8_ir`` stage
+(``make top-ir-eco``, with the repaired tile's views), as built by one
+``make -j 4 signoff`` from a fresh clone of ``bcd283f``
+(``runs/signoff_bcd283f.rst``), which wrote the views with
+``HANDOFF_*_COMMIT`` set to that commit. Both are signed off with
+``signoff run ... --record`` and then ``--release``
+(``signoff/mau_tile_ir_eco.toml`` and ``signoff/mau_top_ir_eco.toml``,
+reports in ``build/signoff/*_ir_eco/report.json``).
 Figures of the closed databases say so.
 
 Views
@@ -89,26 +89,23 @@ variable                    default                  meaning
 ``HANDOFF_TOP_COMMIT``      none, must be given      commit whose flow wrote the top's database
 =========================== ======================== ==================================================
 
-The defaults name the power-grid repair ECO's databases, and the delivered
-views were written with::
+The defaults name the power-grid repair ECO's databases, and release 1.1's
+``make signoff`` run wrote the delivered views with::
 
-   make handoff HANDOFF_TILE_COMMIT=eb48a00 HANDOFF_TOP_COMMIT=eb48a00
-
-and release 1.0's ``make signoff`` run wrote them again in the same way,
-with both commits set to ``5819bd7``.
+   make handoff HANDOFF_TILE_COMMIT=bcd283f HANDOFF_TOP_COMMIT=bcd283f
 
 The repaired tile keeps the closed tile's abstract (pins, outline and
 obstructions), which the top was routed with; the top's repair checks that
 (``eco/top/check_tile_lef.py``). The top's repair with the closed tile
-serves with::
+serves, on a build whose top repair read the closed tile, with::
 
    make handoff HANDOFF_TILE_DIR=build/tile HANDOFF_TILE_SOURCE=build/tile/7_eco \
-     HANDOFF_TILE_COMMIT=c00024c HANDOFF_TOP_COMMIT=dbcc1eb
+     HANDOFF_TILE_COMMIT=bcd283f HANDOFF_TOP_COMMIT=bcd283f
 
 Both blocks' closed databases serve with::
 
    make handoff HANDOFF_TILE_DIR=build/tile HANDOFF_TOP_DIR=build/top HANDOFF_STAGE=7_eco \
-     HANDOFF_TILE_COMMIT=c00024c HANDOFF_TOP_COMMIT=3cdfa8c
+     HANDOFF_TILE_COMMIT=bcd283f HANDOFF_TOP_COMMIT=bcd283f
 
 The databases carry no commit of their own, so ``make handoff`` stops before
 writing any view when a commit is not given or is not one of the
@@ -156,8 +153,8 @@ derate of 1.0, and only the top's own cells and nets are derated. Without
 this, the clock-to-output arc of ``mo_s0_valid`` at SS would grow by a
 further 19 ps.
 
-On the repaired databases the reading without derates equalled every view
-to 0.00 ps at each corner:
+In release 1.1's run the reading without derates equalled every view to
+0.00 ps at each corner:
 
 ========== ============ ============
 block      check arcs   arcs shifted
@@ -166,8 +163,9 @@ mau_tile   2,860        3,722
 mau_top    10,568       11,614
 ========== ============ ============
 
-The top's arcs moved by the following, in ps, the clock-to-output arcs by the
-same amount at every load:
+In the views of release 1.0 (``eb48a00``), which were not measured again
+for release 1.1, the top's arcs moved by the following, in ps, the
+clock-to-output arcs by the same amount at every load:
 
 =================================== ============== ============== ==============
 arcs                                SS             TT             FF
@@ -283,23 +281,29 @@ written by ``flow/handoff/top_views.tcl``):
 =============================== ========== ========== ==========
 mean arrival                    SS         TT         FF
 =============================== ========== ========== ==========
-``clk``, sign-off               483.8 ps   369.8 ps   305.4 ps
-``clk``, views' sessions        462.2 ps   356.6 ps   296.3 ps
-``cfg_clk``, sign-off           99.3 ps    72.9 ps    58.9 ps
-``cfg_clk``, views' sessions    75.6 ps    59.1 ps    50.0 ps
-``clk`` at the tile pins,       263.9 to   197.5 to   156.4 to
-views' sessions                 269.1 ps   212.5 ps   183.2 ps
+``clk``, sign-off               467.6 ps   361.5 ps   301.1 ps
+``clk``, views' sessions        453.6 ps   352.8 ps   295.0 ps
+``cfg_clk``, sign-off           101.5 ps   74.7 ps    60.4 ps
+``cfg_clk``, views' sessions    77.3 ps    60.8 ps    51.6 ps
+``clk`` at the tile pins,       262.9 to   213.7 to   182.8 to
+views' sessions                 270.3 ps   216.0 ps   186.4 ps
 =============================== ========== ========== ==========
 
+(The sign-off figures are ``clock_arrival_*`` of ``mau_top_ir_eco``, and
+the views' of ``build/handoff/work/mau_top_reports``, in release 1.1's
+run.)
+
 The timing views give the insertion delay as the clock tree path arcs of the
-clock pins, and for ``clk`` these do not describe the block's registers. The
-model takes the tile ``clk`` pins as sinks without the tiles' own insertion
-delay, so the rising minimum at TT and FF (194.1 and 154.1 ps in
-``mau_top_tt.lib`` and ``mau_top_ff.lib``) lies at the tile pins, some 150 ps
-ahead of the tiles' registers. At SS the rising minimum (432.2 ps) is not at
-the tile pins, which was not traced further. A chip tree must therefore
-balance the block's ``clk`` pin on the mean arrival, not on the view's clock
-tree path.
+clock pins, and for ``clk`` these do not describe the block's registers. In
+release 1.1's views the rising minimum of ``clk``'s clock tree path is
+427.6, 334.4 and 277.3 ps at SS, TT and FF (``mau_top_ss.lib``,
+``mau_top_tt.lib``, ``mau_top_ff.lib``), just ahead of the spine's earliest
+registers (439.1, 342.6 and 283.7 ps in the views' sessions), and takes no
+account of the tiles, whose registers lie behind the tile pins by the
+tiles' own insertion. In release 1.0's views the minimum at TT and FF lay
+at the tile pins instead; why it moved was not traced. A chip tree must
+therefore balance the block's ``clk`` pin on the mean arrival, not on the
+view's clock tree path.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each reaches only
 a two-flop synchronizer in its own domain (``u_core_reset_sync`` and
@@ -400,7 +404,10 @@ package, is outside the block's budget.
 
 The static drop limit is 3% at 1.25 times the power-virus power, which is
 2.4% at the measured power, shared as 0.8% inside the tile and 1.6% from the
-bumps to the tile pins (:doc:`plan`, section *Power*). The block uses M8
+bumps to the tile pins (:doc:`plan`, section *Power*). In release 1.1's
+run the repaired top drops 1.407% at ``u_stage1``'s pins at 191.94 mW and
+the repaired tile 0.284% at 21.56 mW; the closed top dropped 1.804%,
+before the repair's straps. The block uses M8
 and M9 over its whole area, so the chip must not route signals on them
 over the block.
 
@@ -428,10 +435,9 @@ while ``test_mode`` is 0.
 
 For shift, the tester drives ``scan_en`` and ``test_mode`` at 1 and both
 clocks at 10 ns with one phase. The shift constraints budget 4.0 ns of the
-cycle at every port. ``make scan-sim-block`` shifted a pattern through all 72
-chains of the top's and the tile's ``7_eco`` netlists in 548 cycles and
-passed, as did ``make scan-sim`` at each level (``runs/top_closure.rst``), and
-again on both ``8_ir`` netlists (``runs/ir_eco_tile.rst``).
+cycle at every port. In release 1.1's run ``make scan-sim-block`` shifted a
+pattern through all 72 chains of both ``8_ir`` netlists in 548 cycles and
+passed, as did ``make scan-sim`` at each level.
 Capture is not a separate sign-off mode.
 
 Limits of the views
@@ -471,8 +477,9 @@ The following were not done or not checked:
   the top's sessions. Flat timing (``make flat-timing``), which reads the
   tile netlists and parasitics, is the check of the views in context.
 * ``make clock-supply`` sums the drop from the bumps to the tile pins and
-  from the tile pins to the tile's clock buffers, against 1.6%. It has not
-  run on a layout of the present bump array.
+  from the tile pins to the tile's clock buffers, against 1.6%. In release
+  1.1's run it failed: 1.407% from the bumps to ``u_stage1``'s pins
+  against the 1.0% split, and 1.625% summed at that tile's clock buffers.
 * The delivered views of both repaired databases passed the hand-off check
   (pins, arcs and MANIFEST of both blocks), as did those of the top's repair
   with the closed tile.
