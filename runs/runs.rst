@@ -140,4 +140,16 @@ top     502bec1  signoff  +11.4     0          +4.9         0          0        
 top     985be90  ir gate  +14.9     0          +5.1 (FF)                                       :doc:`top_repair_gate`
 top     308ffbc  cts      +0.5      0          +9.0 (FF)                         49,728        :doc:`top_register_tree`
 top     308ffbc  grt      +9.0      0          -0.7 (FF)    0                    49,804        :doc:`top_register_tree`
+tile    bcd283f  cts      -1.4      -1.4       +4.0 (FF)                         3,475         :doc:`signoff_bcd283f`
+tile    bcd283f  grt      +15.3     0          +0.1 (FF)    0                    3,512         :doc:`signoff_bcd283f`
+tile    bcd283f  route    +18.8     0          -5.6 (FF)    0          0         3,512         :doc:`signoff_bcd283f`
+tile    bcd283f  eco      +9.8      0          +4.9 (FF)               0         3,531         :doc:`signoff_bcd283f`
+tile    bcd283f  signoff  +14.5     0          +1.9         0          0         3,508         :doc:`signoff_bcd283f`
+tile    bcd283f  ir eco   +12.0     0          +1.7         0          0         3,509         :doc:`signoff_bcd283f`
+top     bcd283f  cts      +0.5      0          +9.0 (FF)                         49,728        :doc:`signoff_bcd283f`
+top     bcd283f  grt      +9.0      0          -0.7 (FF)    0                    49,804        :doc:`signoff_bcd283f`
+top     bcd283f  route    +22.6     0          -1.0 (FF)    0          0         49,804        :doc:`signoff_bcd283f`
+top     bcd283f  eco      +18.0     0          +4.3 (FF)               0         49,804        :doc:`signoff_bcd283f`
+top     bcd283f  signoff  +14.0     0          +2.1         0          0         2,526 (own)   :doc:`signoff_bcd283f`
+top     bcd283f  ir eco   +15.6     0          +1.3         0          0         2,526 (own)   :doc:`signoff_bcd283f`
 ======= ======== ======== ========= ========== ============ ========== ========= ============= =============================

@@ -139,3 +139,21 @@ Supply at the clock cells
 
 The bumps-to-tile share misses by 0.41% and the sum by 0.025%. The earlier
 bump plan read 0.884% and 1.166% after the repair (release 1.0).
+
+The closed top with the pending rows of 690a37c
+-----------------------------------------------
+
+After the run, the clone was brought to ``690a37c``, which only removes
+the port-skew and repair rows from ``signoff/pending``, and
+``signoff run signoff/mau_top.toml -j 6 --out build/signoff/mau_top_pending``
+read the run's closed top again::
+
+   OPEN  ir           1 of 2 items passed, 530 s
+           fail drop/VDD: 1.804 % (at most 1.6), 12.6 mV at u_stage1 (59.616, 35.55) [open: ...]
+   SIGNOFF OPEN mau_top (not signed off): 29 passed; open: ir
+
+``make top-ir-maps``, ``make top-ir-maps-after``, ``make tile-ir-maps-after``,
+``make tile-units-picture`` and ``make top-repaired-picture`` then drew the
+pictures under ``runs/pictures`` from the run's databases; the after-maps
+target's own flat timing passed all 6 sessions again.
+
