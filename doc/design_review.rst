@@ -123,7 +123,7 @@ follows.
    * - item
      - decision
    * - shift-mode relation of the two tester clocks
-     - The tester drives both in one phase, with their rising edges within 4 ns of each other at the pins, and they are timed together. The lockup latch on the top's chain takes up the offset.
+     - The tester drives both in one phase, with ``cfg_clk``'s rising edge at the pins from 0 to 4 ns ahead of ``clk``'s, and they are timed together. ``scan_in[64]`` sets the direction: it is timed against ``clk`` with a 4.0 ns budget but taken by the ``cfg_clk`` flops at the head of chain 64, so a ``cfg_clk`` edge behind ``clk``'s could take a bit changed for the next shift.
    * - scan-port budgets in ``func``
      - Scan ports are held constant by ``test_mode`` and ``scan_en`` case analysis, and carry only shift budgets.
    * - chain order around synchronizers

@@ -149,9 +149,9 @@ cfg_clk  8 ns       10 ns      ``cfg_clk`` pin, top only, asynchronous to ``clk`
 
 Uncertainty is 28 ps for setup and 8 ps for hold. Cells and nets carry 5% OCV
 derates, early and late. In ``shift`` the tester drives both clocks at 10 ns
-in one phase, with their rising edges within 4 ns of each other at the pins,
-and the two are timed together. Scan capture is not a separate sign-off
-mode.
+in one phase, with ``cfg_clk``'s rising edge at the pins from 0 to 4 ns ahead
+of ``clk``'s, and the two are timed together. Scan capture is not a separate
+sign-off mode.
 
 Every flop is a scan flop (``SDFH*``). The flow swaps them in with an
 OpenDB script, since ``scan_replace`` fails on ASAP7, and stitches them by
